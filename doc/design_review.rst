@@ -1,0 +1,177 @@
+======================
+op_cache design review
+======================
+
+1 Results
+=========
+
+The architecture and each later change to it were reviewed by working
+concrete cases through them. The faults found are listed below, each with its
+failing case, its severity, the fix now in the specification, and the bench
+run (``+test=NAME``) or flow run that covers it. No run has been made yet, so
+every cover is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 29 14 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - Seven 32-bit and two 16-bit instructions make nine ops in one 32-byte
+       window. With one eight-op line per window, no window with compressed
+       code could be cached.
+     - serious
+     - A window takes up to two lines in one set, the second keyed by the
+       first line's end offset and found by the same tag read.
+     - ``compressed``
+     - planned
+   * - DR-2
+     - Sending ops 0 to 3 and then 4 to 7 of a line gave under four ops a
+       cycle on a six-op line (loop head at byte 8) or a 13-op window.
+     - serious
+     - A lookup can start every cycle, and the aligner takes the next four
+       ops across the line registers.
+     - ``hits``
+     - planned
+   * - DR-3
+     - A run of 4,096 hit cycles needs about eight passes over the 256 lines,
+       each after a redirect and a refill of six cycles or more, so the
+       figure could not reach 4.0.
+     - moderate
+     - ``hit_ops_per_cycle`` is counted over a warm pass of at least 128
+       windows between two redirects, and the refill is printed apart.
+     - ``hits``, goal ``bench_hit_ops_per_cycle``
+     - planned
+   * - DR-4
+     - After a 32-bit instruction at 0x101E the next window comes as 0x1020.
+       Taking ``fetch_pc[4:1]`` as its entry offset decoded the upper half
+       as an op and shifted every later PC.
+     - serious
+     - ``fetch_pc`` is the target only for a stream's first window. The
+       block keeps the entry offset (0 or 1) of every later window.
+     - ``compressed``
+     - planned
+   * - DR-5
+     - A redirect in the first cycle after ``rst_n`` is lost while the core
+       domain is still in reset, so the head PC stayed 0 and a later
+       refetch used a wrong PC.
+     - serious
+     - The head PC loads ``fetch_pc`` of the first window accepted after a
+       reset, redirect or refetch.
+     - ``resets``
+     - planned
+   * - DR-6
+     - A BIST started with windows in flight let a hit read a March word
+       through the wrapper multiplexers. Solid words pass even parity, so
+       wrong ops reached rename unmarked.
+     - serious
+     - The BIST holds ``fetch_ready`` low and starts only after the front of
+       the block has drained.
+     - ``bist``
+     - planned
+   * - DR-7
+     - After code is rewritten and FENCE.I runs, or satp changes, lookups
+       still hit the old lines and deliver stale ops.
+     - serious
+     - ``redirect_fence`` with a redirect runs the sweep before the new
+       stream. An AHB-Lite command does the same.
+     - ``fence``, ``ahb``
+     - planned
+   * - DR-8
+     - With a release synchronizer on ``hresetn``, a write in the first
+       ``hclk`` cycle after reset got OKAY while the logic was still in
+       reset, and was lost.
+     - moderate
+     - ``hresetn`` is a synchronous reset without a synchronizer. During a
+       fabric reset the core domain follows the registers' reset values.
+     - ``resets``, ``ahb``
+     - planned
+   * - DR-9
+     - A fill landing in the cycle of a hit's read enabled the victim's two
+       data macros beside the hit's two.
+     - serious
+     - A fill lands only in a cycle with no data-macro read.
+     - Enable assertion in every run, power runs
+     - planned
+   * - DR-10
+     - Two macro rows need 93.6 um, above the 88 um of the northern two
+       thirds, and tag macros at the channel mouths blocked the west-to-east
+       flow of the south band.
+     - moderate
+     - The rows take about 97 um with halos, and the tag macros stand in
+       the west column.
+     - Floorplan flow run and floorplan check
+     - planned
+   * - DR-11
+     - IR counted every macro as enabled every cycle (24.8 mW), about 19 mW
+       above what the full-load miss stream enables.
+     - moderate
+     - Each macro's power is scaled by its enable rate in the full-load run.
+     - IR flow run with rates from ``workload``
+     - planned
+   * - DR-12
+     - The queue moves the count by only about 2,800 cells over its range,
+       and no per-unit estimate showed where else to act.
+     - moderate
+     - Per-unit estimates are given. If the count is off the target at either
+       end of the range, the planned size is corrected.
+     - First synthesis run
+     - planned
+   * - DR-A
+     - ``redirect_valid`` and ``refetch_valid`` high in one cycle had no
+       defined winner, so the block and the fetch unit could start different
+       streams.
+     - moderate
+     - The fetch unit follows the redirect, and the block cancels the
+       refetch and clears the retry state.
+     - ``redirects``
+     - planned
+   * - DR-13
+     - A trap or return that switches between untranslated and translated
+       fetch needs no fence. Lines tagged by PC alone then gave one program
+       the ops of another at the same PC.
+     - serious
+     - ``redirect_translated`` qualifies every redirect, and the tag word
+       holds the mode. A lookup hits only in the current mode.
+     - ``redirects``, ``random``
+     - planned
+   * - DR-14
+     - A BIST start or invalidate command hung when a miss window's last
+       instruction straddled and the next window could no longer be
+       accepted, so the decoder never emptied.
+     - serious
+     - A decoder waiting only for the next window's first halfword counts as
+       drained. Its window stays, and its fill is discarded.
+     - ``bist``, ``ahb``
+     - planned
+   * - DR-15
+     - No rule said whether rename returns credits for ops that it discards
+       after a redirect, so the counter could leak credits until the block
+       stalled, or overrun rename.
+     - serious
+     - Rename returns one credit for every op sent, the discarded ones and
+       those on the pins in the redirect cycle included. Only ``rst_n``
+       restarts the counter.
+     - ``redirects``, ``random``
+     - planned
+   * - DR-16
+     - With two line registers, windows of lines of 8 and 1 ops gave 3.6 ops
+       a cycle.
+     - moderate
+     - Three line registers feed the aligner.
+     - ``hits``, ``compressed``
+     - planned
+   * - DR-17
+     - A window entered at byte 16 and later at byte 0 left the line that
+       starts at halfword 8 in two ways. A lookup then hit both and enabled
+       four data macros.
+     - serious
+     - A fill overwrites the way that already holds the same PC tag, entry
+       offset and mode.
+     - ``compressed``, enable assertion in every run
+     - planned

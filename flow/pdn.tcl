@@ -1,0 +1,53 @@
+# ---------------------------------------------------------------------------
+# pdn.tcl  Power grid from M1 rails to the M8 and M9 mesh
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 5_scan
+
+# ===========================================================================
+# Supplies
+# ===========================================================================
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# ===========================================================================
+# Core grid
+# ===========================================================================
+define_pdn_grid -name core -voltage_domains Core -pins $pdn_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+dict for {layer strap} $straps {
+    lassign $strap width spacing pitch offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+
+# Vias above M6 need a wider cut pitch than pdngen's default, which breaks the V6 spacing and the
+# M8 to M9 via rule.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $cut_pitch M8]
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+# The SRAM supply pins are M4 rails across each macro; the core M5 straps pass over them.
+define_pdn_grid -name macros -macro -cells [list $data_macro $tag_macro] -voltage_domains Core \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+save_stage 6_pdn

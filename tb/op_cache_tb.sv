@@ -1,0 +1,2513 @@
+// ---------------------------------------------------------------------------
+// op_cache_tb.sv  Self-checking top-level testbench of op_cache
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module op_cache_tb;
+  import op_cache_model::*;
+
+  // -------------------------------------------------------------------------
+  // Register map
+  // -------------------------------------------------------------------------
+  localparam logic [11:0] REG_CONTROL      = 12'h000;
+  localparam logic [11:0] REG_COMMAND      = 12'h004;
+  localparam logic [11:0] REG_INJECT       = 12'h008;
+  localparam logic [11:0] REG_STATUS       = 12'h00C;
+  localparam logic [11:0] REG_BIST_FAIL    = 12'h010;
+  localparam logic [11:0] REG_FETCH_ERRORS = 12'h020;
+  localparam logic [11:0] REG_STORE_ERRORS = 12'h024;
+  localparam logic [11:0] REG_QUEUE_ERRORS = 12'h028;
+  localparam logic [11:0] REG_TAG_ERRORS   = 12'h02C;
+  localparam logic [11:0] REG_REFETCHES    = 12'h030;
+  localparam logic [11:0] REG_FLAGGED_OPS  = 12'h034;
+
+  localparam int RENAME_CREDITS = 16;
+  localparam int SWEEP_CYCLES   = 64;
+
+  localparam int CREDIT_IMMEDIATE = 0;
+  localparam int CREDIT_RANDOM    = 1;
+  localparam int CREDIT_HOLD      = 2;
+  localparam int CREDIT_DELAYED   = 3;
+
+  // -------------------------------------------------------------------------
+  // Design ports
+  // -------------------------------------------------------------------------
+  logic         clk;
+  logic         rst_n;
+  logic         fetch_valid;
+  logic         fetch_ready;
+  logic [47:0]  fetch_pc;
+  logic [255:0] fetch_data;
+  logic [7:0]   fetch_parity;
+  logic         redirect_valid;
+  logic         redirect_fence;
+  logic         redirect_translated;
+  logic [47:0]  redirect_pc;
+  logic         refetch_valid;
+  logic [47:0]  refetch_pc;
+  logic [3:0]   op_valid;
+  logic [3:0]   op_flag;
+  logic [255:0] op_data;
+  logic [2:0]   op_credit;
+  logic         hclk;
+  logic         hresetn;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  op_cache dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .fetch_valid         (fetch_valid),
+    .fetch_ready         (fetch_ready),
+    .fetch_pc            (fetch_pc),
+    .fetch_data          (fetch_data),
+    .fetch_parity        (fetch_parity),
+    .redirect_valid      (redirect_valid),
+    .redirect_fence      (redirect_fence),
+    .redirect_translated (redirect_translated),
+    .redirect_pc         (redirect_pc),
+    .refetch_valid       (refetch_valid),
+    .refetch_pc          (refetch_pc),
+    .op_valid            (op_valid),
+    .op_flag             (op_flag),
+    .op_data             (op_data),
+    .op_credit           (op_credit),
+    .hclk                (hclk),
+    .hresetn             (hresetn),
+    .hsel                (hsel),
+    .haddr               (haddr),
+    .htrans              (htrans),
+    .hwrite              (hwrite),
+    .hsize               (hsize),
+    .hwdata              (hwdata),
+    .hready              (hready),
+    .hreadyout           (hreadyout),
+    .hresp               (hresp),
+    .hrdata              (hrdata),
+    .test_mode           (test_mode),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // -------------------------------------------------------------------------
+  // Clocks
+  // -------------------------------------------------------------------------
+  real    period_ns;
+  real    hclk_period_ns;
+  longint cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.1765;
+    hclk_period_ns = 2.5;
+    clk   = 1'b0;
+    cycle = 0;
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      cycle = cycle + 1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  // Fabric clock starts out of phase with the core clock
+  initial begin
+    hclk = 1'b0;
+    #0.31;
+    forever begin
+      #(hclk_period_ns / 2.0) hclk = 1'b1;
+      #(hclk_period_ns / 2.0) hclk = 1'b0;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Bench state
+  // -------------------------------------------------------------------------
+  string           test_name;
+  int unsigned     seed;
+  bench_random     rng;
+  bench_random     traffic_rng;
+  program_image    image;
+  op_stream_model  model;
+  int              error_count                 = 0;
+  bit              finished                    = 0;
+  bit              trace                       = 0;
+  bit              tests_start                 = 0;
+  bit              tests_done                  = 0;
+
+  // fetch unit
+  bit              fetch_on                    = 0;
+  bit              fetch_pause                 = 0;
+  bit              fetch_step                  = 0;
+  bit              fetch_first                 = 1;
+  bit              fetch_mode                  = 0;
+  logic [47:0]     fetch_next_pc               = '0;
+  logic [47:0]     fetch_next_entry_pc         = '0;
+  logic [47:0]     fetch_limit                 = '0;
+  int              fetch_gap_percent           = 0;
+  logic [7:0]      corrupt_once [longint unsigned];
+  logic [7:0]      corrupt_always [longint unsigned];
+  bit              fetch_inject_pending        = 0;
+  int              fetch_inject_chunk          = 0;
+  bit              seen_window [longint unsigned];
+  bit              cache_disabled              = 0;
+
+  // branch unit
+  bit              request_redirect            = 0;
+  logic [47:0]     request_target              = '0;
+  bit              request_fence               = 0;
+  bit              request_translated          = 0;
+  logic [47:0]     request_limit               = '0;
+  bit              redirect_on_refetch         = 0;
+  bit              corrupt_on_refetch          = 0;
+  logic [47:0]     collide_target              = '0;
+  logic [47:0]     collide_limit               = '0;
+  logic [47:0]     pending_write_pc [$];
+  logic [15:0]     pending_write_value [$];
+  bit              pending_write_mode [$];
+
+  // rename
+  int              credit_mode                 = CREDIT_IMMEDIATE;
+  int              credit_percent              = 50;
+  int              credit_delay                = 2;
+  int              credit_pipe [8]             = '{default: 0};
+  int              credits_owed                = 0;
+  longint          ops_received                = 0;
+  longint          credits_returned            = 0;
+  longint          credits_returned_before     = 0;
+
+  // history
+  bit              reset_seen                  = 0;
+  bit              in_reset                    = 0;
+  bit              reset_pulse                 = 0;
+  int              slot_count                  = 4;
+  longint          reset_release_cycle         = -1000;
+  longint          redirect_cycle              = -1000;
+  bit              sweep_checked               = 0;
+  longint          sweep_busy_until            = 0;
+  bit              operation_active            = 0;
+  longint          refetch_cycle               = -1000;
+  longint          last_activity_cycle         = 0;
+  longint          windows_accepted            = 0;
+  longint          ops_delivered               = 0;
+  longint          refetch_count               = 0;
+  longint          flag_count                  = 0;
+  longint          scratch_windows             = 0;
+  int              reset_low_cycles            = 0;
+  bit              redirect_pc_random          = 0;
+  longint          last_bad_accept_cycle       = -1000;
+  longint unsigned bad_windows [$];
+  longint          fetch_errors_certain        = 0;
+  longint          fetch_errors_uncertain      = 0;
+
+  // measurement
+  bit              measure_on                  = 0;
+  logic [47:0]     measure_low                 = '0;
+  logic [47:0]     measure_high                = '0;
+  longint          measure_first_cycle         = 0;
+  longint          measure_last_cycle          = 0;
+  longint          measure_ops                 = 0;
+  longint          accept_cycle_of [longint unsigned];
+  longint          latency_of [longint unsigned];
+
+  // AHB manager
+  bit              ahb_data_phase              = 0;
+  bit              ahb_busy                    = 0;
+  bit              ahb_write_flag;
+  logic [11:0]     ahb_address;
+  logic [31:0]     ahb_write_data;
+  logic [31:0]     ahb_read_data;
+  bit              ahb_error;
+  assign hready = ahb_data_phase ? hreadyout : 1'b1;
+
+  // -------------------------------------------------------------------------
+  // Reporting
+  // -------------------------------------------------------------------------
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("BENCH ERROR cycle %0d t=%0t: %s", cycle, $time, message);
+  endfunction
+
+  function automatic string hex48(logic [47:0] value);
+    return $sformatf("%012h", value);
+  endfunction
+
+  task automatic finish_bench();
+    if (finished)
+      return;
+    finished = 1;
+    $display("BENCH SUMMARY test=%s cycles=%0d windows=%0d ops=%0d refetches=%0d flagged=%0d errors=%0d",
+             test_name, cycle, windows_accepted, ops_delivered, refetch_count, flag_count, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Core-cycle engine
+  //
+  // Runs at the falling edge of clk: it judges the outputs of the cycle, then
+  // drives the inputs that the design samples at the next rising edge.
+  // -------------------------------------------------------------------------
+  function automatic bit fetch_idle();
+    if (!fetch_on || fetch_pause)
+      return 1'b1;
+    if (fetch_limit != '0 && {fetch_next_pc[47:5], 5'b0} >= fetch_limit)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic longint unsigned seen_key(bit mode, logic [47:0] entry_pc);
+    return {15'h0, mode, entry_pc[47:1], 1'b0};
+  endfunction
+
+  function automatic void start_fetch(logic [47:0] pc, bit mode, logic [47:0] limit);
+    fetch_on      = 1;
+    fetch_first   = 1;
+    fetch_next_pc = pc;
+    fetch_mode    = mode;
+    fetch_limit   = limit;
+  endfunction
+
+  // A window with a failing chunk counts as detected once the head reaches it
+  function automatic void settle_bad_windows();
+    logic [47:0] head_base;
+
+    head_base = window_base(model.head_pc);
+    while (bad_windows.size() > 0 && bad_windows[0] <= program_image::key(model.mode, head_base)) begin
+      void'(bad_windows.pop_front());
+      fetch_errors_certain++;
+    end
+  endfunction
+
+  function automatic void clear_stream_records();
+    accept_cycle_of.delete();
+    fetch_errors_uncertain += bad_windows.size();
+    bad_windows.delete();
+  endfunction
+
+  function automatic void check_op(int slot);
+    logic [63:0] actual;
+    logic [63:0] expected;
+    bit          flag;
+    int          mark;
+    longint unsigned key;
+
+    actual = op_data[64*slot +: 64];
+    flag   = op_flag[slot];
+    ops_received++;
+    ops_delivered++;
+    flag_count += flag;
+    last_activity_cycle = cycle;
+
+    if (!model.active) begin
+      fail($sformatf("op in slot %0d with no stream to deliver (data %016h)", slot, actual));
+      return;
+    end
+    if (!model.window_present(model.head_pc))
+      fail($sformatf("op for pc %s delivered before its window was accepted", hex48(model.head_pc)));
+
+    mark     = model.head_mark();
+    expected = model.head_op();
+    if (model.retry_first) begin
+      if (mark == MARK_MUST && !flag)
+        fail($sformatf("op at refetched pc %s marked again but delivered without op_flag", hex48(model.head_pc)));
+      if (mark == MARK_NONE && flag)
+        fail($sformatf("op_flag on unmarked op at pc %s", hex48(model.head_pc)));
+      if (flag)
+        model.consume_mark();
+      model.retry_first = 0;
+    end else begin
+      if (flag)
+        fail($sformatf("op_flag at pc %s without a refetch before it", hex48(model.head_pc)));
+      if (mark == MARK_MUST)
+        fail($sformatf("marked op at pc %s delivered instead of a refetch", hex48(model.head_pc)));
+    end
+    if (trace)
+      $display("TRACE %0d op pc %s slot %0d flag %0d mark %0d data %016h", cycle, hex48(model.head_pc), slot, flag,
+               mark, actual);
+    if (actual !== expected)
+      fail($sformatf("op mismatch at pc %s slot %0d: expected %016h actual %016h", hex48(model.head_pc), slot,
+                     expected, actual));
+
+    settle_bad_windows();
+    key = program_image::key(model.mode, model.head_pc);
+    if (accept_cycle_of.exists(key)) begin
+      latency_of[key] = cycle - accept_cycle_of[key];
+      accept_cycle_of.delete(key);
+    end
+    if (measure_on && model.head_pc >= measure_low && model.head_pc < measure_high) begin
+      if (measure_ops == 0)
+        measure_first_cycle = cycle;
+      measure_last_cycle = cycle;
+      measure_ops++;
+    end
+    model.advance();
+  endfunction
+
+  function automatic void check_refetch();
+    int mark;
+
+    if (trace)
+      $display("TRACE %0d refetch pc %s", cycle, hex48(refetch_pc));
+    refetch_count++;
+    refetch_cycle       = cycle;
+    last_activity_cycle = cycle;
+    if (fetch_ready === 1'b1)
+      fail("fetch_ready high in the cycle of refetch_valid");
+    if (!model.active) begin
+      fail($sformatf("refetch_valid with pc %s and no stream", hex48(refetch_pc)));
+      return;
+    end
+    if (refetch_pc !== model.head_pc)
+      fail($sformatf("refetch_pc %s, expected the head pc %s", hex48(refetch_pc), hex48(model.head_pc)));
+    settle_bad_windows();
+    mark = model.head_mark();
+    if (mark == MARK_NONE)
+      fail($sformatf("refetch at pc %s without a marked op", hex48(model.head_pc)));
+    if (model.retry_first)
+      fail($sformatf("second refetch at pc %s instead of op_flag", hex48(model.head_pc)));
+    model.consume_mark();
+  endfunction
+
+  function automatic void check_outputs_known();
+    if ($isunknown({fetch_ready, refetch_valid, op_valid}))
+      fail("unknown value on fetch_ready, refetch_valid or op_valid");
+    if (op_valid != 4'h0 && $isunknown(op_flag & op_valid))
+      fail("unknown op_flag on a valid slot");
+  endfunction
+
+  function automatic void drive_idle_inputs();
+    fetch_valid         = 1'b0;
+    redirect_valid      = 1'b0;
+    redirect_fence      = 1'b0;
+    redirect_translated = 1'b0;
+    op_credit           = 3'd0;
+  endfunction
+
+  function automatic void apply_pending_writes();
+    while (pending_write_pc.size() > 0) begin
+      image.write_half(pending_write_mode.pop_front(), pending_write_pc.pop_front(), pending_write_value.pop_front());
+    end
+  endfunction
+
+  function automatic void drive_credits(int received);
+    int give;
+    int most;
+    int recent;
+
+    credits_returned_before = credits_returned;
+    credits_owed += received;
+    most = (credits_owed > 4) ? 4 : credits_owed;
+    for (int i = 7; i > 0; i--)
+      credit_pipe[i] = credit_pipe[i - 1];
+    credit_pipe[0] = received;
+    case (credit_mode)
+      CREDIT_IMMEDIATE: give = most;
+      CREDIT_DELAYED: begin
+        recent = 0;
+        for (int i = 0; i < credit_delay; i++)
+          recent += credit_pipe[i];
+        give = (credits_owed - recent > 4) ? 4 : credits_owed - recent;
+      end
+      CREDIT_RANDOM:    give = traffic_rng.chance(credit_percent) ? int'(traffic_rng.below(most + 1)) : 0;
+      default:          give = 0;
+    endcase
+    if (trace && (give != 0 || received != 0))
+      $display("TRACE %0d credit mode %0d received %0d returned %0d owed %0d", cycle, credit_mode, received, give,
+               credits_owed - give);
+    op_credit         = 3'(give);
+    credits_owed     -= give;
+    credits_returned += give;
+  endfunction
+
+  function automatic void accept_window(logic [255:0] data, logic [7:0] port_bad);
+    logic [47:0]     base;
+    logic [47:0]     entry_pc;
+    logic [7:0]      bad;
+    longint unsigned window;
+    longint unsigned key;
+    bit              cold;
+
+    base     = {fetch_next_pc[47:5], 5'b0};
+    entry_pc = fetch_first ? fetch_next_pc : fetch_next_entry_pc;
+    window   = program_image::key(fetch_mode, base);
+    bad      = port_bad;
+    if (fetch_inject_pending) begin
+      bad[fetch_inject_chunk] = ~bad[fetch_inject_chunk];
+      fetch_inject_pending    = 0;
+    end
+    key  = seen_key(fetch_mode, entry_pc);
+    cold = cache_disabled || !seen_window.exists(key);
+    seen_window[key] = 1;
+    if (bad != 8'h0) begin
+      last_bad_accept_cycle = cycle;
+      bad_windows.push_back(window);
+    end
+    if (corrupt_once.exists(window))
+      corrupt_once.delete(window);
+
+    if (sweep_checked && cycle >= redirect_cycle + 2 && cycle <= redirect_cycle + 1 + SWEEP_CYCLES)
+      fail($sformatf("window accepted %0d cycles after a fenced redirect, during its sweep", cycle - redirect_cycle));
+    if (cycle - reset_release_cycle < SWEEP_CYCLES + 2)
+      fail($sformatf("window accepted %0d cycles after rst_n rose, before the synchronizer and the sweep",
+                     cycle - reset_release_cycle));
+    if (trace)
+      $display("TRACE %0d accept pc %s first %0d mode %0d bad %02h cold %0d", cycle, hex48(fetch_next_pc), fetch_first,
+               fetch_mode, bad, cold);
+    model.window_accepted(fetch_next_pc, fetch_first, fetch_mode, data, bad, cold);
+    accept_cycle_of[program_image::key(fetch_mode, entry_pc)] = cycle;
+    fetch_next_entry_pc = model.walk_to(entry_pc, base + 48'd32);
+    fetch_next_pc       = base + 48'd32;
+    fetch_first         = 0;
+    windows_accepted++;
+    last_activity_cycle = cycle;
+    if (fetch_step)
+      fetch_pause = 1;
+  endfunction
+
+  function automatic void drive_fetch(bit allow_accept);
+    logic [47:0]     base;
+    logic [255:0]    data;
+    logic [7:0]      port_bad;
+    longint unsigned window;
+
+    if (fetch_idle() || (fetch_gap_percent > 0 && traffic_rng.chance(fetch_gap_percent))) begin
+      fetch_valid  = 1'b0;
+      fetch_pc     = 48'({traffic_rng.word(), traffic_rng.word()});
+      fetch_data   = {8{traffic_rng.word()}};
+      fetch_parity = 8'(traffic_rng.word());
+      return;
+    end
+    base     = {fetch_next_pc[47:5], 5'b0};
+    window   = program_image::key(fetch_mode, base);
+    data     = image.read_window(fetch_mode, base);
+    port_bad = 8'h0;
+    if (corrupt_once.exists(window))
+      port_bad |= corrupt_once[window];
+    if (corrupt_always.exists(window))
+      port_bad |= corrupt_always[window];
+    fetch_valid  = 1'b1;
+    fetch_pc     = fetch_first ? fetch_next_pc : base;
+    fetch_data   = data;
+    fetch_parity = chunk_parity(data) ^ port_bad;
+    if (allow_accept && fetch_ready === 1'b1)
+      accept_window(data, port_bad);
+  endfunction
+
+  task automatic engine_cycle();
+    int  received;
+    bit  do_redirect;
+    bit  refetch_now;
+
+    if (finished)
+      return;
+
+    // core reset, including a pulse shorter than half a cycle
+    if (rst_n !== 1'b1 || reset_pulse) begin
+      reset_pulse = 0;
+      reset_low_cycles++;
+
+      // rst_n low from time 0 has no falling edge, so the first reset is judged one cycle later
+      if (reset_low_cycles >= (reset_release_cycle >= 0 ? 2 : 3)) begin
+        if (fetch_ready !== 1'b0)
+          fail("fetch_ready not low while rst_n is held");
+        if (op_valid !== 4'h0 || refetch_valid !== 1'b0)
+          fail("op_valid or refetch_valid set while rst_n is held");
+      end
+      if (trace && !in_reset)
+        $display("TRACE %0d rst_n asserted", cycle);
+      in_reset   = 1;
+      reset_seen = 1;
+      model.end_stream();
+      model.lines_invalidated();
+      clear_stream_records();
+      seen_window.delete();
+      credits_owed              = 0;
+      credit_pipe               = '{default: 0};
+      ops_received              = 0;
+      credits_returned          = 0;
+      credits_returned_before   = 0;
+      refetch_count             = 0;
+      flag_count                = 0;
+      fetch_errors_certain      = 0;
+      fetch_errors_uncertain    = 0;
+      fetch_first               = 1;
+      fetch_mode                = 0;
+      fetch_inject_pending      = 0;
+      drive_idle_inputs();
+      return;
+    end
+    if (in_reset) begin
+      if (trace)
+        $display("TRACE %0d rst_n released", cycle);
+      in_reset            = 0;
+      reset_release_cycle = cycle;
+      sweep_busy_until    = cycle + 4 + SWEEP_CYCLES;
+      sweep_checked       = 0;
+    end
+    reset_low_cycles = 0;
+    if (!reset_seen)
+      return;
+
+    // outputs of this cycle
+    check_outputs_known();
+    if (!(op_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111}))
+      fail($sformatf("op_valid %04b not contiguous from slot 0", op_valid));
+    if (cycle == redirect_cycle + 1 && (op_valid != 4'h0 || refetch_valid))
+      fail($sformatf("op_valid %04b refetch_valid %0d in the cycle after a redirect", op_valid, refetch_valid));
+
+    // The slot count is a variable so that the checker is compiled once, not once per slot
+    received = 0;
+    for (int slot = 0; slot < slot_count; slot++) begin
+      if (op_valid[slot]) begin
+        check_op(slot);
+        received++;
+      end
+    end
+    if (ops_received > RENAME_CREDITS + credits_returned_before)
+      fail($sformatf("%0d ops sent against %0d credits returned two cycles before", ops_received,
+                     RENAME_CREDITS + credits_returned_before));
+    if (refetch_cycle == cycle - 1 && op_valid != 4'h0)
+      fail($sformatf("op_valid %04b in the cycle after refetch_valid", op_valid));
+
+    // branch unit decision
+    refetch_now = (refetch_valid === 1'b1);
+    do_redirect = request_redirect || (refetch_now && redirect_on_refetch);
+    if (refetch_now)
+      check_refetch();
+
+    // inputs of this cycle
+    if (do_redirect) begin
+      if (!request_redirect) begin
+        request_target     = collide_target;
+        request_translated = 0;
+        request_fence      = 0;
+        request_limit      = collide_limit;
+      end
+      if (trace)
+        $display("TRACE %0d redirect pc %s fence %0d translated %0d limit %s", cycle, hex48(request_target),
+                 request_fence, request_translated, hex48(request_limit));
+      redirect_valid      = 1'b1;
+      redirect_fence      = request_fence;
+      redirect_translated = request_translated;
+      redirect_pc         = redirect_pc_random ? 48'({traffic_rng.word(), traffic_rng.word()}) : request_target;
+      redirect_cycle      = cycle;
+      sweep_checked       = request_fence && !operation_active && cycle > sweep_busy_until;
+      if (request_fence)
+        sweep_busy_until = cycle + 2 + SWEEP_CYCLES;
+      last_activity_cycle = cycle;
+      if (!request_redirect)
+        redirect_on_refetch = 0;
+      request_redirect    = 0;
+      model.end_stream();
+      clear_stream_records();
+      apply_pending_writes();
+      if (request_fence) begin
+        seen_window.delete();
+        model.lines_invalidated();
+      end
+    end else begin
+      redirect_valid      = 1'b0;
+      redirect_fence      = traffic_rng.chance(50);
+      redirect_translated = traffic_rng.chance(50);
+      redirect_pc         = 48'({traffic_rng.word(), traffic_rng.word()});
+      if (refetch_now) begin
+        model.refetch_raised();
+        clear_stream_records();
+        start_fetch(refetch_pc, fetch_mode, fetch_limit);
+        if (corrupt_on_refetch)
+          corrupt_once[program_image::key(fetch_mode, window_base(refetch_pc))] = 8'h01;
+        corrupt_on_refetch = 0;
+      end
+    end
+
+    // A window presented in the cycle of a redirect is dropped, so it is not recorded
+    drive_fetch(!do_redirect);
+    if (do_redirect)
+      start_fetch(request_target, request_translated, request_limit);
+    drive_credits(received);
+
+    // hang watchdog
+    if (!fetch_idle() && cycle - last_activity_cycle > 3000) begin
+      fail("no window accepted for 3000 cycles while the fetch unit presents one");
+      last_activity_cycle = cycle;
+    end
+  endtask
+
+  always @(negedge clk)
+    engine_cycle();
+
+  always @(negedge rst_n)
+    reset_pulse = 1;
+
+  // -------------------------------------------------------------------------
+  // AHB-Lite manager
+  // -------------------------------------------------------------------------
+  task automatic ahb_idle();
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    haddr  = 12'h0;
+    hwrite = 1'b0;
+    hsize  = 3'b010;
+  endtask
+
+  // Waits for the end of a data phase; returns hresp
+  task automatic ahb_wait_data(output bit error);
+    int waits;
+
+    waits = 0;
+    error = 0;
+    while (hreadyout !== 1'b1) begin
+      if (hresp === 1'b1)
+        error = 1;
+      @(negedge hclk);
+      waits++;
+      if (waits == 11)
+        fail("AHB transfer with more than 10 wait states");
+      if (waits > 400) begin
+        fail("AHB data phase held for 400 cycles");
+        finish_bench();
+      end
+    end
+    if (error && hresp !== 1'b1)
+      fail("AHB ERROR response did not last two cycles");
+    if (!error && hresp === 1'b1)
+      fail("AHB ERROR response without its first cycle");
+    error = (hresp === 1'b1);
+  endtask
+
+  // One transfer at a time, run by the manager process below
+  task automatic ahb_transfer();
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = ahb_address;
+    hwrite = ahb_write_flag;
+    hsize  = 3'(traffic_rng.below(3));
+    @(negedge hclk);
+    ahb_idle();
+    hwdata         = ahb_write_data;
+    ahb_data_phase = 1;
+    ahb_wait_data(ahb_error);
+    ahb_read_data  = hrdata;
+    @(negedge hclk);
+    ahb_data_phase = 0;
+    hwdata         = traffic_rng.word();
+  endtask
+
+  initial begin : ahb_manager
+    forever begin
+      wait (ahb_busy);
+      ahb_transfer();
+      ahb_busy = 0;
+    end
+  end
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error);
+    ahb_write_flag = write;
+    ahb_address    = address;
+    ahb_write_data = write_data;
+    ahb_busy       = 1;
+    wait (!ahb_busy);
+    read_data = ahb_read_data;
+    error     = ahb_error;
+  endtask
+
+  task automatic do_ahb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 0);
+    logic [31:0] unused;
+    bit          error;
+
+    ahb_access(1'b1, address, data, unused, error);
+    if (error != expect_error)
+      fail($sformatf("AHB write %03h: response %s, expected %s", address, error ? "ERROR" : "OKAY",
+                     expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic do_ahb_read(logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+    bit error;
+
+    ahb_access(1'b0, address, 32'h0, data, error);
+    if (error != expect_error)
+      fail($sformatf("AHB read %03h: response %s, expected %s", address, error ? "ERROR" : "OKAY",
+                     expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic do_ahb_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+
+    do_ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
+  endtask
+
+  // Write then read in the next address phase, overlapping the write's data phase
+  task automatic ahb_write_read(logic [11:0] write_address, logic [31:0] data, logic [11:0] read_address,
+                                output logic [31:0] read_data);
+    bit error;
+
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = write_address;
+    hwrite = 1'b1;
+    @(negedge hclk);
+    hwdata         = data;
+    ahb_data_phase = 1;
+    haddr          = read_address;
+    hwrite         = 1'b0;
+    ahb_wait_data(error);
+    if (error)
+      fail($sformatf("AHB write %03h got ERROR", write_address));
+    @(negedge hclk);
+    ahb_idle();
+    ahb_wait_data(error);
+    if (error)
+      fail($sformatf("AHB read %03h got ERROR", read_address));
+    read_data = hrdata;
+    @(negedge hclk);
+    ahb_data_phase = 0;
+  endtask
+
+  task automatic do_wait_status_clear(logic [31:0] mask, int limit_reads, string what);
+    logic [31:0] status;
+
+    for (int i = 0; i < limit_reads; i++) begin
+      do_ahb_read(REG_STATUS, status);
+      if ((status & mask) == 0) begin
+        if (i == 0)
+          fail($sformatf("%s: STATUS %08h does not show the operation busy after its command", what, status));
+        return;
+      end
+      repeat (8) @(negedge hclk);
+    end
+    fail($sformatf("%s: STATUS %08h still busy", what, status));
+  endtask
+
+  task automatic do_wait_inject_clear(logic [31:0] mask, int limit_reads, string what);
+    logic [31:0] inject;
+
+    for (int i = 0; i < limit_reads; i++) begin
+      do_ahb_read(REG_INJECT, inject);
+      if ((inject & mask) == 0)
+        return;
+      repeat (4) @(negedge hclk);
+    end
+    fail($sformatf("%s: INJECT %08h arm bit not cleared", what, inject));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Script helpers (called at the rising edge, away from the engine)
+  // -------------------------------------------------------------------------
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic redirect(logic [47:0] target, bit translated = 0, bit fence = 0, logic [47:0] limit = '0);
+    @(posedge clk);
+    request_target     = target;
+    request_translated = translated;
+    request_fence      = fence;
+    request_limit      = limit;
+    request_redirect   = 1;
+    while (request_redirect)
+      @(posedge clk);
+  endtask
+
+  task automatic do_wait_quiet(int quiet = 40, int timeout = 40000);
+    int waited;
+
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      if (fetch_idle() && !request_redirect && credits_owed == 0 && !operation_active &&
+          cycle - last_activity_cycle >= quiet && cycle - sweep_busy_until >= quiet)
+        return;
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("stream did not finish within %0d cycles (head pc %s)", timeout, hex48(model.head_pc)));
+        return;
+      end
+    end
+  endtask
+
+  // Every op up to the fetch limit has been delivered
+  function automatic void do_check_drained(string what);
+    logic [47:0] head;
+
+    if (!fetch_on || fetch_limit == '0)
+      return;
+    if (!model.active) begin
+      fail($sformatf("%s: stream not running at its end", what));
+      return;
+    end
+    head = model.head_pc;
+    if (head >= fetch_limit)
+      return;
+    if (head == fetch_limit - 48'd2 && model.head_bytes() == 4)
+      return;
+    fail($sformatf("%s: ops stopped at pc %s before the end %s", what, hex48(head), hex48(fetch_limit)));
+  endfunction
+
+  task automatic do_run_stream(logic [47:0] start, logic [47:0] limit, bit translated = 0, bit fence = 0,
+                            string what = "stream");
+    redirect(start, translated, fence, limit);
+    do_wait_quiet();
+    do_check_drained(what);
+  endtask
+
+  task automatic fabric_reset(int hold_cycles = 4);
+    if (trace)
+      $display("TRACE %0d hresetn asserted", cycle);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    ahb_idle();
+    repeat (hold_cycles) @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic wait_sweep();
+    cycles(SWEEP_CYCLES + 20);
+  endtask
+
+  function automatic logic [47:0] window_base(logic [47:0] pc);
+    return {pc[47:5], 5'b0};
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Code generation
+  // -------------------------------------------------------------------------
+  function automatic void fill_code(bit mode, logic [47:0] start, int windows, int compressed_percent,
+                                    int illegal_percent = 0);
+    void'(image.fill(mode, start, start + 48'(32 * windows), rng, compressed_percent, illegal_percent));
+  endfunction
+
+  function automatic void fill_split_windows(bit mode, logic [47:0] start, int windows);
+    image.fill_split(mode, start, windows, rng);
+  endfunction
+
+  function automatic void fill_straddling(bit mode, logic [47:0] start, int windows, int compressed_percent,
+                                          int illegal_percent = 0);
+    image.fill_straddling(mode, start, windows, rng, compressed_percent, illegal_percent);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Test helpers
+  // -------------------------------------------------------------------------
+  function automatic longint outstanding_ops();
+    return ops_received - credits_returned;
+  endfunction
+
+  task automatic do_expect_counters(string what, longint store_errors, longint queue_errors);
+    logic [31:0] value;
+
+    do_ahb_read(REG_FETCH_ERRORS, value);
+    if (value[15:0] < fetch_errors_certain || value[15:0] > fetch_errors_certain + fetch_errors_uncertain)
+      fail($sformatf("%s: FETCH_ERRORS %0d, expected %0d to %0d", what, value[15:0], fetch_errors_certain,
+                     fetch_errors_certain + fetch_errors_uncertain));
+    do_ahb_read(REG_REFETCHES, value);
+    if (value != refetch_count)
+      fail($sformatf("%s: REFETCHES %0d, expected %0d", what, value, refetch_count));
+    do_ahb_read(REG_FLAGGED_OPS, value);
+    if (value != flag_count)
+      fail($sformatf("%s: FLAGGED_OPS %0d, expected %0d", what, value, flag_count));
+    if (store_errors >= 0)
+      do_ahb_expect(REG_STORE_ERRORS, 32'hFFFF_FFFF, 32'(store_errors), what);
+    if (queue_errors >= 0)
+      do_ahb_expect(REG_QUEUE_ERRORS, 32'hFFFF_FFFF, 32'(queue_errors), what);
+    do_ahb_expect(REG_TAG_ERRORS, 32'hFFFF_FFFF, 32'h0, what);
+  endtask
+
+  // The core domain takes a command before its write ends, so fetch_ready is already low then
+  task automatic do_start_operation(logic [31:0] command_bits, string what);
+    if (trace)
+      $display("TRACE %0d command %0h", cycle, command_bits);
+    operation_active = 1;
+    do_ahb_write(REG_COMMAND, command_bits);
+    @(negedge clk);
+    if (fetch_ready !== 1'b0)
+      fail($sformatf("%s: fetch_ready high after the command write ended", what));
+  endtask
+
+  task automatic do_end_operation();
+    @(posedge clk);
+    seen_window.delete();
+    model.lines_invalidated();
+    operation_active = 0;
+    sweep_busy_until = cycle;
+  endtask
+
+  task automatic do_invalidate_all(string what);
+    do_start_operation(32'h1, what);
+    do_wait_status_clear(32'h1, 200, what);
+    do_end_operation();
+  endtask
+
+  task automatic do_run_bist(string what);
+    logic [31:0] status;
+    logic [31:0] fail_mask;
+
+    do_start_operation(32'h2, what);
+    do_wait_status_clear(32'h2, 400, what);
+    do_ahb_read(REG_STATUS, status);
+    if (status[2] !== 1'b1 || status[3] !== 1'b0)
+      fail($sformatf("%s: STATUS %08h after BIST, expected bist_done and no bist_fail", what, status));
+    do_ahb_read(REG_BIST_FAIL, fail_mask);
+    if (fail_mask[11:0] !== 12'h0)
+      fail($sformatf("%s: BIST_FAIL %03h with good macro models", what, fail_mask[11:0]));
+    do_end_operation();
+  endtask
+
+  task automatic do_wait_for_ops(longint count, int timeout = 5000);
+    longint target;
+
+    target = ops_delivered + count;
+    for (int i = 0; i < timeout; i++) begin
+      @(posedge clk);
+      if (ops_delivered >= target)
+        return;
+    end
+    fail($sformatf("%0d ops not delivered within %0d cycles", count, timeout));
+  endtask
+
+  // Stream of single windows, each presented once the previous one has drained
+  task automatic stepped_stream(logic [47:0] start, int windows, output longint worst, input string what);
+    longint unsigned key;
+    logic [47:0]     entry;
+
+    worst      = 0;
+    fetch_step = 1;
+    fetch_pause = 0;
+    redirect(start, 0, 0, window_base(start) + 48'(32 * windows));
+    for (int w = 0; w < windows; w++) begin
+      entry = (w == 0) ? start : model.head_pc;
+      do_wait_quiet(20);
+      key = program_image::key(0, entry);
+      if (!latency_of.exists(key)) begin
+        fail($sformatf("%s: no latency for the window at %s", what, hex48(entry)));
+      end else begin
+        $display("hit latency %0d cycles, window entry %s", latency_of[key], hex48(entry));
+        if (latency_of[key] > worst)
+          worst = latency_of[key];
+      end
+      @(posedge clk);
+      fetch_pause = 0;
+    end
+    fetch_step  = 0;
+    fetch_pause = 0;
+    do_wait_quiet();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Command server
+  //
+  // Test steps are executed by one process, so each step's code exists once in
+  // the compiled bench instead of once per call.
+  // -------------------------------------------------------------------------
+  typedef enum int {
+    COMMAND_AHB_WRITE,
+    COMMAND_AHB_READ,
+    COMMAND_AHB_EXPECT,
+    COMMAND_WAIT_STATUS_CLEAR,
+    COMMAND_WAIT_INJECT_CLEAR,
+    COMMAND_WAIT_QUIET,
+    COMMAND_CHECK_DRAINED,
+    COMMAND_RUN_STREAM,
+    COMMAND_EXPECT_COUNTERS,
+    COMMAND_INVALIDATE_ALL,
+    COMMAND_RUN_BIST,
+    COMMAND_WAIT_FOR_OPS,
+    COMMAND_COLD_THEN_WARM,
+    COMMAND_CONSUME_STORE_ARM
+  } command_kind_t;
+
+  command_kind_t command_kind;
+  bit            command_pending = 0;
+  logic [47:0]   command_pc;
+  logic [47:0]   command_limit;
+  bit            command_flag;
+  bit            command_fence;
+  longint        command_number;
+  longint        command_second;
+  logic [31:0]   command_mask;
+  logic [31:0]   command_data;
+  string         command_text;
+
+  task automatic command(command_kind_t kind);
+    command_kind    = kind;
+    command_pending = 1;
+    wait (!command_pending);
+  endtask
+
+  initial begin : command_server
+    forever begin
+      wait (command_pending);
+      case (command_kind)
+        COMMAND_AHB_WRITE:         do_ahb_write(command_pc[11:0], command_data, command_flag);
+        COMMAND_AHB_READ:          do_ahb_read(command_pc[11:0], command_data, command_flag);
+        COMMAND_AHB_EXPECT:        do_ahb_expect(command_pc[11:0], command_mask, command_data, command_text);
+        COMMAND_WAIT_STATUS_CLEAR: do_wait_status_clear(command_mask, int'(command_number), command_text);
+        COMMAND_WAIT_INJECT_CLEAR: do_wait_inject_clear(command_mask, int'(command_number), command_text);
+        COMMAND_WAIT_QUIET:        do_wait_quiet(int'(command_number), int'(command_second));
+        COMMAND_CHECK_DRAINED:     do_check_drained(command_text);
+        COMMAND_RUN_STREAM:        do_run_stream(command_pc, command_limit, command_flag, command_fence, command_text);
+        COMMAND_EXPECT_COUNTERS:   do_expect_counters(command_text, command_number, command_second);
+        COMMAND_INVALIDATE_ALL:    do_invalidate_all(command_text);
+        COMMAND_RUN_BIST:          do_run_bist(command_text);
+        COMMAND_WAIT_FOR_OPS:      do_wait_for_ops(command_number, int'(command_second));
+        COMMAND_COLD_THEN_WARM:    do_cold_then_warm(command_pc, int'(command_number), command_text);
+        COMMAND_CONSUME_STORE_ARM: do_consume_store_arm(command_text);
+        default:                   fail("unknown bench command");
+      endcase
+      command_pending = 0;
+    end
+  end
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 0);
+    command_pc   = 48'(address);
+    command_data = data;
+    command_flag = expect_error;
+    command(COMMAND_AHB_WRITE);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+    command_pc   = 48'(address);
+    command_flag = expect_error;
+    command(COMMAND_AHB_READ);
+    data = command_data;
+  endtask
+
+  task automatic ahb_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    command_pc   = 48'(address);
+    command_mask = mask;
+    command_data = expected;
+    command_text = what;
+    command(COMMAND_AHB_EXPECT);
+  endtask
+
+  task automatic wait_status_clear(logic [31:0] mask, int limit_reads, string what);
+    command_mask   = mask;
+    command_number = limit_reads;
+    command_text   = what;
+    command(COMMAND_WAIT_STATUS_CLEAR);
+  endtask
+
+  task automatic wait_inject_clear(logic [31:0] mask, int limit_reads, string what);
+    command_mask   = mask;
+    command_number = limit_reads;
+    command_text   = what;
+    command(COMMAND_WAIT_INJECT_CLEAR);
+  endtask
+
+  task automatic wait_quiet(int quiet = 40, int timeout = 40000);
+    command_number = quiet;
+    command_second = timeout;
+    command(COMMAND_WAIT_QUIET);
+  endtask
+
+  task automatic check_drained(string what);
+    command_text = what;
+    command(COMMAND_CHECK_DRAINED);
+  endtask
+
+  task automatic run_stream(logic [47:0] start, logic [47:0] limit, bit translated = 0, bit fence = 0,
+                            string what = "stream");
+    command_pc    = start;
+    command_limit = limit;
+    command_flag  = translated;
+    command_fence = fence;
+    command_text  = what;
+    command(COMMAND_RUN_STREAM);
+  endtask
+
+  task automatic expect_counters(string what, longint store_errors, longint queue_errors);
+    command_text   = what;
+    command_number = store_errors;
+    command_second = queue_errors;
+    command(COMMAND_EXPECT_COUNTERS);
+  endtask
+
+  task automatic invalidate_all(string what);
+    command_text = what;
+    command(COMMAND_INVALIDATE_ALL);
+  endtask
+
+  task automatic run_bist(string what);
+    command_text = what;
+    command(COMMAND_RUN_BIST);
+  endtask
+
+  task automatic wait_for_ops(longint count, int timeout = 5000);
+    command_number = count;
+    command_second = timeout;
+    command(COMMAND_WAIT_FOR_OPS);
+  endtask
+
+  task automatic consume_store_arm(string what);
+    command_text = what;
+    command(COMMAND_CONSUME_STORE_ARM);
+  endtask
+
+  task automatic cold_then_warm(logic [47:0] start, int windows, string what);
+    command_pc     = start;
+    command_number = windows;
+    command_text   = what;
+    command(COMMAND_COLD_THEN_WARM);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // workload: steady miss stream on new code, then an idle stretch
+  // -------------------------------------------------------------------------
+  task automatic test_workload();
+    logic [47:0] start;
+    logic [47:0] idle_start;
+    int          windows;
+    longint      first_cycle;
+    longint      first_ops;
+    longint      last_cycle;
+    longint      last_ops;
+
+    windows    = 2400;
+    start      = 48'h0000_1000_0000;
+    idle_start = 48'h0000_1800_0000;
+    fill_code(0, start, windows + 1, 0);
+    fill_code(0, idle_start, 64, 0);
+    credit_mode = CREDIT_IMMEDIATE;
+    redirect(start, 0, 0, start + 48'(32 * windows));
+
+    wait_for_ops(400);
+    first_cycle = cycle;
+    first_ops   = ops_delivered;
+    $display("FIGURE load_start_ns %0.1f", $realtime);
+    wait_for_ops(longint'(windows) * 8 - 1200, 20000);
+    last_cycle = cycle;
+    last_ops   = ops_delivered;
+    $display("FIGURE load_end_ns %0.1f", $realtime);
+    $display("full load: %0d ops in %0d cycles, %0.3f ops per cycle", last_ops - first_ops, last_cycle - first_cycle,
+             real'(last_ops - first_ops) / real'(last_cycle - first_cycle));
+    wait_quiet();
+    check_drained("full load");
+
+    // Rename stalled with the queue full
+    credit_mode = CREDIT_HOLD;
+    redirect(idle_start, 0, 0, idle_start + 48'(32 * 64));
+    cycles(200);
+    if (outstanding_ops() != RENAME_CREDITS)
+      fail($sformatf("idle: %0d ops outstanding with rename stalled, expected %0d", outstanding_ops(), RENAME_CREDITS));
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    cycles(600);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (outstanding_ops() != RENAME_CREDITS)
+      fail("idle: ops sent without credits");
+    credit_mode = CREDIT_IMMEDIATE;
+    wait_quiet();
+    check_drained("idle stream");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // hits: warm pass between two redirects, and hit latency
+  // -------------------------------------------------------------------------
+  task automatic test_hits();
+    logic [47:0] start;
+    logic [47:0] other;
+    int          windows;
+    longint      warm_redirect;
+    longint      worst;
+    longint      latency;
+    longint      stepped;
+    real         rate;
+    real         late_rate;
+    int          probes [8];
+    logic [47:0] mixed;
+    logic [47:0] varied;
+    logic [47:0] recent;
+
+    windows = 128;
+    start   = 48'h0000_2000_0000;
+    other   = 48'h0000_2800_0020;
+    mixed   = 48'h0000_2A00_0000;
+    varied  = 48'h0000_2B00_0000;
+    recent  = 48'h0000_2C00_0000;
+    fill_split_windows(0, start, windows);
+    fill_code(0, other, 4, 0);
+    credit_mode = CREDIT_IMMEDIATE;
+
+    run_stream(start, start + 48'(32 * windows), 0, 0, "cold pass");
+
+    // An armed store injection stays armed while no line is filled
+    ahb_write(REG_INJECT, 32'h0000_0002);
+    cycles(40);
+
+    measure_low  = start;
+    measure_high = start + 48'(32 * windows);
+    measure_ops  = 0;
+    measure_on   = 1;
+    redirect(start, 0, 0, start + 48'(32 * windows));
+    warm_redirect = redirect_cycle;
+    wait_quiet();
+    check_drained("warm pass");
+    measure_on = 0;
+    ahb_expect(REG_INJECT, 32'h2, 32'h2, "warm pass filled a line, so a revisited window missed");
+    rate = real'(measure_ops) / real'(measure_last_cycle - measure_first_cycle + 1);
+    $display("FIGURE hit_ops_per_cycle %0.3f", rate);
+    $display("FIGURE hit_stream_start_ns %0.1f", real'(measure_first_cycle) * period_ns);
+    $display("FIGURE hit_stream_end_ns %0.1f", real'(measure_last_cycle) * period_ns);
+    $display("warm pass: %0d ops in %0d cycles; refill after the redirect %0d cycles to the first op",
+             measure_ops, measure_last_cycle - measure_first_cycle + 1, measure_first_cycle - warm_redirect);
+    if (measure_ops != longint'(windows / 2) * 17)
+      fail($sformatf("warm pass delivered %0d ops, expected %0d", measure_ops, (windows / 2) * 17));
+
+    // Rename returning each credit two cycles after its op still takes four ops a cycle
+    credit_mode  = CREDIT_DELAYED;
+    credit_delay = 2;
+    measure_ops  = 0;
+    measure_on   = 1;
+    redirect(start, 0, 0, start + 48'(32 * windows));
+    wait_quiet();
+    check_drained("warm pass with late credits");
+    measure_on  = 0;
+    credit_mode = CREDIT_IMMEDIATE;
+    late_rate   = real'(measure_ops) / real'(measure_last_cycle - measure_first_cycle + 1);
+    $display("warm pass with credits returned two cycles late: %0.3f ops per cycle", late_rate);
+    if (late_rate < 4.0)
+      fail($sformatf("warm pass with credits returned two cycles late: %0.3f ops per cycle, expected 4", late_rate));
+    ahb_expect(REG_INJECT, 32'h2, 32'h2, "second warm pass filled a line, so a revisited window missed");
+
+    // The closing stream fills one line in a set that has free ways, and spends the injection
+    redirect(other, 0, 0, other + 48'd32);
+    wait_quiet();
+    wait_inject_clear(32'h2, 20, "closing stream");
+
+    // Latency of the first window after a redirect, and of windows presented one at a time
+    probes = '{0, 2, 17, 63, 64, 100, 101, 127};
+    worst  = 0;
+    foreach (probes[i]) begin
+      redirect(start + 48'(32 * probes[i]), 0, 0, start + 48'(32 * (probes[i] + 1)));
+      wait_quiet(20);
+      check_drained("latency probe");
+      latency = latency_of.exists(program_image::key(0, start + 48'(32 * probes[i]))) ?
+                latency_of[program_image::key(0, start + 48'(32 * probes[i]))] : 999;
+      $display("hit latency %0d cycles, window %0d after a redirect", latency, probes[i]);
+      if (latency > worst)
+        worst = latency;
+    end
+    stepped_stream(start + 48'(32 * 40), 12, stepped, "stepped hits");
+    if (stepped > worst)
+      worst = stepped;
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > 6)
+      fail($sformatf("hit latency %0d cycles, more than 6", worst));
+
+    // Mixed code with late credits and gaps: lines of every length meet in the aligner
+    fill_code(0, mixed, 65, 50, 2);
+    credit_mode       = CREDIT_RANDOM;
+    credit_percent    = 60;
+    fetch_gap_percent = 10;
+    cold_then_warm(mixed, 64, "mixed code");
+    credit_mode       = CREDIT_IMMEDIATE;
+    fetch_gap_percent = 0;
+    cold_then_warm(mixed + 48'd10, 40, "mixed code from an entry offset");
+
+    // Density changes from window to window, so line lengths vary in both lines of a window
+    for (int w = 0; w < 65; w++)
+      fill_code(0, varied + 48'(32 * w), 1, 25 * (w % 5));
+    credit_mode    = CREDIT_RANDOM;
+    credit_percent = 50;
+    cold_then_warm(varied, 64, "varied density");
+    credit_mode = CREDIT_DELAYED;
+    cold_then_warm(varied + 48'd6, 64, "varied density with late credits");
+    credit_mode = CREDIT_IMMEDIATE;
+
+    // The most recently used line of a set is never the fill victim
+    invalidate_all("before the replacement check");
+    fill_code(0, recent, 257, 0);
+    fill_code(0, recent + 48'h0010_0000, 65, 0);
+    run_stream(recent, recent + 48'(32 * 256), 0, 0, "four lines in every set");
+    run_stream(recent + 48'(32 * 64), recent + 48'(32 * 128), 0, 0, "one use in every set");
+    run_stream(recent + 48'h0010_0000, recent + 48'h0010_0000 + 48'(32 * 64), 0, 0, "one fill in every set");
+    ahb_write(REG_INJECT, 32'h0000_0002);
+    cycles(30);
+    run_stream(recent + 48'(32 * 64), recent + 48'(32 * 128), 0, 0, "most recently used lines");
+    ahb_expect(REG_INJECT, 32'h2, 32'h2, "a fill evicted the most recently used line of its set");
+    consume_store_arm("replacement check");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // compressed: RVC-dense, straddling and two-line windows, all RVC encodings
+  // -------------------------------------------------------------------------
+  function automatic void directed_rvc(ref logic [15:0] values [$]);
+    logic [15:0] special [$];
+
+    // every quadrant and funct3
+    for (int quadrant = 0; quadrant < 3; quadrant++) begin
+      for (int funct3 = 0; funct3 < 8; funct3++) begin
+        for (int i = 0; i < 12; i++)
+          values.push_back({3'(funct3), 11'(rng.word()), 2'(quadrant)});
+      end
+    end
+    // misc-alu minor opcodes, C.J/C.JR/C.JALR/C.MV/C.ADD groups
+    for (int minor = 0; minor < 8; minor++) begin
+      for (int i = 0; i < 4; i++) begin
+        values.push_back({3'b100, minor[2], 2'b11, 3'(rng.word()), minor[1:0], 3'(rng.word()), 2'b01});
+        values.push_back({3'b100, minor[2], minor[1:0], 8'(rng.word()), 2'b01});
+        values.push_back({3'b100, minor[0], 5'(rng.word()), (minor[1] ? 5'(rng.word()) : 5'd0), 2'b10});
+      end
+    end
+    // reserved encodings and HINTs
+    special = '{16'h0000, 16'h0004, 16'h0010, 16'h8000, 16'h9C41, 16'h9C61, 16'hBC41, 16'h2001, 16'h3FFD,
+                16'h6081, 16'h6101, 16'h6001, 16'h6005, 16'h4002, 16'h6002, 16'h8002, 16'h0001, 16'h0005,
+                16'h4001, 16'h4005, 16'h800A, 16'h900A, 16'h0006, 16'h0502, 16'h8001, 16'h8401, 16'h9002,
+                16'h9082, 16'h8082, 16'h1002, 16'h7101, 16'h717D, 16'h1FFD, 16'hFFFE, 16'hE002, 16'hA002,
+                16'h2002, 16'h3002, 16'h2000, 16'h6000, 16'hA000, 16'hE000, 16'h4000, 16'hC000, 16'h1081,
+                16'h8C01, 16'h9C01, 16'h8C21, 16'h9C21, 16'hA001, 16'hC001, 16'hE001, 16'h7FFD};
+    foreach (special[i])
+      values.push_back(special[i]);
+  endfunction
+
+  // An armed store injection is spent on a window that is never revisited
+  task automatic do_consume_store_arm(string what);
+    logic [47:0] scratch;
+
+    scratch = 48'h0000_F000_07E0 + 48'(scratch_windows) * 48'h800;
+    scratch_windows++;
+    fill_code(0, scratch, 1, 0);
+    redirect(scratch, 0, 0, scratch + 48'd32);
+    do_wait_quiet();
+    do_check_drained(what);
+    do_wait_inject_clear(32'h2, 20, what);
+  endtask
+
+  task automatic do_cold_then_warm(logic [47:0] start, int windows, string what);
+    logic [31:0] inject;
+
+    redirect(start, 0, 0, window_base(start) + 48'(32 * (windows + 1)));
+    do_wait_quiet();
+    do_check_drained({what, " cold"});
+    inject = {17'h0, 3'(rng.below(8)), 12'h002};
+    if (trace)
+      $display("TRACE %0d inject %08h", cycle, inject);
+    do_ahb_write(REG_INJECT, inject);
+    cycles(30);
+    redirect(start, 0, 0, window_base(start) + 48'(32 * windows));
+    do_wait_quiet();
+    do_check_drained({what, " warm"});
+    do_ahb_expect(REG_INJECT, 32'h2, 32'h2, {what, ": a revisited window missed"});
+    do_consume_store_arm(what);
+  endtask
+
+  task automatic test_compressed();
+    logic [47:0] dense;
+    logic [47:0] straddle;
+    logic [47:0] directed;
+    logic [47:0] random_halves;
+    logic [15:0] values [$];
+    int          directed_windows;
+
+    dense         = 48'h0000_3000_07C0;
+    straddle      = 48'h0000_3100_0000;
+    directed      = 48'h0000_3200_0000;
+    random_halves = 48'h0000_3300_0000;
+    fill_code(0, dense, 49, 85, 3);
+    fill_straddling(0, straddle, 41, 60, 2);
+    directed_rvc(values);
+    image.write_halfwords(0, directed, values);
+    directed_windows = (values.size() + 15) / 16;
+    fill_code(0, directed + 48'(2 * values.size()), 3, 50);
+    fill_code(0, random_halves, 41, 90, 30);
+    credit_mode       = CREDIT_RANDOM;
+    credit_percent    = 70;
+    fetch_gap_percent = 10;
+
+    cold_then_warm(dense, 48, "dense");
+    cold_then_warm(straddle, 40, "straddling");
+    cold_then_warm(random_halves, 40, "random halfwords");
+    cold_then_warm(directed, directed_windows, "every RVC encoding");
+
+    // Every entry offset, miss then hit, each with the following window
+    for (int offset = 0; offset < 16; offset++) begin
+      cold_then_warm(straddle + 48'(32 * (3 + offset) + 2 * offset), 2, $sformatf("straddling entry %0d", offset));
+      cold_then_warm(dense + 48'(32 * (5 + offset) + 2 * offset), 2, $sformatf("dense entry %0d", offset));
+    end
+
+    // Gaps in the fetch stream across straddles
+    fetch_gap_percent = 50;
+    credit_mode       = CREDIT_IMMEDIATE;
+    run_stream(straddle, straddle + 48'(32 * 40), 0, 0, "straddling with gaps");
+    run_stream(dense + 48'd6, dense + 48'(32 * 48), 0, 0, "dense with gaps");
+    fetch_gap_percent = 0;
+    expect_counters("compressed", 0, 0);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // errors: parity at every source, retry to op_flag, counters
+  // -------------------------------------------------------------------------
+  task automatic test_errors();
+    logic [47:0] aligned;
+    logic [47:0] straddle;
+    logic [47:0] warm;
+    logic [47:0] hard;
+    logic [47:0] store;
+    logic [47:0] queue;
+    logic [47:0] same_set;
+    logic [47:0] line_set;
+    longint      refetches;
+    longint      flags;
+    logic [47:0] marked_pc;
+
+    aligned  = 48'h0000_4000_0000;
+    straddle = 48'h0000_4100_0000;
+    warm     = 48'h0000_4200_0000;
+    hard     = 48'h0000_4300_0000;
+    store    = 48'h0000_4400_0000;
+    queue    = 48'h0000_4500_0000;
+    same_set = 48'h0000_4600_0020;
+    fill_code(0, aligned, 130, 0);
+    for (int w = 0; w < 4; w++)
+      fill_code(0, same_set + 48'(w * 'h800), 8, 0);
+    fill_straddling(0, straddle, 80, 50);
+    fill_code(0, warm, 40, 30);
+    fill_code(0, hard, 40, 0);
+    fill_code(0, store, 8, 0);
+    fill_code(0, queue, 40, 30);
+    credit_mode = CREDIT_IMMEDIATE;
+    $display("NOTE tag word parity cannot be injected from the ports; TAG_ERRORS is checked to stay 0");
+
+    // Fetch chunk on the port, every chunk position, cold windows
+    for (int chunk = 0; chunk < 8; chunk++)
+      corrupt_once[program_image::key(0, aligned + 48'(32 * (4 + 14 * chunk)))] = 8'(1 << chunk);
+    refetches = refetch_count;
+    run_stream(aligned, aligned + 48'(32 * 120), 0, 0, "fetch chunk");
+    if (refetch_count - refetches != 8)
+      fail($sformatf("fetch chunk: %0d refetches, expected 8", refetch_count - refetches));
+    expect_counters("fetch chunk", 0, 0);
+
+    // Straddling instruction: its second half in chunk 0 of the next window, first half in chunk 7
+    for (int w = 4; w < 70; w += 13)
+      corrupt_once[program_image::key(0, straddle + 48'(32 * w))] = 8'h01;
+    for (int w = 10; w < 70; w += 13)
+      corrupt_once[program_image::key(0, straddle + 48'(32 * w))] = 8'h80;
+    run_stream(straddle, straddle + 48'(32 * 76), 0, 0, "straddle chunk");
+
+    // Failing chunk ahead of the entry offset marks nothing
+    corrupt_once[program_image::key(0, aligned + 48'(32 * 125))] = 8'h03;
+    refetches = refetch_count;
+    run_stream(aligned + 48'(32 * 125 + 16), aligned + 48'(32 * 128), 0, 0, "chunk before entry");
+    if (refetch_count != refetches)
+      fail("failing chunk ahead of the entry offset raised a refetch");
+    expect_counters("straddle and entry", 0, 0);
+
+    // Failing chunk on a window that hits
+    run_stream(warm, warm + 48'(32 * 32), 0, 0, "warm cold pass");
+    corrupt_once[program_image::key(0, warm + 48'(32 * 9))] = 8'h20;
+    corrupt_once[program_image::key(0, warm + 48'(32 * 21))] = 8'h01;
+    refetches = refetch_count;
+    run_stream(warm, warm + 48'(32 * 32), 0, 0, "fetch chunk on hits");
+    if (refetch_count - refetches != 2)
+      fail($sformatf("fetch chunk on hits: %0d refetches, expected 2", refetch_count - refetches));
+
+    // Hard fault: the refetched op is marked again and delivered with op_flag
+    corrupt_always[program_image::key(0, hard + 48'(32 * 3))] = 8'h20;
+    refetches = refetch_count;
+    flags     = flag_count;
+    run_stream(hard, hard + 48'(32 * 8), 0, 0, "hard fault");
+    if (refetch_count - refetches != 1 || flag_count - flags != 1)
+      fail($sformatf("hard fault: %0d refetches and %0d flagged ops, expected 1 and 1", refetch_count - refetches,
+                     flag_count - flags));
+
+    // A redirect cancels the retry state: the next error is refetched again
+    refetches = refetch_count;
+    flags     = flag_count;
+    redirect(hard, 0, 0, hard + 48'(32 * 8));
+    while (refetch_count == refetches)
+      @(posedge clk);
+    redirect(hard + 48'(32 * 3 + 4 * 5), 0, 0, hard + 48'(32 * 8));
+    wait_quiet();
+    check_drained("retry cancelled by a redirect");
+    if (refetch_count - refetches != 2 || flag_count - flags != 1)
+      fail($sformatf("retry after a redirect: %0d refetches and %0d flagged ops, expected 2 and 1",
+                     refetch_count - refetches, flag_count - flags));
+    corrupt_always.delete();
+    expect_counters("hard fault", 0, 0);
+
+    // Fetch buffer injection over AHB
+    fetch_pause = 1;
+    redirect(hard + 48'(32 * 20), 0, 0, hard + 48'(32 * 24));
+    ahb_write(REG_INJECT, 32'h0000_0601);
+    cycles(40);
+    @(posedge clk);
+    fetch_inject_chunk   = 6;
+    fetch_inject_pending = 1;
+    refetches            = refetch_count;
+    fetch_pause          = 0;
+    wait_quiet();
+    check_drained("fetch buffer injection");
+    wait_inject_clear(32'h1, 20, "fetch injection");
+    if (refetch_count - refetches != 1)
+      fail($sformatf("fetch buffer injection: %0d refetches, expected 1", refetch_count - refetches));
+
+    // Op store injection: the line filled next carries a bad op, found on the next hit
+    ahb_write(REG_INJECT, 32'h0000_5002);
+    cycles(40);
+    run_stream(store, store + 48'd32, 0, 0, "store injection fill");
+    wait_inject_clear(32'h2, 20, "store injection");
+    marked_pc = store + 48'd20;
+    @(posedge clk);
+    model.force_mark(0, marked_pc);
+    refetches = refetch_count;
+    run_stream(store, store + 48'd32, 0, 0, "store injection hit");
+    if (refetch_count - refetches != 1 || refetch_count == 0)
+      fail("store injection raised no refetch on the hit");
+    run_stream(store, store + 48'd32, 0, 0, "refilled line");
+    expect_counters("store injection", 1, 0);
+
+    // Queue injection: an op written into a queue entry carries bad parity
+    credit_mode = CREDIT_HOLD;
+    ahb_write(REG_INJECT, 32'h0000_0004);
+    cycles(40);
+    @(posedge clk);
+    model.wildcard_marks = 1;
+    refetches            = refetch_count;
+    flags                = flag_count;
+    redirect(queue, 0, 0, queue + 48'(32 * 30));
+    cycles(80);
+    credit_mode = CREDIT_IMMEDIATE;
+    wait_quiet();
+    check_drained("queue injection");
+    wait_inject_clear(32'h4, 20, "queue injection");
+    if (model.wildcard_marks != 0 || refetch_count - refetches != 1)
+      fail($sformatf("queue injection: %0d refetches, expected 1", refetch_count - refetches));
+    @(posedge clk);
+    model.wildcard_marks = 0;
+    expect_counters("queue injection", 1, 1);
+
+    // A refetch from a line invalidates that line alone; the refetched window is not filled
+    invalidate_all("before the line invalidation check");
+    for (int bad = 0; bad < 4; bad++) begin
+      line_set = same_set + 48'(64 * bad);
+      for (int w = 0; w < 4; w++) begin
+        if (w == bad) begin
+          ahb_write(REG_INJECT, 32'h0000_5002);
+          cycles(40);
+        end
+        run_stream(line_set + 48'(w * 'h800), line_set + 48'(w * 'h800 + 32), 0, 0, "four lines of a set");
+        if (w == bad)
+          wait_inject_clear(32'h2, 20, "store injection");
+      end
+      ahb_write(REG_INJECT, 32'h0000_2002);
+      cycles(40);
+      if (bad % 2 == 1) begin
+        for (int w = 0; w < 4; w++) begin
+          if (w != bad)
+            run_stream(line_set + 48'(w * 'h800), line_set + 48'(w * 'h800 + 32), 0, 0, "other lines before");
+        end
+        ahb_expect(REG_INJECT, 32'h2, 32'h2, "four lines filled into an empty set do not all stay");
+      end
+      @(posedge clk);
+      model.force_mark(0, line_set + 48'(bad * 'h800 + 20));
+      corrupt_on_refetch = 1;
+      refetches          = refetch_count;
+      run_stream(line_set + 48'(bad * 'h800), line_set + 48'(bad * 'h800 + 32), 0, 0, "refetch from a line");
+      if (refetch_count - refetches != 1)
+        fail("hit on a line with a bad op raised no refetch");
+      for (int w = 0; w < 4; w++) begin
+        if (w != bad)
+          run_stream(line_set + 48'(w * 'h800), line_set + 48'(w * 'h800 + 32), 0, 0, "other lines after");
+      end
+      ahb_expect(REG_INJECT, 32'h2, 32'h2,
+                 $sformatf("a refetch from line %0d invalidated another line of its set", bad));
+      run_stream(line_set + 48'(bad * 'h800), line_set + 48'(bad * 'h800 + 32), 0, 0, "refetched line");
+      wait_inject_clear(32'h2, 20, "refetched line was not invalidated");
+      consume_store_arm("line invalidation check");
+    end
+    expect_counters("line invalidation", 5, 1);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // redirects: marked head, refetch collisions, credits, translation mode
+  // -------------------------------------------------------------------------
+  task automatic test_redirects();
+    logic [47:0] region;
+    logic [47:0] marked;
+    logic [47:0] other;
+    logic [47:0] translated;
+    logic [47:0] target;
+    longint      refetches;
+    longint      mark_cycle;
+
+    region     = 48'h0000_5000_0000;
+    marked     = 48'h0000_5100_0000;
+    other      = 48'h0000_5200_0000;
+    translated = 48'h0000_5300_0000;
+    fill_code(0, region, 260, 30, 2);
+    fill_code(1, region, 260, 30, 2);
+    fill_code(0, marked, 40, 0);
+    fill_code(0, other, 400, 25);
+    fill_code(0, translated, 20, 40);
+    fill_code(1, translated, 20, 40);
+    fill_code(0, translated + 48'h0001_0000, 40, 40);
+    fill_code(1, translated + 48'h0001_0000, 40, 40);
+
+    // Random redirects, credits returned late, gaps, informational redirect_pc
+    credit_mode        = CREDIT_RANDOM;
+    credit_percent     = 40;
+    fetch_gap_percent  = 15;
+    redirect_pc_random = 1;
+    for (int i = 0; i < 60; i++) begin
+      target = region + 48'(2 * rng.below(16 * 250));
+      redirect(target, rng.chance(30), rng.chance(10), window_base(target) + 48'(32 * (1 + rng.below(10))));
+      cycles(rng.below(40));
+    end
+    wait_quiet();
+    check_drained("random redirects");
+
+    // Back-to-back redirects
+    for (int i = 0; i < 8; i++)
+      redirect(region + 48'(64 * i + 6), 0, 0, region + 48'(64 * i + 256));
+    wait_quiet();
+    check_drained("back-to-back redirects");
+    redirect_pc_random = 0;
+    fetch_gap_percent  = 0;
+    credit_mode        = CREDIT_IMMEDIATE;
+
+    // Redirect against a marked op near or at the head, swept over the cycles after the bad window
+    for (int delay = 0; delay < 24; delay++) begin
+      corrupt_once[program_image::key(0, marked + 48'(32 * (1 + delay % 3)))] = 8'(1 << (delay % 8));
+      redirect(marked, 0, 0, marked + 48'(32 * 8));
+      mark_cycle = last_bad_accept_cycle;
+      while (last_bad_accept_cycle == mark_cycle)
+        @(posedge clk);
+      cycles(delay);
+      refetches = refetch_count;
+      redirect(other + 48'(32 * delay), 0, 0, other + 48'(32 * (delay + 3)));
+      wait_quiet();
+      check_drained("redirect against a marked op");
+      corrupt_once.delete();
+    end
+
+    // Redirect in the same cycle as refetch_valid, and in the cycles after it
+    for (int after = 0; after < 4; after++) begin
+      corrupt_once[program_image::key(0, marked + 48'(32 * 2))] = 8'h10;
+      refetches = refetch_count;
+      @(posedge clk);
+      collide_target      = other + 48'(32 * (40 + after));
+      collide_limit       = other + 48'(32 * (44 + after));
+      redirect(marked, 0, 0, marked + 48'(32 * 6));
+      redirect_on_refetch = (after == 0);
+      while (refetch_count == refetches)
+        @(posedge clk);
+      if (after > 0) begin
+        cycles(after - 1);
+        redirect(other + 48'(32 * (40 + after)), 0, 0, other + 48'(32 * (44 + after)));
+      end
+      wait_quiet();
+      check_drained("redirect against refetch");
+      if (after == 0 && refetch_cycle != redirect_cycle)
+        fail("redirect did not meet refetch_valid in its cycle");
+      redirect_on_refetch = 0;
+      corrupt_once.delete();
+    end
+
+    // Credits at zero: exactly RENAME_CREDITS ops go out, then a redirect drops the queued ones
+    wait_quiet();
+    credit_mode = CREDIT_HOLD;
+    redirect(other + 48'(32 * 100), 0, 0, other + 48'(32 * 200));
+    cycles(150);
+    if (outstanding_ops() != RENAME_CREDITS)
+      fail($sformatf("credits held: %0d ops outstanding, expected %0d", outstanding_ops(), RENAME_CREDITS));
+    redirect(other + 48'(32 * 220), 0, 0, other + 48'(32 * 240));
+    cycles(60);
+    if (outstanding_ops() != RENAME_CREDITS)
+      fail("ops sent with no credits across a redirect");
+    credit_mode = CREDIT_IMMEDIATE;
+    wait_quiet();
+    check_drained("credits returned after a redirect");
+
+    // Credits at the maximum: the block holds all of them and uses all of them
+    if (outstanding_ops() != 0)
+      fail("credits not all returned");
+    credit_mode = CREDIT_HOLD;
+    redirect(other + 48'(32 * 260), 0, 0, other + 48'(32 * 300));
+    cycles(150);
+    if (outstanding_ops() != RENAME_CREDITS)
+      fail($sformatf("credits at maximum: %0d ops sent, expected %0d", outstanding_ops(), RENAME_CREDITS));
+    credit_mode    = CREDIT_RANDOM;
+    credit_percent = 20;
+    cycles(100);
+    credit_mode = CREDIT_IMMEDIATE;
+    wait_quiet();
+    check_drained("credits at maximum");
+
+    // Translation mode: the same PCs untranslated and translated hold different code
+    run_stream(translated, translated + 48'(32 * 16), 0, 0, "untranslated fill");
+    run_stream(translated, translated + 48'(32 * 16), 1, 0, "translated after untranslated");
+    run_stream(translated, translated + 48'(32 * 16), 0, 0, "untranslated again");
+    run_stream(translated, translated + 48'(32 * 16), 1, 0, "translated again");
+    run_stream(translated + 48'd10, translated + 48'(32 * 16), 1, 1, "translated fenced");
+    run_stream(translated + 48'd10, translated + 48'(32 * 16), 0, 0, "untranslated after fence");
+
+    // Mode switch while the previous stream's fill of the same window is in flight
+    for (int delay = 0; delay < 32; delay++) begin
+      target = translated + 48'h0001_0000 + 48'(64 * (delay % 16)) + 48'(2 * (delay % 12));
+      redirect(target, delay / 16, 0, window_base(target) + 48'(32 * (1 + 3 * (delay % 2))));
+      cycles(delay % 16);
+      redirect(target, !(delay / 16), 0, window_base(target) + 48'd32);
+      wait_quiet();
+      check_drained("mode switch during a fill");
+    end
+
+    // Redirect in the first cycle after rst_n, then an error that checks refetch_pc
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    cycles(10);
+    corrupt_once[program_image::key(0, marked + 48'(32 * 2))] = 8'h40;
+    request_target     = marked + 48'd4;
+    request_translated = 0;
+    request_fence      = 0;
+    request_limit      = marked + 48'(32 * 6);
+    request_redirect   = 1;
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    refetches = refetch_count;
+    wait_quiet(40, 2000);
+    check_drained("redirect after reset");
+    if (refetch_count != 1)
+      fail($sformatf("redirect after reset: %0d refetches, expected 1", refetch_count));
+    expect_counters("after reset", 0, 0);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // resets: each reset alone in mid-traffic, and an access right after it
+  // -------------------------------------------------------------------------
+  task automatic test_resets();
+    logic [47:0] region;
+    logic [47:0] after;
+    logic [31:0] data;
+    bit          error;
+    real         release_time;
+
+    region = 48'h0000_6000_0000;
+    after  = 48'h0000_6100_0000;
+    fill_code(0, region, 300, 30);
+    fill_code(0, after, 40, 20);
+    credit_mode       = CREDIT_RANDOM;
+    credit_percent    = 60;
+    fetch_gap_percent = 10;
+
+    // Some history in the counters
+    corrupt_once[program_image::key(0, region + 48'(32 * 3))] = 8'h04;
+    run_stream(region, region + 48'(32 * 20), 0, 0, "before resets");
+    expect_counters("before resets", 0, 0);
+
+    // rst_n alone in mid-traffic, fabric registers alive, core registers ERROR
+    redirect(region + 48'(32 * 30), 0, 0, region + 48'(32 * 250));
+    cycles(150 + rng.below(20));
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    cycles(4);
+    ahb_read(REG_STATUS, data, 1);
+    ahb_write(REG_COMMAND, 32'h1, 1);
+    ahb_read(REG_FETCH_ERRORS, data, 1);
+    ahb_write(REG_INJECT, 32'h0000_3500);
+    ahb_expect(REG_INJECT, 32'h7707, 32'h0000_3500, "fabric register during rst_n");
+    ahb_write(REG_INJECT, 32'h0);
+    ahb_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL during rst_n");
+    cycles(5);
+
+    // A window and a redirect in the first cycle after release
+    @(posedge clk);
+    start_fetch(after + 48'd6, 0, after + 48'(32 * 30));
+    corrupt_once[program_image::key(0, after + 48'(32 * 4))] = 8'h08;
+    request_target     = after + 48'd6;
+    request_translated = 0;
+    request_fence      = 0;
+    request_limit      = after + 48'(32 * 30);
+    request_redirect   = 1;
+    #(period_ns / 4.0);
+    rst_n        = 1'b1;
+    release_time = $realtime;
+    @(posedge hclk);
+    ahb_read(REG_STATUS, data, 1);
+    while ($realtime < release_time + 5.0 * hclk_period_ns)
+      @(posedge hclk);
+    ahb_read(REG_STATUS, data, 0);
+    if (data[0] !== 1'b1)
+      fail($sformatf("STATUS %08h during the sweep after rst_n, expected invalidate_busy", data));
+    wait_quiet(40, 5000);
+    check_drained("stream after rst_n");
+    if (refetch_count != 1)
+      fail($sformatf("after rst_n: %0d refetches, expected 1", refetch_count));
+    expect_counters("after rst_n", 0, 0);
+
+    // hresetn alone in mid-traffic; write then read CONTROL in the first cycle after it
+    cache_disabled = 1;
+    ahb_write(REG_CONTROL, 32'h0);
+    ahb_write(REG_INJECT, 32'h0000_7700);
+    corrupt_once[program_image::key(0, region + 48'(32 * 60))] = 8'h02;
+    redirect(region + 48'(32 * 40), 0, 0, region + 48'(32 * 280));
+    cycles(60);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    ahb_idle();
+    repeat (6) begin
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0)
+        fail("hreadyout, hresp or hrdata not at 1, OKAY and 0 during hresetn");
+    end
+    hresetn = 1'b1;
+    hsel    = 1'b1;
+    htrans  = 2'b10;
+    haddr   = REG_CONTROL;
+    hwrite  = 1'b1;
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail("write in the first cycle after hresetn was not taken with no wait state");
+    hwdata         = 32'h0;
+    ahb_data_phase = 1;
+    ahb_idle();
+    ahb_wait_data(error);
+    if (error)
+      fail("write in the first cycle after hresetn got ERROR");
+    @(negedge hclk);
+    ahb_data_phase = 0;
+    ahb_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL written in the first cycle after hresetn");
+    ahb_expect(REG_INJECT, 32'h7707, 32'h0, "INJECT after hresetn");
+    ahb_write(REG_CONTROL, 32'h1);
+    cycles(20);
+    cache_disabled = 0;
+    wait_quiet();
+    check_drained("traffic across hresetn");
+    expect_counters("counters across hresetn", 0, 0);
+
+    // Short hresetn pulses, each followed by a core register read in the first cycle after it
+    for (int hold = 1; hold <= 3; hold++) begin
+      @(negedge hclk);
+      hresetn = 1'b0;
+      ahb_idle();
+      repeat (hold) @(negedge hclk);
+      hresetn = 1'b1;
+      hsel    = 1'b1;
+      htrans  = 2'b10;
+      haddr   = REG_FETCH_ERRORS;
+      hwrite  = 1'b0;
+      @(negedge hclk);
+      ahb_idle();
+      ahb_data_phase = 1;
+      ahb_wait_data(error);
+      @(negedge hclk);
+      ahb_data_phase = 0;
+      if (error)
+        fail($sformatf("core register read in the first cycle after a %0d-cycle hresetn got ERROR", hold));
+      ahb_read(REG_STATUS, data, 0);
+      ahb_write(REG_COMMAND, 32'h0, 0);
+      expect_counters($sformatf("counters after a %0d-cycle hresetn", hold), 0, 0);
+    end
+
+    // rst_n during the wait states of a core register read
+    redirect(region + 48'(32 * 200), 0, 0, region + 48'(32 * 260));
+    cycles(40);
+    fork
+      ahb_read(REG_FETCH_ERRORS, data, 1);
+      begin
+        wait (ahb_data_phase);
+        #0.6;
+        rst_n = 1'b0;
+      end
+    join
+    cycles(4);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    cycles(SWEEP_CYCLES + 10);
+    run_stream(region + 48'(32 * 200), region + 48'(32 * 230), 0, 0, "after a reset during wait states");
+
+    // rst_n again at a different phase, then AHB access to core registers once out of reset
+    redirect(region + 48'(32 * 100), 0, 0, region + 48'(32 * 200));
+    cycles(77);
+    #(period_ns * 0.7);
+    rst_n = 1'b0;
+    cycles(3);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    cycles(SWEEP_CYCLES + 30);
+    expect_counters("after the second rst_n", 0, 0);
+    run_stream(region + 48'(32 * 100), region + 48'(32 * 140), 0, 0, "after the second rst_n");
+    fetch_gap_percent = 0;
+    credit_mode       = CREDIT_IMMEDIATE;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // ahb: register map, snapshots, cache enable
+  // -------------------------------------------------------------------------
+  task automatic test_ahb();
+    logic [47:0] region;
+    logic [47:0] line;
+    logic [47:0] unfilled;
+    logic [47:0] disarmed;
+    logic [31:0] data;
+    logic [31:0] previous;
+    bit          error;
+    logic [11:0] unmapped [10];
+
+    region   = 48'h0000_7000_0000;
+    line     = 48'h0000_7100_0000;
+    unfilled = 48'h0000_7200_0000;
+    disarmed = 48'h0000_7300_0000;
+    fill_code(0, region, 200, 30);
+    fill_code(0, line, 4, 0);
+    fill_code(0, unfilled, 4, 0);
+    fill_code(0, disarmed, 4, 0);
+    credit_mode = CREDIT_IMMEDIATE;
+    wait_sweep();
+
+    // Reset values
+    ahb_expect(REG_CONTROL,      32'h0000_0001, 32'h1, "CONTROL reset");
+    ahb_expect(REG_COMMAND,      32'hFFFF_FFFF, 32'h0, "COMMAND reads 0");
+    ahb_expect(REG_INJECT,       32'h0000_7707, 32'h0, "INJECT reset");
+    ahb_expect(REG_STATUS,       32'h0000_000F, 32'h0, "STATUS reset");
+    ahb_expect(REG_BIST_FAIL,    32'h0000_0FFF, 32'h0, "BIST_FAIL reset");
+    ahb_expect(REG_FETCH_ERRORS, 32'hFFFF_FFFF, 32'h0, "FETCH_ERRORS reset");
+    ahb_expect(REG_STORE_ERRORS, 32'hFFFF_FFFF, 32'h0, "STORE_ERRORS reset");
+    ahb_expect(REG_QUEUE_ERRORS, 32'hFFFF_FFFF, 32'h0, "QUEUE_ERRORS reset");
+    ahb_expect(REG_TAG_ERRORS,   32'hFFFF_FFFF, 32'h0, "TAG_ERRORS reset");
+    ahb_expect(REG_REFETCHES,    32'hFFFF_FFFF, 32'h0, "REFETCHES reset");
+    ahb_expect(REG_FLAGGED_OPS,  32'hFFFF_FFFF, 32'h0, "FLAGGED_OPS reset");
+
+    // Unmapped offsets read 0 and ignore writes
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC, 12'h0F0};
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], 32'hFFFF_FFFF);
+      ahb_expect(unmapped[i], 32'hFFFF_FFFF, 32'h0, "unmapped offset");
+    end
+    ahb_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL after unmapped writes");
+    ahb_expect(REG_INJECT, 32'h7707, 32'h0, "INJECT after unmapped writes");
+
+    // Read-write fields, back to back and pipelined
+    ahb_write(REG_INJECT, 32'h0000_5300);
+    ahb_expect(REG_INJECT, 32'h0000_7707, 32'h0000_5300, "INJECT fields");
+    ahb_write_read(REG_INJECT, 32'h0000_2700, REG_INJECT, data);
+    if ((data & 32'h7707) != 32'h0000_2700)
+      fail($sformatf("INJECT read in the cycle after its write: %08h", data));
+    ahb_write(REG_INJECT, 32'h0);
+    ahb_write_read(REG_CONTROL, 32'h0, REG_CONTROL, data);
+    if (data[0] !== 1'b0)
+      fail("CONTROL read in the cycle after its write returned the old value");
+    ahb_write_read(REG_CONTROL, 32'h1, REG_CONTROL, data);
+    if (data[0] !== 1'b1)
+      fail("CONTROL read in the cycle after its write returned the old value");
+
+    // An arm bit written back to 0 cancels its injection
+    ahb_write(REG_INJECT, 32'h0000_2002);
+    ahb_write(REG_INJECT, 32'h0);
+    ahb_expect(REG_INJECT, 32'h7707, 32'h0, "INJECT after disarming");
+    cycles(40);
+    run_stream(disarmed, disarmed + 48'd32, 0, 0, "fill after a disarmed store injection");
+    run_stream(disarmed, disarmed + 48'd32, 0, 0, "hit after a disarmed store injection");
+    ahb_write(REG_INJECT, 32'h0000_0301);
+    ahb_write(REG_INJECT, 32'h0);
+    cycles(40);
+    run_stream(disarmed + 48'd64, disarmed + 48'd128, 0, 0, "window after a disarmed fetch injection");
+
+    // IDLE transfers and unselected transfers write nothing
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b00;
+    haddr  = REG_CONTROL;
+    hwrite = 1'b1;
+    @(negedge hclk);
+    hwdata = 32'h0;
+    hsel   = 1'b0;
+    htrans = 2'b10;
+    @(negedge hclk);
+    hwdata = 32'h0;
+    ahb_idle();
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail("IDLE or unselected transfer got a response");
+    @(negedge hclk);
+    ahb_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL after IDLE and unselected writes");
+
+    // Read-only registers keep their values
+    ahb_access(1'b1, REG_STATUS, 32'hFFFF_FFFF, data, error);
+    ahb_access(1'b1, REG_REFETCHES, 32'hFFFF_FFFF, data, error);
+    ahb_expect(REG_STATUS, 32'hF, 32'h0, "STATUS after a write");
+    ahb_expect(REG_REFETCHES, 32'hFFFF_FFFF, 32'(refetch_count), "REFETCHES after a write");
+
+    // Counter snapshots while errors arrive
+    for (int w = 4; w < 180; w += 9)
+      corrupt_once[program_image::key(0, region + 48'(32 * w))] = 8'(1 << (w % 8));
+    redirect(region, 0, 0, region + 48'(32 * 190));
+    previous = 0;
+    for (int i = 0; i < 12; i++) begin
+      longint low;
+      longint high;
+      low  = fetch_errors_certain;
+      ahb_read(REG_FETCH_ERRORS, data);
+      high = fetch_errors_certain + fetch_errors_uncertain + bad_windows.size();
+      if (data < previous || data < low || data > high)
+        fail($sformatf("FETCH_ERRORS snapshot %0d outside %0d to %0d", data, low, high));
+      previous = data;
+      ahb_read(REG_REFETCHES, data);
+    end
+    wait_quiet();
+    check_drained("snapshot traffic");
+    expect_counters("snapshots", 0, 0);
+
+    // Invalidate command
+    invalidate_all("invalidate command");
+    run_stream(region, region + 48'(32 * 20), 0, 0, "after invalidate");
+
+    // cache_enable = 0: a line with a bad op is never read, and nothing is filled
+    ahb_write(REG_INJECT, 32'h0000_3002);
+    cycles(30);
+    run_stream(line, line + 48'd32, 0, 0, "line with a bad op");
+    wait_inject_clear(32'h2, 20, "store injection");
+    cache_disabled = 1;
+    ahb_write(REG_CONTROL, 32'h0);
+    cycles(30);
+    run_stream(line, line + 48'd32, 0, 0, "cache disabled, no hit");
+    run_stream(region, region + 48'(32 * 40), 0, 0, "cache disabled traffic");
+    run_stream(region, region + 48'(32 * 40), 0, 0, "cache disabled traffic again");
+    ahb_write(REG_INJECT, 32'h0000_0002);
+    cycles(30);
+    run_stream(unfilled, unfilled + 48'd32, 0, 0, "cache disabled, no fill");
+    ahb_expect(REG_INJECT, 32'h2, 32'h2, "cache disabled but a line was filled");
+    ahb_write(REG_CONTROL, 32'h1);
+    cycles(30);
+    cache_disabled = 0;
+    consume_store_arm("injection left from the disabled cache");
+    @(posedge clk);
+    model.force_mark(0, line + 48'd12);
+    run_stream(line, line + 48'd32, 0, 0, "cache enabled again, bad op hit");
+    if (refetch_count == 0)
+      fail("line kept while the cache was disabled was not hit afterwards");
+    expect_counters("cache enable", 1, 0);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // bist: started in mid-traffic, with a straddle pending, with rename stalled
+  // -------------------------------------------------------------------------
+  task automatic test_bist();
+    logic [47:0] region;
+    logic [47:0] straddle;
+    logic [47:0] other;
+    logic [47:0] injected;
+
+    region   = 48'h0000_8000_0000;
+    straddle = 48'h0000_8100_0000;
+    other    = 48'h0000_8200_0000;
+    injected = 48'h0000_8300_0000;
+    fill_code(0, region, 400, 30);
+    fill_code(0, injected, 4, 0);
+    fill_straddling(0, straddle, 40, 50);
+    fill_code(0, other, 60, 30);
+    credit_mode    = CREDIT_RANDOM;
+    credit_percent = 70;
+
+    // Mid-traffic
+    run_stream(region, region + 48'(32 * 60), 0, 0, "warm region");
+    redirect(region, 0, 0, region + 48'(32 * 380));
+    cycles(100);
+    run_bist("BIST in mid-traffic");
+    wait_quiet();
+    check_drained("BIST in mid-traffic");
+
+    // Started while hits are in the lookup pipeline
+    for (int offset = 0; offset < 2; offset++) begin
+      run_stream(straddle, straddle + 48'(32 * 25), 0, 0, "warm region");
+      redirect(straddle, 0, 0, straddle + 48'(32 * 24));
+      cycles(4 + 5 * offset);
+      run_bist("BIST during hits");
+      wait_quiet();
+      check_drained("BIST during hits");
+    end
+
+    // The next window is not presented while the last instruction straddles
+    fetch_step = 1;
+    redirect(straddle + 48'd2, 0, 0, straddle + 48'(32 * 30));
+    cycles(30);
+    run_bist("BIST with a straddle pending");
+    cycles(10);
+    fetch_step  = 0;
+    fetch_pause = 0;
+    wait_quiet();
+    check_drained("straddle after BIST");
+
+    // Redirect while BIST runs
+    redirect(region + 48'(32 * 100), 0, 0, region + 48'(32 * 200));
+    cycles(50);
+    fork
+      run_bist("BIST with a redirect");
+      begin
+        cycles(120);
+        redirect(other, 0, 0, other + 48'(32 * 50));
+      end
+    join
+    wait_quiet();
+    check_drained("redirect during BIST");
+
+    // Rename stalled for a while: the drain waits for it
+    credit_mode = CREDIT_HOLD;
+    redirect(region + 48'(32 * 200), 0, 0, region + 48'(32 * 260));
+    cycles(80);
+    fork
+      run_bist("BIST with rename stalled");
+      begin
+        cycles(300);
+        credit_mode = CREDIT_IMMEDIATE;
+      end
+    join
+    wait_quiet();
+    check_drained("rename stalled during BIST");
+    run_stream(region, region + 48'(32 * 60), 0, 0, "after BIST");
+
+    // Operations started just after a store injection has been applied
+    ahb_write(REG_INJECT, 32'h0000_1002);
+    cycles(30);
+    run_stream(injected, injected + 48'd32, 0, 0, "injected fill before BIST");
+    run_bist("BIST after an injection");
+    ahb_write(REG_INJECT, 32'h0000_1002);
+    cycles(30);
+    run_stream(injected + 48'd64, injected + 48'd96, 0, 0, "injected fill before invalidate");
+    invalidate_all("invalidate after an injection");
+    run_stream(injected, injected + 48'd96, 0, 0, "after the injected lines were removed");
+    ahb_expect(REG_INJECT, 32'h7, 32'h0, "injections applied");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // fence: rewritten code after a fenced redirect and after the invalidate command
+  // -------------------------------------------------------------------------
+  task automatic rewrite_window(bit mode, logic [47:0] base, bit at_redirect);
+    logic [31:0] word;
+
+    for (int h = 0; h < 16; h += 2) begin
+      word = image.legal_word(rng);
+      if (at_redirect) begin
+        pending_write_mode.push_back(mode);
+        pending_write_pc.push_back(base + 48'(2 * h));
+        pending_write_value.push_back(word[15:0]);
+        pending_write_mode.push_back(mode);
+        pending_write_pc.push_back(base + 48'(2 * h + 2));
+        pending_write_value.push_back(word[31:16]);
+      end else begin
+        image.write_insn32(mode, base + 48'(2 * h), word);
+      end
+    end
+  endtask
+
+  task automatic test_fence();
+    logic [47:0] region;
+    logic [47:0] straddle;
+    logic [47:0] busy;
+
+    region   = 48'h0000_9000_0000;
+    straddle = 48'h0000_9100_0000;
+    busy     = 48'h0000_9200_0000;
+    fill_code(0, region, 40, 0);
+    fill_straddling(0, straddle, 40, 50);
+    fill_code(0, busy, 300, 30);
+    credit_mode = CREDIT_IMMEDIATE;
+
+    // Fenced redirect after code is rewritten
+    run_stream(region, region + 48'(32 * 32), 0, 0, "fence cold");
+    run_stream(region, region + 48'(32 * 32), 0, 0, "fence warm");
+    @(posedge clk);
+    rewrite_window(0, region + 48'(32 * 5), 1);
+    rewrite_window(0, region + 48'(32 * 6), 1);
+    run_stream(region, region + 48'(32 * 32), 0, 1, "fenced redirect");
+
+    // A second redirect during the sweep of a fenced one
+    redirect(region + 48'(32 * 10), 0, 1, region + 48'(32 * 30));
+    cycles(20);
+    run_stream(region + 48'(32 * 2), region + 48'(32 * 30), 0, 0, "redirect during sweep");
+
+    // Invalidate command after code is rewritten
+    run_stream(region, region + 48'(32 * 32), 0, 0, "invalidate warm");
+    wait_quiet();
+    rewrite_window(0, region + 48'(32 * 8), 0);
+    rewrite_window(0, region + 48'(32 * 20), 0);
+    invalidate_all("invalidate command");
+    run_stream(region, region + 48'(32 * 32), 0, 0, "after invalidate");
+
+    // Invalidate while hits are in the lookup pipeline
+    for (int offset = 0; offset < 8; offset++) begin
+      run_stream(straddle, straddle + 48'(32 * 25), 0, 0, "warm before invalidate");
+      redirect(straddle, 0, 0, straddle + 48'(32 * 24));
+      cycles(2 + 2 * offset);
+      invalidate_all("invalidate during hits");
+      wait_quiet();
+      check_drained("invalidate during hits");
+    end
+
+    // Invalidate while a straddling last instruction waits for its next window
+    fetch_step = 1;
+    redirect(straddle, 0, 0, straddle + 48'(32 * 30));
+    cycles(30);
+    invalidate_all("invalidate with a straddle pending");
+    cycles(10);
+    fetch_step  = 0;
+    fetch_pause = 0;
+    wait_quiet();
+    check_drained("straddle after invalidate");
+
+    // Fenced redirect with a straddle pending, and invalidate in mid-traffic
+    fetch_step = 1;
+    redirect(straddle + 48'd2, 0, 0, straddle + 48'(32 * 30));
+    cycles(30);
+    fetch_step  = 0;
+    fetch_pause = 0;
+    run_stream(straddle + 48'd4, straddle + 48'(32 * 30), 0, 1, "fenced redirect with a straddle pending");
+    redirect(busy, 0, 0, busy + 48'(32 * 280));
+    cycles(120);
+    invalidate_all("invalidate in mid-traffic");
+    wait_quiet();
+    check_drained("invalidate in mid-traffic");
+
+    // Rewritten code seen after a fenced redirect into the translated mode
+    fill_code(1, region, 32, 20);
+    run_stream(region, region + 48'(32 * 32), 1, 0, "translated warm");
+    @(posedge clk);
+    rewrite_window(1, region + 48'(32 * 3), 1);
+    run_stream(region, region + 48'(32 * 32), 1, 1, "translated fenced");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // random: mixed traffic, redirects, faults, commands
+  // -------------------------------------------------------------------------
+  task automatic test_random();
+    logic [47:0] regions [6];
+    logic [47:0] target;
+    logic [47:0] base;
+    int          region;
+    int          iterations;
+
+    for (int r = 0; r < 6; r++) begin
+      regions[r] = 48'h0000_A000_0000 + 48'(r) * 48'h0000_0100_0E00 + 48'(rng.below(64) * 32);
+      fill_code(0, regions[r], 130, 10 + 15 * r, r == 5 ? 8 : 1);
+      fill_code(1, regions[r], 130, 20, 1);
+    end
+    iterations = 70;
+    for (int i = 0; i < iterations; i++) begin
+      region = rng.below(6);
+      target = regions[region] + 48'(2 * rng.below(16 * 110));
+      base   = window_base(target);
+      credit_mode       = rng.below(3) == 0 ? CREDIT_RANDOM : CREDIT_IMMEDIATE;
+      credit_percent    = 20 + rng.below(80);
+      fetch_gap_percent = rng.chance(30) ? rng.below(40) : 0;
+      redirect_pc_random = rng.chance(50);
+      if (rng.chance(15))
+        corrupt_once[program_image::key(0, base + 48'(32 * rng.below(6)))] = 8'(1 << rng.below(8));
+      if (rng.chance(5))
+        corrupt_always[program_image::key(0, base + 48'(32 * rng.below(4)))] = 8'(1 << rng.below(8));
+      if (rng.chance(10)) begin
+        @(posedge clk);
+        rewrite_window(0, base + 48'(32 * rng.below(8)), 1);
+        redirect(target, 0, 1, base + 48'(32 * (2 + rng.below(12))));
+      end else begin
+        redirect(target, rng.chance(20), rng.chance(5), base + 48'(32 * (1 + rng.below(14))));
+        if (rng.chance(10)) begin
+          collide_target      = target;
+          collide_limit       = base + 48'(32 * 6);
+          redirect_on_refetch = 1;
+        end
+      end
+      case (rng.below(16))
+        0: invalidate_all("random invalidate");
+        1: begin
+          credit_mode = CREDIT_HOLD;
+          cycles(rng.below(60));
+          credit_mode = CREDIT_IMMEDIATE;
+        end
+        2: begin
+          cycles(rng.below(40));
+          #(period_ns * real'(rng.below(100)) / 100.0);
+          rst_n = 1'b0;
+          cycles(1 + rng.below(5));
+          #(period_ns / 4.0);
+          rst_n = 1'b1;
+          repeat (6) @(posedge hclk);
+          cycles(rng.below(80));
+          if (fetch_idle() || rng.chance(50))
+            redirect(target, 0, 0, base + 48'(32 * (1 + rng.below(8))));
+        end
+        3: begin
+          cycles(rng.below(40));
+          fabric_reset(2 + rng.below(4));
+        end
+        default: cycles(rng.below(50));
+      endcase
+      if (i == iterations / 2)
+        run_bist("random BIST");
+      if (rng.chance(40)) begin
+        wait_quiet();
+        check_drained("random stream");
+        corrupt_always.delete();
+        redirect_on_refetch = 0;
+      end
+    end
+    credit_mode       = CREDIT_IMMEDIATE;
+    fetch_gap_percent = 0;
+    corrupt_always.delete();
+    redirect_on_refetch = 0;
+    wait_quiet();
+    check_drained("random end");
+    expect_counters("random", -1, 0);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Main
+  // -------------------------------------------------------------------------
+  initial begin
+    rst_n        = 1'b0;
+    hresetn      = 1'b0;
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    scan_in      = 16'h0;
+    hwdata       = 32'h0;
+    redirect_pc  = '0;
+    fetch_pc     = '0;
+    fetch_data   = '0;
+    fetch_parity = '0;
+    drive_idle_inputs();
+    ahb_idle();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    rng         = new(longint'(seed) * 1000 + 17);
+    traffic_rng = new(longint'(seed) * 7919 + 3);
+    image       = new(longint'(seed));
+    model       = new(image);
+    $display("BENCH test=%s seed=%0d period_ns=%0.4f", test_name, seed, period_ns);
+
+    // Both resets act for some cycles before anything is judged
+    repeat (4) @(negedge hclk);
+    hresetn = 1'b1;
+    cycles(6);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+
+    // A core register answers either way until the fifth hclk cycle after rst_n rises
+    repeat (6) @(posedge hclk);
+
+    tests_start = 1;
+    wait (tests_done);
+    cycles(10);
+    finish_bench();
+  end
+
+  // One process per test keeps each coroutine small
+  initial begin : process_workload
+    wait (tests_start);
+    if (test_name == "workload") begin
+      test_workload();
+      tests_done = 1;
+    end
+  end
+
+  initial begin : process_hits
+    wait (tests_start);
+    if (test_name == "hits") begin
+      test_hits();
+      tests_done = 1;
+    end
+  end
+
+  initial begin : process_compressed
+    wait (tests_start);
+    if (test_name == "compressed") begin
+      test_compressed();
+      tests_done = 1;
+    end
+  end
+
+  initial begin : process_errors
+    wait (tests_start);
+    if (test_name == "errors") begin
+      test_errors();
+      tests_done = 1;
+    end
+  end
+
+  initial begin : process_redirects
+    wait (tests_start);
+    if (test_name == "redirects") begin
+      test_redirects();
+      tests_done = 1;
+    end
+  end
+
+  initial begin : process_resets
+    wait (tests_start);
+    if (test_name == "resets") begin
+      test_resets();
+      tests_done = 1;
+    end
+  end
+
+  initial begin : process_ahb
+    wait (tests_start);
+    if (test_name == "ahb") begin
+      test_ahb();
+      tests_done = 1;
+    end
+  end
+
+  initial begin : process_bist
+    wait (tests_start);
+    if (test_name == "bist") begin
+      test_bist();
+      tests_done = 1;
+    end
+  end
+
+  initial begin : process_fence
+    wait (tests_start);
+    if (test_name == "fence") begin
+      test_fence();
+      tests_done = 1;
+    end
+  end
+
+  initial begin : process_random
+    wait (tests_start);
+    if (test_name == "random") begin
+      test_random();
+      tests_done = 1;
+    end
+  end
+
+  initial begin : process_unknown
+    wait (tests_start);
+    if (!(test_name inside {"workload", "hits", "compressed", "errors", "redirects", "resets", "ahb", "bist",
+                            "fence", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      tests_done = 1;
+    end
+  end
+
+  // Run-time limit
+  initial begin
+    #(60us);
+    fail("watchdog: run time limit reached");
+    finish_bench();
+  end
+
+endmodule
