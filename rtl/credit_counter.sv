@@ -21,15 +21,14 @@ module credit_counter #(
   logic [WIDTH-1:0] after_spend [5];
   logic [WIDTH-1:0] after_refund;
   logic [WIDTH-1:0] count_next;
+  logic [4:1]       count_at_least;
+  logic [4:0]       return_is;
 
   // Credits usable this cycle
-  // The registered return is spent in the cycle it is counted, so the loop through rename is three cycles.
-  // The thresholds are formed from the count and the decoded return without the sum, because they
-  // start the head load decision.
+  // The registered return is spent in the cycle it is counted, so the loop through rename is three
+  // cycles. The thresholds are formed from the count and the decoded return without the sum, because
+  // they start the head load decision.
   assign available = count + WIDTH'(return_q);
-
-  logic [4:1] count_at_least;
-  logic [4:0] return_is;
 
   for (genvar i = 0; i <= 4; i++) begin : decode
     assign return_is[i] = return_q == 3'(i);

@@ -34,6 +34,9 @@ module error_control (
   logic        queue_error;
   logic [7:0]  invalidate_line;
   logic [4:0]  advance;
+  logic [5:0]  low_sum;
+  logic [42:0] upper_plus_one;
+  logic [47:0] head_pc_next;
   logic [47:0] head_pc;
 
   // Refetch decision
@@ -92,10 +95,6 @@ module error_control (
 
   // The advance (at most 16) carries at most once out of bits 4:0. The upper increment is formed from
   // the flops alone and selected by that carry.
-  logic [5:0]  low_sum;
-  logic [42:0] upper_plus_one;
-  logic [47:0] head_pc_next;
-
   assign low_sum        = {1'b0, head_pc[4:0]} + {1'b0, advance};
   assign upper_plus_one = head_pc[47:5] + 43'd1;
   assign head_pc_next   = {low_sum[5] ? upper_plus_one : head_pc[47:5], low_sum[4:0]};

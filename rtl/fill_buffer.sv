@@ -83,7 +83,8 @@ module fill_buffer
   assign start_b       = group_take & group_b & ~has_b;
   assign complete      = group_take & group_last;
   // A window with a failing fetch chunk is never filled, even where no instruction overlaps it
-  assign keep          = cache_enable & ~discard_pending & ~window_bad & ~window_marked & ~|(group_mark & group_valid);
+  assign keep          = cache_enable & ~discard_pending & ~window_bad & ~window_marked
+                       & ~|(group_mark & group_valid);
   assign current_a     = collecting ? slot_a : allocate_pointer;
   assign current_b     = has_b ? slot_b : allocate_pointer;
   assign current_has_b = has_b | start_b;

@@ -266,7 +266,7 @@ module line_aligner
         partial = taken;
       end else if (c > 1) begin
         for (int i = 1; i <= 4; i++) begin
-          partial = partial + 3'(through[LINES-1][i] & ~through[shift-1][i]);
+          partial = partial + {2'b00, through[LINES-1][i] & ~through[shift-1][i]};
         end
       end
 
@@ -306,7 +306,8 @@ module line_aligner
           through_next[c][k] = held_next[c][k] ? at_least(remaining_next[c][k]) : '0;
         end else begin
           joined_next[c][k]  = joined_next[c][k-1] & held_next[c][k] & continues_next[c][k];
-          through_next[c][k] = plus(through_next[c][k-1], joined_next[c][k] ? at_least(remaining_next[c][k]) : '0);
+          through_next[c][k] = plus(through_next[c][k-1],
+                                    joined_next[c][k] ? at_least(remaining_next[c][k]) : '0);
         end
       end
     end

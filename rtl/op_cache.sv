@@ -83,6 +83,7 @@ module op_cache
   logic array_busy;
   logic decoder_busy;
   logic resolve_miss;
+  logic buffered_window;
   logic bist_busy;
   logic bist_start;
   logic flush;
@@ -97,7 +98,7 @@ module op_cache
     end else begin
       fetch_awake   <= fetch_busy_next;
       lookup_awake  <= fetch_busy_next | lookup_busy | array_busy | decoder_busy | bist_busy;
-      decoder_awake <= decoder_busy | resolve_miss;
+      decoder_awake <= decoder_busy | resolve_miss | buffered_window;
     end
   end
 
@@ -185,7 +186,6 @@ module op_cache
   logic [1:0]          resolve_index;
   logic                resolve_hit;
   logic [5:0]          resolve_match;
-  logic                buffered_window;
   logic                window_valid;
   logic [255:0]        window_data;
   logic [7:0]          window_bad;

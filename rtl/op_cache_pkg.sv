@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// op_cache_pkg.sv  Tag word layout and shared widths
+// op_cache_pkg.sv  Tag word layout and common widths
 // ---------------------------------------------------------------------------
 package op_cache_pkg;
 

@@ -128,6 +128,8 @@ module op_queue #(
   // ---------------------------------------------------------------------------
   // Credits
   // ---------------------------------------------------------------------------
+  // Head ops masked from op_valid by a redirect were spent but never sent, so their credits are
+  // refunded in the cycle after the redirect.
   assign head_count = 3'(head_valid[0]) + 3'(head_valid[1]) + 3'(head_valid[2]) + 3'(head_valid[3]);
 
   credit_counter #(

@@ -99,8 +99,15 @@ module tag_lookup
   assign sweep_next   = sweep_start | (sweep_active & (sweep_set != 6'd63));
   assign lookup_block = sweep_active | bist_active;
 
-  // A decoder stopped at a straddle keeps its window through the sweep or BIST, but not its fill
-  assign discard_fill = (bist_hold | command_pending) & decoder_waiting & drained;
+  // A decoder stopped at a straddle keeps its window through the sweep or BIST, but not its fill.
+  // The flag is registered; the window cannot complete while the decoder waits.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      discard_fill <= 1'b0;
+    end else begin
+      discard_fill <= (bist_hold | command_pending) & decoder_waiting & drained;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -597,6 +597,30 @@ package op_cache_model;
       end
     endfunction
 
+    // Every window holds seven 4-byte and two 2-byte instructions, so its lines have 8 and 1 ops
+    function void fill_nine(bit mode, logic [47:0] start, int windows, bench_random rng);
+      logic [47:0] pc;
+      int          first;
+      int          second;
+
+      for (int w = 0; w < windows; w++) begin
+        pc     = start + 48'(32 * w);
+        first  = rng.below(9);
+        second = rng.below(8);
+        if (second >= first)
+          second++;
+        for (int i = 0; i < 9; i++) begin
+          if (i == first || i == second) begin
+            write_half(mode, pc, random_code::legal16_half(rng));
+            pc = pc + 48'd2;
+          end else begin
+            write_insn32(mode, pc, random_code::legal32_word(rng));
+            pc = pc + 48'd4;
+          end
+        end
+      end
+    endfunction
+
     // Every window ends with a 4-byte instruction at halfword 15
     function void fill_straddling(bit mode, logic [47:0] start, int windows, bench_random rng,
                                   int unsigned compressed_percent, int unsigned illegal_percent);
@@ -616,6 +640,33 @@ package op_cache_model;
           write_half(mode, pc, random_code::legal16_half(rng));
           pc = pc + 48'd2;
         end
+      end
+    endfunction
+
+    // Window w holds w mod 8 four-byte instructions ahead of its straddling last one, so the last
+    // instruction's number in the window takes every value from 7 to 14
+    function void fill_straddling_sizes(bit mode, logic [47:0] start, int windows, bench_random rng);
+      logic [47:0] pc;
+      int          long_left;
+      int          short_left;
+
+      write_half(mode, start, random_code::legal16_half(rng));
+      for (int w = 0; w < windows; w++) begin
+        pc         = start + 48'(32 * w + 2);
+        long_left  = w % 8;
+        short_left = 14 - 2 * long_left;
+        while (long_left + short_left > 0) begin
+          if (long_left > 0 && (short_left == 0 || rng.below(long_left + short_left) < long_left)) begin
+            write_insn32(mode, pc, random_code::legal32_word(rng));
+            pc = pc + 48'd4;
+            long_left--;
+          end else begin
+            write_half(mode, pc, random_code::legal16_half(rng));
+            pc = pc + 48'd2;
+            short_left--;
+          end
+        end
+        write_insn32(mode, pc, random_code::legal32_word(rng));
       end
     endfunction
 

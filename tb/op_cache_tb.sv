@@ -208,6 +208,7 @@ module op_cache_tb;
   int              reset_low_cycles            = 0;
   bit              redirect_pc_random          = 0;
   longint          last_bad_accept_cycle       = -1000;
+  longint          redirects_with_ops          = 0;
   longint unsigned bad_windows [$];
   longint          fetch_errors_certain        = 0;
   longint          fetch_errors_uncertain      = 0;
@@ -424,6 +425,8 @@ module op_cache_tb;
         for (int i = 0; i < credit_delay; i++)
           recent += credit_pipe[i];
         give = (credits_owed - recent > 4) ? 4 : credits_owed - recent;
+        if (give < 0)
+          give = 0;
       end
       CREDIT_RANDOM:    give = traffic_rng.chance(credit_percent) ? int'(traffic_rng.below(most + 1)) : 0;
       default:          give = 0;
@@ -608,6 +611,7 @@ module op_cache_tb;
       redirect_translated = request_translated;
       redirect_pc         = redirect_pc_random ? 48'({traffic_rng.word(), traffic_rng.word()}) : request_target;
       redirect_cycle      = cycle;
+      redirects_with_ops += (op_valid != 4'h0);
       sweep_checked       = request_fence && !operation_active && cycle > sweep_busy_until;
       if (request_fence)
         sweep_busy_until = cycle + 2 + SWEEP_CYCLES;
@@ -1201,6 +1205,9 @@ module op_cache_tb;
     $display("FIGURE load_end_ns %0.1f", $realtime);
     $display("full load: %0d ops in %0d cycles, %0.3f ops per cycle", last_ops - first_ops, last_cycle - first_cycle,
              real'(last_ops - first_ops) / real'(last_cycle - first_cycle));
+    if (last_ops - first_ops < 4 * (last_cycle - first_cycle))
+      fail($sformatf("full load: %0d ops in %0d cycles, the decoder does not issue four a cycle",
+                     last_ops - first_ops, last_cycle - first_cycle));
     wait_quiet();
     check_drained("full load");
 
@@ -1238,6 +1245,8 @@ module op_cache_tb;
     logic [47:0] mixed;
     logic [47:0] varied;
     logic [47:0] recent;
+    logic [47:0] nine;
+    real         nine_rate;
 
     windows = 128;
     start   = 48'h0000_2000_0000;
@@ -1245,6 +1254,7 @@ module op_cache_tb;
     mixed   = 48'h0000_2A00_0000;
     varied  = 48'h0000_2B00_0000;
     recent  = 48'h0000_2C00_0000;
+    nine    = 48'h0000_2D00_0000;
     fill_split_windows(0, start, windows);
     fill_code(0, other, 4, 0);
     credit_mode = CREDIT_IMMEDIATE;
@@ -1335,18 +1345,46 @@ module op_cache_tb;
     cold_then_warm(varied + 48'd6, 64, "varied density with late credits");
     credit_mode = CREDIT_IMMEDIATE;
 
-    // The most recently used line of a set is never the fill victim
+    // The most recently used line of a set outlives the next two fills of the set
     invalidate_all("before the replacement check");
     fill_code(0, recent, 257, 0);
     fill_code(0, recent + 48'h0010_0000, 65, 0);
+    fill_code(0, recent + 48'h0020_0000, 65, 0);
     run_stream(recent, recent + 48'(32 * 256), 0, 0, "four lines in every set");
+    ahb_write(REG_INJECT, 32'h0000_0002);
+    cycles(30);
+    run_stream(recent, recent + 48'(32 * 256), 0, 0, "four lines in every set again");
+    ahb_expect(REG_INJECT, 32'h2, 32'h2, "four fills into an empty set did not take four ways");
+    ahb_write(REG_INJECT, 32'h0);
+    cycles(30);
     run_stream(recent + 48'(32 * 64), recent + 48'(32 * 128), 0, 0, "one use in every set");
     run_stream(recent + 48'h0010_0000, recent + 48'h0010_0000 + 48'(32 * 64), 0, 0, "one fill in every set");
+    run_stream(recent + 48'h0020_0000, recent + 48'h0020_0000 + 48'(32 * 64), 0, 0, "second fill in every set");
     ahb_write(REG_INJECT, 32'h0000_0002);
     cycles(30);
     run_stream(recent + 48'(32 * 64), recent + 48'(32 * 128), 0, 0, "most recently used lines");
-    ahb_expect(REG_INJECT, 32'h2, 32'h2, "a fill evicted the most recently used line of its set");
+    ahb_expect(REG_INJECT, 32'h2, 32'h2, "one of two fills evicted the most recently used line of its set");
     consume_store_arm("replacement check");
+
+    // Lines of 8 and 1 ops in every window still give four ops a cycle
+    image.fill_nine(0, nine, 65, rng);
+    run_stream(nine, nine + 48'(32 * 64), 0, 0, "lines of 8 and 1 cold");
+    ahb_write(REG_INJECT, 32'h0000_0002);
+    cycles(30);
+    measure_low  = nine;
+    measure_high = nine + 48'(32 * 64);
+    measure_ops  = 0;
+    measure_on   = 1;
+    run_stream(nine, nine + 48'(32 * 64), 0, 0, "lines of 8 and 1 warm");
+    measure_on = 0;
+    nine_rate  = real'(measure_ops) / real'(measure_last_cycle - measure_first_cycle + 1);
+    $display("warm pass on lines of 8 and 1: %0d ops, %0.3f ops per cycle", measure_ops, nine_rate);
+    if (measure_ops != 64 * 9)
+      fail($sformatf("warm pass on lines of 8 and 1 delivered %0d ops, expected %0d", measure_ops, 64 * 9));
+    if (nine_rate < 4.0)
+      fail($sformatf("warm pass on lines of 8 and 1: %0.3f ops per cycle, expected 4", nine_rate));
+    ahb_expect(REG_INJECT, 32'h2, 32'h2, "a window of lines of 8 and 1 missed on its warm pass");
+    consume_store_arm("lines of 8 and 1");
   endtask
 
   // -------------------------------------------------------------------------
@@ -1417,6 +1455,8 @@ module op_cache_tb;
     logic [47:0] straddle;
     logic [47:0] directed;
     logic [47:0] random_halves;
+    logic [47:0] duplicate;
+    logic [47:0] alone;
     logic [15:0] values [$];
     int          directed_windows;
 
@@ -1424,6 +1464,8 @@ module op_cache_tb;
     straddle      = 48'h0000_3100_0000;
     directed      = 48'h0000_3200_0000;
     random_halves = 48'h0000_3300_0000;
+    duplicate     = 48'h0000_3400_0000;
+    alone         = 48'h0000_3500_0000;
     fill_code(0, dense, 49, 85, 3);
     fill_straddling(0, straddle, 41, 60, 2);
     directed_rvc(values);
@@ -1431,6 +1473,8 @@ module op_cache_tb;
     directed_windows = (values.size() + 15) / 16;
     fill_code(0, directed + 48'(2 * values.size()), 3, 50);
     fill_code(0, random_halves, 41, 90, 30);
+    fill_code(0, duplicate, 2, 100);
+    image.fill_straddling_sizes(0, alone, 33, rng);
     credit_mode       = CREDIT_RANDOM;
     credit_percent    = 70;
     fetch_gap_percent = 10;
@@ -1452,6 +1496,41 @@ module op_cache_tb;
     run_stream(straddle, straddle + 48'(32 * 40), 0, 0, "straddling with gaps");
     run_stream(dense + 48'd6, dense + 48'(32 * 48), 0, 0, "dense with gaps");
     fetch_gap_percent = 0;
+
+    // A straddling last instruction whose next window is not yet presented issues alone, so it
+    // lands at every position of its line
+    fetch_step  = 1;
+    fetch_pause = 0;
+    redirect(alone, 0, 0, alone + 48'(32 * 32));
+    for (int w = 0; w < 32; w++) begin
+      wait_quiet(20);
+      @(posedge clk);
+      fetch_pause = 0;
+    end
+    fetch_step  = 0;
+    fetch_pause = 0;
+    wait_quiet();
+    check_drained("straddling instruction issued alone");
+    ahb_write(REG_INJECT, 32'h0000_0002);
+    cycles(30);
+    run_stream(alone, alone + 48'(32 * 32), 0, 0, "lines with an instruction issued alone");
+    ahb_expect(REG_INJECT, 32'h2, 32'h2, "a window decoded one window at a time missed on its warm pass");
+    consume_store_arm("instruction issued alone");
+
+    // Line B of a window entered at halfword 0 is already cached, with a bad op, from an entry at
+    // halfword 8. The window's fill must rewrite that way: a second copy in another way would leave
+    // the bad one in the lower way, which the lookup reads.
+    invalidate_all("before the duplicate line check");
+    ahb_write(REG_INJECT, 32'h0000_3002);
+    cycles(30);
+    run_stream(duplicate + 48'd16, duplicate + 48'd32, 0, 0, "line from halfword 8");
+    wait_inject_clear(32'h2, 20, "line from halfword 8");
+    run_stream(duplicate, duplicate + 48'd32, 0, 0, "window from halfword 0 with line B cached");
+    ahb_write(REG_INJECT, 32'h0000_0002);
+    cycles(30);
+    run_stream(duplicate, duplicate + 48'd32, 0, 0, "window from halfword 0 again");
+    ahb_expect(REG_INJECT, 32'h2, 32'h2, "window from halfword 0 missed after its fill");
+    consume_store_arm("duplicate line");
     expect_counters("compressed", 0, 0);
   endtask
 
@@ -1467,8 +1546,12 @@ module op_cache_tb;
     logic [47:0] queue;
     logic [47:0] same_set;
     logic [47:0] line_set;
+    logic [47:0] stall;
+    logic [47:0] chain;
+    logic [47:0] faults;
     longint      refetches;
     longint      flags;
+    longint      fence_cycle;
     logic [47:0] marked_pc;
 
     aligned  = 48'h0000_4000_0000;
@@ -1478,6 +1561,9 @@ module op_cache_tb;
     store    = 48'h0000_4400_0000;
     queue    = 48'h0000_4500_0000;
     same_set = 48'h0000_4600_0020;
+    stall    = 48'h0000_4700_0000;
+    chain    = 48'h0000_4800_0000;
+    faults   = 48'h0000_4900_0000;
     fill_code(0, aligned, 130, 0);
     for (int w = 0; w < 4; w++)
       fill_code(0, same_set + 48'(w * 'h800), 8, 0);
@@ -1486,6 +1572,10 @@ module op_cache_tb;
     fill_code(0, hard, 40, 0);
     fill_code(0, store, 8, 0);
     fill_code(0, queue, 40, 30);
+    fill_code(0, stall, 6, 0);
+    for (int k = 0; k < 4; k++)
+      fill_code(0, chain + 48'(k * 'h1000), 5, 0);
+    fill_code(0, faults, 73, 0);
     credit_mode = CREDIT_IMMEDIATE;
     $display("NOTE tag word parity cannot be injected from the ports; TAG_ERRORS is checked to stay 0");
 
@@ -1562,6 +1652,36 @@ module op_cache_tb;
     if (refetch_count - refetches != 1)
       fail($sformatf("fetch buffer injection: %0d refetches, expected 1", refetch_count - refetches));
 
+    // A fetch injection spent on a window that a redirect drops as a fenced redirect's sweep starts;
+    // armed again during the sweep, it goes to the first window after the sweep
+    ahb_write(REG_INJECT, 32'h0000_0101);
+    cycles(40);
+    redirect(hard + 48'(32 * 26), 0, 1, hard + 48'(32 * 28));
+    fence_cycle        = redirect_cycle;
+    request_target     = hard + 48'(32 * 30);
+    request_translated = 0;
+    request_fence      = 0;
+    request_limit      = hard + 48'(32 * 34);
+    request_redirect   = 1;
+    while (request_redirect)
+      @(posedge clk);
+    fetch_pause = 1;
+    if (redirect_cycle != fence_cycle + 1)
+      fail($sformatf("redirect %0d cycles after the fenced one, expected 1", redirect_cycle - fence_cycle));
+    wait_inject_clear(32'h1, 20, "fetch injection on a dropped window");
+    ahb_write(REG_INJECT, 32'h0000_0301);
+    cycles(80);
+    @(posedge clk);
+    fetch_inject_chunk   = 3;
+    fetch_inject_pending = 1;
+    refetches            = refetch_count;
+    fetch_pause          = 0;
+    wait_quiet();
+    check_drained("fetch injection after a sweep");
+    wait_inject_clear(32'h1, 20, "fetch injection after a sweep");
+    if (refetch_count - refetches != 1)
+      fail($sformatf("fetch injection armed during a sweep: %0d refetches, expected 1", refetch_count - refetches));
+
     // Op store injection: the line filled next carries a bad op, found on the next hit
     ahb_write(REG_INJECT, 32'h0000_5002);
     cycles(40);
@@ -1576,6 +1696,28 @@ module op_cache_tb;
       fail("store injection raised no refetch on the hit");
     run_stream(store, store + 48'd32, 0, 0, "refilled line");
     expect_counters("store injection", 1, 0);
+
+    // A bad op read from a line waits at the queue input while rename is stalled; it counts once
+    run_stream(stall, stall + 48'(32 * 5), 0, 0, "lines ahead of the bad one");
+    ahb_write(REG_INJECT, 32'h0000_2002);
+    cycles(40);
+    run_stream(stall + 48'(32 * 5), stall + 48'(32 * 6), 0, 0, "bad line behind a full queue");
+    wait_inject_clear(32'h2, 20, "store injection behind a full queue");
+    @(posedge clk);
+    model.force_mark(0, stall + 48'(32 * 5 + 8));
+    credit_mode = CREDIT_HOLD;
+    refetches   = refetch_count;
+    redirect(stall, 0, 0, stall + 48'(32 * 6));
+    cycles(150);
+    if (outstanding_ops() != RENAME_CREDITS || refetch_count != refetches)
+      fail($sformatf("bad line behind a full queue: %0d ops sent and %0d refetches with rename stalled",
+                     outstanding_ops(), refetch_count - refetches));
+    credit_mode = CREDIT_IMMEDIATE;
+    wait_quiet();
+    check_drained("bad line behind a full queue");
+    if (refetch_count - refetches != 1)
+      fail($sformatf("bad line behind a full queue: %0d refetches, expected 1", refetch_count - refetches));
+    expect_counters("store injection behind a full queue", 2, 0);
 
     // Queue injection: an op written into a queue entry carries bad parity
     credit_mode = CREDIT_HOLD;
@@ -1595,7 +1737,7 @@ module op_cache_tb;
       fail($sformatf("queue injection: %0d refetches, expected 1", refetch_count - refetches));
     @(posedge clk);
     model.wildcard_marks = 0;
-    expect_counters("queue injection", 1, 1);
+    expect_counters("queue injection", 2, 1);
 
     // A refetch from a line invalidates that line alone; the refetched window is not filled
     invalidate_all("before the line invalidation check");
@@ -1636,7 +1778,51 @@ module op_cache_tb;
       wait_inject_clear(32'h2, 20, "refetched line was not invalidated");
       consume_store_arm("line invalidation check");
     end
-    expect_counters("line invalidation", 5, 1);
+    expect_counters("line invalidation", 6, 1);
+
+    // Whichever line register holds the bad op's line, the refetch invalidates that line alone
+    for (int k = 0; k < 4; k++) begin
+      line_set = chain + 48'(k * 'h1000);
+      invalidate_all("before the line register check");
+      if (k > 0)
+        run_stream(line_set, line_set + 48'(32 * k), 0, 0, "lines ahead of the bad one");
+      run_stream(line_set + 48'(32 * (k + 1)), line_set + 48'(32 * 5), 0, 0, "lines behind the bad one");
+      ahb_write(REG_INJECT, 32'h0000_3002);
+      cycles(40);
+      run_stream(line_set + 48'(32 * k), line_set + 48'(32 * (k + 1)), 0, 0, "bad line");
+      wait_inject_clear(32'h2, 20, "store injection");
+      @(posedge clk);
+      model.force_mark(0, line_set + 48'(32 * k + 12));
+      corrupt_on_refetch = 1;
+      refetches          = refetch_count;
+      run_stream(line_set, line_set + 48'(32 * 5), 0, 0, "refetch from a line register");
+      if (refetch_count - refetches != 1)
+        fail($sformatf("bad op in the line of window %0d of a stream raised %0d refetches", k,
+                       refetch_count - refetches));
+      ahb_write(REG_INJECT, 32'h0000_0002);
+      cycles(40);
+      for (int w = 0; w < 5; w++) begin
+        if (w != k)
+          run_stream(line_set + 48'(32 * w), line_set + 48'(32 * (w + 1)), 0, 0, "other lines of the stream");
+      end
+      ahb_expect(REG_INJECT, 32'h2, 32'h2,
+                 $sformatf("a refetch from the line of window %0d of a stream invalidated another line", k));
+      run_stream(line_set + 48'(32 * k), line_set + 48'(32 * (k + 1)), 0, 0, "line of the refetched op");
+      wait_inject_clear(32'h2, 20, "line of the refetched op was not invalidated");
+    end
+    expect_counters("line registers", 10, 1);
+
+    // Hard faults in 72 windows take every counter that they touch past 64
+    for (int w = 0; w < 72; w++)
+      corrupt_always[program_image::key(0, faults + 48'(32 * w))] = 8'(1 << (w % 8));
+    refetches = refetch_count;
+    flags     = flag_count;
+    run_stream(faults, faults + 48'(32 * 72), 0, 0, "hard faults");
+    corrupt_always.delete();
+    if (refetch_count - refetches != 72 || flag_count - flags != 72)
+      fail($sformatf("hard faults in 72 windows: %0d refetches and %0d flagged ops", refetch_count - refetches,
+                     flag_count - flags));
+    expect_counters("hard faults", 10, 1);
   endtask
 
   // -------------------------------------------------------------------------
@@ -1647,19 +1833,23 @@ module op_cache_tb;
     logic [47:0] marked;
     logic [47:0] other;
     logic [47:0] translated;
+    logic [47:0] credit;
     logic [47:0] target;
     longint      refetches;
     longint      mark_cycle;
+    real         rate;
 
     region     = 48'h0000_5000_0000;
     marked     = 48'h0000_5100_0000;
     other      = 48'h0000_5200_0000;
     translated = 48'h0000_5300_0000;
+    credit     = 48'h0000_5400_0000;
     fill_code(0, region, 260, 30, 2);
     fill_code(1, region, 260, 30, 2);
     fill_code(0, marked, 40, 0);
     fill_code(0, other, 400, 25);
     fill_code(0, translated, 20, 40);
+    fill_code(0, credit, 41, 0);
     fill_code(1, translated, 20, 40);
     fill_code(0, translated + 48'h0001_0000, 40, 40);
     fill_code(1, translated + 48'h0001_0000, 40, 40);
@@ -1753,6 +1943,46 @@ module op_cache_tb;
     credit_mode = CREDIT_IMMEDIATE;
     wait_quiet();
     check_drained("credits at maximum");
+
+    // Redirects into a hit stream: rename discards the old stream's ops, those on the pins in the
+    // redirect cycle included, and returns a credit for each
+    run_stream(credit, credit + 48'(32 * 40), 0, 0, "credit region cold");
+    redirects_with_ops = 0;
+    for (int i = 0; i < 40; i++) begin
+      credit_mode  = (i % 4 == 3) ? CREDIT_DELAYED : CREDIT_IMMEDIATE;
+      credit_delay = 1 + i % 3;
+      redirect(credit + 48'(32 * (i % 16) + 4 * (i % 8)), 0, 0, credit + 48'(32 * 40));
+      if (i % 5 != 4)
+        wait_for_ops(4 + i % 11, 500);
+    end
+    credit_mode = CREDIT_IMMEDIATE;
+    wait_quiet();
+    check_drained("redirects into a hit stream");
+    if (redirects_with_ops < 24)
+      fail($sformatf("only %0d of 40 redirects met ops on the pins", redirects_with_ops));
+
+    // Every credit is back: exactly RENAME_CREDITS ops go out with rename stalled
+    credit_mode = CREDIT_HOLD;
+    redirect(credit, 0, 0, credit + 48'(32 * 40));
+    cycles(100);
+    if (outstanding_ops() != RENAME_CREDITS)
+      fail($sformatf("after redirects into a hit stream: %0d ops sent with rename stalled, expected %0d",
+                     outstanding_ops(), RENAME_CREDITS));
+    credit_mode = CREDIT_IMMEDIATE;
+    wait_quiet();
+    check_drained("credits held after redirects");
+
+    // And four ops a cycle again
+    measure_low  = credit;
+    measure_high = credit + 48'(32 * 40);
+    measure_ops  = 0;
+    measure_on   = 1;
+    run_stream(credit, credit + 48'(32 * 40), 0, 0, "hit stream after redirects");
+    measure_on = 0;
+    rate       = real'(measure_ops) / real'(measure_last_cycle - measure_first_cycle + 1);
+    $display("hit stream after %0d redirects with ops on the pins: %0.3f ops per cycle", redirects_with_ops, rate);
+    if (rate < 4.0)
+      fail($sformatf("hit stream after redirects: %0.3f ops per cycle, expected 4", rate));
 
     // Translation mode: the same PCs untranslated and translated hold different code
     run_stream(translated, translated + 48'(32 * 16), 0, 0, "untranslated fill");
@@ -1919,6 +2149,50 @@ module op_cache_tb;
       ahb_write(REG_COMMAND, 32'h0, 0);
       expect_counters($sformatf("counters after a %0d-cycle hresetn", hold), 0, 0);
     end
+
+    // hresetn in the wait states of a core register read: the read in the first cycle after it
+    // returns its own register, not the snapshot taken for the interrupted one
+    if (refetch_count == 0)
+      fail("no refetch before the interrupted reads, so REFETCHES and STATUS cannot be told apart");
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int hold = 1; hold <= 2; hold++) begin
+        logic [11:0] first_address;
+        logic [11:0] second_address;
+        logic [31:0] expected;
+
+        first_address  = (hold == 1) ? REG_REFETCHES : REG_STATUS;
+        second_address = (hold == 1) ? REG_STATUS : REG_REFETCHES;
+        expected       = (hold == 1) ? 32'h0 : 32'(refetch_count);
+        @(negedge hclk);
+        hsel   = 1'b1;
+        htrans = 2'b10;
+        haddr  = first_address;
+        hwrite = 1'b0;
+        @(negedge hclk);
+        ahb_idle();
+        ahb_data_phase = 1;
+        repeat (phase) @(negedge hclk);
+        hresetn        = 1'b0;
+        ahb_data_phase = 0;
+        repeat (hold) @(negedge hclk);
+        hresetn = 1'b1;
+        hsel    = 1'b1;
+        htrans  = 2'b10;
+        haddr   = second_address;
+        hwrite  = 1'b0;
+        @(negedge hclk);
+        ahb_idle();
+        ahb_data_phase = 1;
+        ahb_wait_data(error);
+        data = hrdata;
+        @(negedge hclk);
+        ahb_data_phase = 0;
+        if (error || data !== expected)
+          fail($sformatf("read of %03h after a %0d-cycle hresetn %0d cycles into a read of %03h: %s %08h, expected %08h",
+                         second_address, hold, phase, first_address, error ? "ERROR" : "OKAY", data, expected));
+      end
+    end
+    expect_counters("counters after interrupted reads", 0, 0);
 
     // rst_n during the wait states of a core register read
     redirect(region + 48'(32 * 200), 0, 0, region + 48'(32 * 260));
