@@ -8,12 +8,14 @@ op_cache design review
 The architecture and each later change to it were reviewed by working
 concrete cases through them. The faults found are listed below, each with its
 failing case, its severity, the fix now in the specification, and the bench
-run (``+test=NAME``) or flow run that covers it. No run has been made yet, so
-every cover is planned.
+run (``+test=NAME``) or flow run that covers it. DR-13 to DR-17 come from the
+review of the first set of fixes. The status is the result of the named run on
+the current design. A row marked planned names a run that has not been made
+yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 35 9 29 14 6
+   :widths: 7 33 9 27 16 8
 
    * - ID
      - Failing case
@@ -28,16 +30,17 @@ every cover is planned.
      - serious
      - A window takes up to two lines in one set, the second keyed by the
        first line's end offset and found by the same tag read.
-     - ``compressed``
-     - planned
+     - ``compressed`` (dense code, every RVC encoding), ``hits`` (warm pass
+       of two-line windows)
+     - passes
    * - DR-2
      - Sending ops 0 to 3 and then 4 to 7 of a line gave under four ops a
        cycle on a six-op line (loop head at byte 8) or a 13-op window.
      - serious
      - A lookup can start every cycle, and the aligner takes the next four
        ops across the line registers.
-     - ``hits``
-     - planned
+     - ``hits`` (mixed and varied line lengths, entry offsets)
+     - passes
    * - DR-3
      - A run of 4,096 hit cycles needs about eight passes over the 256 lines,
        each after a redirect and a refill of six cycles or more, so the
@@ -45,8 +48,8 @@ every cover is planned.
      - moderate
      - ``hit_ops_per_cycle`` is counted over a warm pass of at least 128
        windows between two redirects, and the refill is printed apart.
-     - ``hits``, goal ``bench_hit_ops_per_cycle``
-     - planned
+     - ``hits``, goal ``bench_hit_ops_per_cycle`` (4.000)
+     - passes
    * - DR-4
      - After a 32-bit instruction at 0x101E the next window comes as 0x1020.
        Taking ``fetch_pc[4:1]`` as its entry offset decoded the upper half
@@ -54,8 +57,9 @@ every cover is planned.
      - serious
      - ``fetch_pc`` is the target only for a stream's first window. The
        block keeps the entry offset (0 or 1) of every later window.
-     - ``compressed``
-     - planned
+     - ``compressed`` (straddles at every window edge and entry offset),
+       ``errors`` (chunk errors across a straddle)
+     - passes
    * - DR-5
      - A redirect in the first cycle after ``rst_n`` is lost while the core
        domain is still in reset, so the head PC stayed 0 and a later
@@ -63,8 +67,9 @@ every cover is planned.
      - serious
      - The head PC loads ``fetch_pc`` of the first window accepted after a
        reset, redirect or refetch.
-     - ``resets``
-     - planned
+     - ``redirects`` and ``resets`` (redirect in the first cycle after
+       ``rst_n``, then a parity error that checks ``refetch_pc``)
+     - passes
    * - DR-6
      - A BIST started with windows in flight let a hit read a March word
        through the wrapper multiplexers. Solid words pass even parity, so
@@ -72,16 +77,17 @@ every cover is planned.
      - serious
      - The BIST holds ``fetch_ready`` low and starts only after the front of
        the block has drained.
-     - ``bist``
-     - planned
+     - ``bist`` (in mid-traffic, during hits, with rename stalled)
+     - passes
    * - DR-7
      - After code is rewritten and FENCE.I runs, or satp changes, lookups
        still hit the old lines and deliver stale ops.
      - serious
      - ``redirect_fence`` with a redirect runs the sweep before the new
        stream. An AHB-Lite command does the same.
-     - ``fence``, ``ahb``
-     - planned
+     - ``fence`` (rewritten code behind a fenced redirect and behind the
+       invalidate command), ``ahb`` (invalidate command)
+     - passes
    * - DR-8
      - With a release synchronizer on ``hresetn``, a write in the first
        ``hclk`` cycle after reset got OKAY while the logic was still in
@@ -89,15 +95,18 @@ every cover is planned.
      - moderate
      - ``hresetn`` is a synchronous reset without a synchronizer. During a
        fabric reset the core domain follows the registers' reset values.
-     - ``resets``, ``ahb``
-     - planned
+     - ``resets`` (``hresetn`` alone in mid-traffic, write then read in the
+       first cycle after it), ``ahb``
+     - passes
    * - DR-9
      - A fill landing in the cycle of a hit's read enabled the victim's two
        data macros beside the hit's two.
      - serious
-     - A fill lands only in a cycle with no data-macro read.
-     - Enable assertion in every run, power runs
-     - planned
+     - No data read is issued in a fill cycle, so a fill never meets a
+       read.
+     - RTL enable assertions in every bench run. Power runs count the
+       enables.
+     - passes in the bench, power runs planned
    * - DR-10
      - Two macro rows need 93.6 um, above the 88 um of the northern two
        thirds, and tag macros at the channel mouths blocked the west-to-east
@@ -105,8 +114,8 @@ every cover is planned.
      - moderate
      - The rows take about 97 um with halos, and the tag macros stand in
        the west column.
-     - Floorplan flow run and floorplan check
-     - planned
+     - Placement flow run and the floorplan check
+     - passes
    * - DR-11
      - IR counted every macro as enabled every cycle (24.8 mW), about 19 mW
        above what the full-load miss stream enables.
@@ -118,10 +127,11 @@ every cover is planned.
      - The queue moves the count by only about 2,800 cells over its range,
        and no per-unit estimate showed where else to act.
      - moderate
-     - Per-unit estimates are given. If the count is off the target at either
-       end of the range, the planned size is corrected.
-     - First synthesis run
-     - planned
+     - Per-unit estimates are given, and replaced by the synthesized count
+       of each unit. If the count is off the target at either end of the
+       range, the planned size is corrected.
+     - Synthesis of the units and the flow's synthesis run
+     - done
    * - DR-A
      - ``redirect_valid`` and ``refetch_valid`` high in one cycle had no
        defined winner, so the block and the fetch unit could start different
@@ -129,8 +139,9 @@ every cover is planned.
      - moderate
      - The fetch unit follows the redirect, and the block cancels the
        refetch and clears the retry state.
-     - ``redirects``
-     - planned
+     - ``redirects`` (redirect in the cycle of ``refetch_valid`` and in each
+       of the three cycles after it), ``random``
+     - passes
    * - DR-13
      - A trap or return that switches between untranslated and translated
        fetch needs no fence. Lines tagged by PC alone then gave one program
@@ -138,8 +149,10 @@ every cover is planned.
      - serious
      - ``redirect_translated`` qualifies every redirect, and the tag word
        holds the mode. A lookup hits only in the current mode.
-     - ``redirects``, ``random``
-     - planned
+     - ``redirects`` (mode switches on one PC range, also while the other
+       mode's fill is in flight), ``fence`` (fenced redirect into the
+       translated mode), ``random``
+     - passes
    * - DR-14
      - A BIST start or invalidate command hung when a miss window's last
        instruction straddled and the next window could no longer be
@@ -147,8 +160,9 @@ every cover is planned.
      - serious
      - A decoder waiting only for the next window's first halfword counts as
        drained. Its window stays, and its fill is discarded.
-     - ``bist``, ``ahb``
-     - planned
+     - ``bist`` (BIST with a straddle pending), ``fence`` (invalidate and
+       fenced redirect with a straddle pending)
+     - passes
    * - DR-15
      - No rule said whether rename returns credits for ops that it discards
        after a redirect, so the counter could leak credits until the block
@@ -157,15 +171,20 @@ every cover is planned.
      - Rename returns one credit for every op sent, the discarded ones and
        those on the pins in the redirect cycle included. Only ``rst_n``
        restarts the counter.
-     - ``redirects``, ``random``
-     - planned
+     - ``redirects`` (40 redirects into a hit stream, then the credits held
+       and the rate checked, and credits at zero across a redirect),
+       ``random``
+     - passes
    * - DR-16
      - With two line registers, windows of lines of 8 and 1 ops gave 3.6 ops
-       a cycle.
+       a cycle. Three registers still gave 3.86, because a line holds its
+       register from its data read, two cycles before the aligner can take
+       from it, and an eight-op line that starts in mid-group spans three
+       groups.
      - moderate
-     - Three line registers feed the aligner.
-     - ``hits``, ``compressed``
-     - planned
+     - Four line registers feed the aligner.
+     - ``hits`` (warm pass on windows of 8 and 1 ops, 4.00 ops a cycle)
+     - passes
    * - DR-17
      - A window entered at byte 16 and later at byte 0 left the line that
        starts at halfword 8 in two ways. A lookup then hit both and enabled
@@ -173,5 +192,6 @@ every cover is planned.
      - serious
      - A fill overwrites the way that already holds the same PC tag, entry
        offset and mode.
-     - ``compressed``, enable assertion in every run
-     - planned
+     - ``compressed`` (window whose line B is already cached with a bad op
+       from a later entry), RTL enable assertions in every bench run
+     - passes

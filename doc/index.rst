@@ -20,8 +20,9 @@ The documents of the block are listed below.
      - Design, units and pipeline, memories, clocks and resets, floorplan,
        clock gating and scan, power grid, sizes and timing budgets
    * - `Interface <interface.rst>`_
-     - Ports, op format, handshakes cycle by cycle, register map, resets and
-       the outcome wherever requests meet on one resource
+     - Ports, op format, handshakes cycle by cycle, register map, counters,
+       parity injection, invalidation and BIST, resets and the outcome
+       wherever requests meet on one resource
    * - `Integration notes <integration.rst>`_
      - Pin order, clocks, reset sequencing, rename and fetch unit
        obligations, power and IR share, hand-off views

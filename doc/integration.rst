@@ -6,10 +6,11 @@ op_cache integration notes
 ====================
 
 The block is a 2:1 rectangle, long edge south, placed so that its south edge
-abuts the instruction cache and rename. Its outline is estimated at about
-264 x 132 um and is fixed at RTL freeze from the first synthesis. All wide
-interfaces are on the south edge (681 pins). AHB-Lite, clocks, reset and scan
-are on the north edge (124 pins).
+abuts the instruction cache and rename. The first flow run gave a core of
+276.5 x 138.2 um inside a die of 285.1 x 142.6 um. The outline is fixed at RTL
+freeze. All wide interfaces are on the south edge (681 pins). AHB-Lite,
+clocks, reset and scan are on the north edge (124 pins), over its western
+sixth.
 
 The south pins follow the neighbours' port order. The groups are listed
 below from west to east. Within every bus, bit 0 is the westmost pin.
@@ -123,12 +124,14 @@ fabric. The chip applies them as follows.
   and released in step with ``hclk``.
 * The two resets need no order. Each domain can be reset alone, and the
   other goes on working.
-* After ``rst_n`` rises, the core domain leaves reset 2 or 3 cycles later,
-  sweeps every tag invalid for 64 cycles, and then raises ``fetch_ready``,
-  about 67 cycles after ``rst_n`` rose. The fetch unit waits for
-  ``fetch_ready`` and needs no count.
-* A read of a core-domain register in the first ``hclk`` cycle after
-  ``rst_n`` rises gets ERROR. From the fifth ``hclk`` cycle on it is served.
+* After ``rst_n`` rises, the core domain leaves reset at the second rising
+  edge of ``clk``, sweeps every tag invalid for 64 cycles, and raises
+  ``fetch_ready`` at the 67th rising edge of ``clk`` after ``rst_n`` rose.
+  The fetch unit waits for ``fetch_ready`` and needs no count.
+* A core-domain register access whose address phase falls in the first three
+  ``hclk`` cycles after ``rst_n`` rises gets ERROR. From the sixth ``hclk``
+  cycle on it is served. Software that polls ``STATUS`` after a core reset
+  retries on ERROR.
 * In test mode (``test_mode`` = 1), ``rst_n`` drives the core-domain reset
   directly, without its synchronizer.
 
@@ -168,7 +171,10 @@ listed below.
    * - Decide at commit what an op with ``op_flag`` set means, and raise an
        illegal-instruction exception for an op with ``illegal`` set
      - A flagged op failed parity twice at one PC. The block neither stops
-       nor traps.
+       nor traps. Only slot 0 can carry ``op_flag``.
+   * - Take no meaning from ``op_data`` of a slot with ``op_valid`` low
+     - Slots that are not valid hold stale or, after ``rst_n``, unknown
+       data.
 
 5 Fetch unit
 ============
@@ -218,12 +224,15 @@ redirect. Its obligations are listed below.
 ===============
 
 Software uses 32-bit word accesses. Fabric registers (``CONTROL`` and
-``INJECT``) answer with no wait state. Core registers answer after a few wait
-states, and with ERROR while the core domain is in reset. To invalidate every
-line, software writes ``COMMAND.invalidate_all`` and polls
+``INJECT``) answer with no wait state. Core registers answer after 4 to 6 wait
+states, never more than 10, and with ERROR while the core domain is in reset.
+To invalidate every line, software writes ``COMMAND.invalidate_all`` and polls
 ``STATUS.invalidate_busy`` until it reads 0. A BIST is run by writing
-``COMMAND.bist_start`` and polling ``STATUS.bist_done``. The BIST leaves every
-line invalid, so the cache refills afterwards. The error counters saturate at
+``COMMAND.bist_start`` and polling ``STATUS.bist_done``. It ends 643 ``clk``
+cycles after the block has drained, and it leaves every line invalid, so the
+cache refills afterwards. A write with both bits set runs only the BIST. An
+injection is armed by writing 1 to its ``INJECT`` bit, and the bit reads 0
+again once the injection has been applied. The error counters saturate at
 0xFFFF and clear only with ``rst_n``. The register map is in the interface
 specification.
 
@@ -236,7 +245,7 @@ the bumps over the block to its cell rails. Drops in the package and bumps
 add to it and belong to the chip's own share of the supply budget.
 
 The block's M8 and M9 mesh takes its supplies from bumps on a 50 um grid for
-each rail, with VSS offset by half a pitch, about 14 of each over the block.
+each rail, with VSS offset by half a pitch, about 15 of each over the block.
 The chip places the block so that its mesh lines up with the chip's bump
 grid.
 
@@ -254,7 +263,7 @@ them.
      - 5.5 mW
      - Enable rates of the ``workload`` run
    * - Macro power during a BIST run
-     - 24.8 mW for about 640 cycles
+     - 24.8 mW for the 640 cycles of the March run
      - IR run of the BIST case
    * - Standard-cell power at full load
      - Not estimated

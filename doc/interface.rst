@@ -52,6 +52,7 @@ period, and the ports marked shift are timed only then.
      - south
      - 530 out
      - The block takes a window in this cycle if one is presented
+       (section 2.2)
    * - ``fetch_pc``
      - in
      - 48
@@ -114,7 +115,7 @@ period, and the ports marked shift are timed only then.
      - ``clk``
      - south
      - 530 out
-     - PC of the marked op
+     - PC of the marked op, qualified by ``refetch_valid``, not reset
    * - ``op_valid``
      - out
      - 4
@@ -128,14 +129,16 @@ period, and the ports marked shift are timed only then.
      - ``clk``
      - south
      - 530 out
-     - Slot s holds an op that failed parity twice
+     - Slot s holds an op that failed parity twice. Bits 3 to 1 are
+       always 0.
    * - ``op_data``
      - out
      - 256
      - ``clk``
      - south
      - 530 out
-     - Slot s in bits 64s+63 to 64s (section 5)
+     - Slot s in bits 64s+63 to 64s (section 5), qualified by
+       ``op_valid[s]``, not reset
    * - ``op_credit``
      - in
      - 3
@@ -264,12 +267,23 @@ the integration notes.
 
 Every ``clk`` port is sampled or driven at the rising edge of ``clk``, and
 every AHB-Lite port at the rising edge of ``hclk``. Cycle numbers in this
-document count ``clk`` cycles unless they are marked as ``hclk`` cycles. Every
-output is driven from a flop. ``op_valid`` and ``refetch_valid`` are also
-gated by the registered redirect of the previous cycle. A field qualified by
-a valid bit (``op_data``, ``op_flag``, ``refetch_pc``) has no meaning while
-that bit is 0. The inputs qualified by ``redirect_valid`` are ignored while it
-is 0.
+document count ``clk`` cycles unless they are marked as ``hclk`` cycles. An
+input in cycle c is the value sampled at the rising edge that ends cycle c,
+and an output in cycle c is the value driven after the rising edge that
+starts it.
+
+Every output is driven from a flop, with three exceptions. ``fetch_ready`` is
+the AND of a ready flop and the inverted ``refetch_valid`` flop. ``op_valid``
+and ``op_flag`` are the AND of their head register flops and the inverted
+registered ``redirect_valid`` of the previous cycle. ``scan_out`` is tied to 0
+until the chains are stitched.
+
+A field qualified by a valid bit (``op_data`` by ``op_valid``, ``refetch_pc``
+by ``refetch_valid``) has no meaning while that bit is 0. ``op_data`` and
+``refetch_pc`` have no reset, so they are unknown in simulation until they
+are first loaded. ``refetch_pc`` is loaded by the first window accepted after
+``rst_n``. ``op_flag[0]`` is 1 only with ``op_valid[0]``. The inputs qualified
+by ``redirect_valid`` are ignored while it is 0.
 
 2 Fetch response
 ================
@@ -308,33 +322,42 @@ PC and has a 32-bit instruction at 0x8000101E.
      - 0 or 1, from the second window's last instruction
 
 A window keeps the stream's translation mode, which is 0 after ``rst_n`` and
-is set by ``redirect_translated`` of each redirect.
+is set by ``redirect_translated`` of each redirect. A refetch keeps the mode.
 
 2.2 fetch_ready
 ---------------
 
-``fetch_ready`` is low in each case below, and high otherwise when the fetch
-buffer has a free entry.
+The fetch buffer holds four windows. ``fetch_ready`` is computed a cycle
+ahead, counting a window as taken in every cycle in which it is high, so it
+can fall for a cycle while an entry is still free. It is low in each case
+below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 66
 
    * - Case
      - Cycles with ``fetch_ready`` low
    * - Core domain in reset
-     - From the first ``clk`` edge after ``rst_n`` falls until the sweep
-       after reset has ended
-   * - Sweep
-     - The 64 cycles of each sweep, after ``rst_n``, after a fenced redirect
-       (from cycle r+2) and after the invalidate command
-   * - BIST or invalidate command
-     - From the cycle after the core domain takes the command until the
-       March run or the sweep has ended
+     - From the first rising edge of ``clk`` after ``rst_n`` falls. After
+       release it rises at the 67th rising edge of ``clk`` after ``rst_n``
+       rises, at the end of the sweep.
+   * - Fenced redirect in cycle r
+     - Cycles r+2 to r+65, the 64 cycles of the sweep. It rises in r+66 when
+       a window accepted in r+1 waits in the fetch buffer, and in r+67
+       otherwise.
+   * - Invalidate command or BIST
+     - From a cycle before the end of the ``COMMAND`` write's data phase
+       until the sweep or the March run has ended (section 10)
    * - Refetch
      - The cycle in which ``refetch_valid`` is high
    * - Fetch buffer full
-     - Every cycle in which no entry will be free
+     - Every cycle in which, counting a window taken in the cycle before,
+       no entry would be left for a window taken in this cycle
+
+After a sweep that leaves the fetch buffer empty, ``fetch_ready`` rises one
+cycle later than after one that leaves a window in it, because the fetch
+buffer's clock gate opens one cycle before its ready flop can change.
 
 2.3 Timing
 ----------
@@ -364,12 +387,14 @@ first window is accepted in cycle 0.
      - Third window accepted
    * - 6
      - 1
-     - 1
-     - The first window's first four ops are at the op pins
+     - 1 or 0
+     - The first window's first ops are at the op pins
 
 A hit takes at most 6 cycles from acceptance to its first ops at the pins,
-when the queue is empty and credits allow. A miss takes longer by the
-decoder's depth.
+and a miss 7, when the queue is empty and the credits cover the first group.
+The ops of later windows follow at up to four a cycle. A window of eight ops
+takes two cycles of the op pins, so such a stream holds ``fetch_ready`` low
+about every other cycle once the fetch buffer has filled.
 
 3 Redirect and refetch
 ======================
@@ -388,10 +413,11 @@ r, the block does the following.
 * The window accepted in cycle r+1 or later is the first of the new stream.
 * The new stream's translation mode is ``redirect_translated``.
 * The retry state (section 7) is cleared.
+* A refetch that the block decides in cycle r is cancelled (section 3.2).
 * With ``redirect_fence`` high, a sweep invalidates every line before the new
-  stream is looked up. ``fetch_ready`` is low from cycle r+2 until the sweep
-  has ended. A window accepted in cycle r+1 waits in the fetch buffer until
-  then.
+  stream is looked up. The sweep runs in cycles r+2 to r+65, and a sweep
+  already running starts again from its first set. A window accepted in
+  cycle r+1 waits in the fetch buffer until the sweep has ended.
 
 ``redirect_pc`` is not used, since the new stream's PC comes from
 ``fetch_pc`` of its first window. The redirect cycle by cycle is shown below.
@@ -412,25 +438,30 @@ r, the block does the following.
        ``fetch_pc`` = target PC.
      - ``op_valid`` = 0 and ``refetch_valid`` = 0. A window accepted now is
        kept.
-   * - r+2
+   * - r+2 to r+65
      -
-     - After a fenced redirect, ``fetch_ready`` = 0 for the 64 cycles of
-       the sweep.
+     - After a fenced redirect, ``fetch_ready`` = 0 for the sweep.
    * - r+7
      -
-     - Earliest first ops of the new stream, on a hit of a window accepted
-       in r+1 after a redirect without a fence
+     - Earliest first ops of the new stream, from a hit of the window
+       accepted in r+1 after a redirect without a fence. A miss gives them
+       in r+8.
+
+Ops loaded into the head registers for cycle r+1 are not sent, and rename
+returns no credit for them. The block gives their credits back to its own
+counter (section 4.3).
 
 3.2 Refetch
 -----------
 
-The block raises ``refetch_valid`` for exactly one cycle, with ``refetch_pc``
-equal to the PC of the marked op (section 7), and ``fetch_ready`` is 0 in
-that cycle. Every window accepted before that cycle is dropped, and the window
-accepted in the next cycle or later is the first of a stream that starts at
-``refetch_pc``. The translation mode is kept. A refetch is never raised in
-the cycle after a redirect. The refetch cycle by cycle is shown below, for a
-marked op that would have been in slot k in cycle f.
+The block decides a refetch in the cycle in which a marked op is the next op to
+be delivered, no flush is in progress and the block is not in the retry state
+(section 7), whatever the credits. Call the next cycle f. In cycle f it raises
+``refetch_valid`` for exactly one cycle, with ``refetch_pc`` equal to the PC of
+the marked op, and ``fetch_ready`` is 0. Every window accepted before cycle f
+is dropped, and the window accepted in cycle f+1 or later is the first of a
+stream that starts at ``refetch_pc``. The translation mode is kept. The refetch
+cycle by cycle is shown below.
 
 .. list-table::
    :header-rows: 1
@@ -438,19 +469,25 @@ marked op that would have been in slot k in cycle f.
 
    * - Cycle
      - Outputs and effect
+   * - f-1
+     - The marked op is the next op. The ops older than it are on the pins
+       in this cycle or were before it. No op is loaded for cycle f.
    * - f
      - ``refetch_valid`` = 1 and ``refetch_pc`` = the marked op's PC.
-       ``fetch_ready`` = 0. ``op_valid`` holds only the ops older than the
-       marked op, in slots 0 to k-1 (none when k = 0).
+       ``fetch_ready`` = 0 and ``op_valid`` = 0. The marked op's line, if it
+       came from the cache, is invalidated.
    * - f+1
      - ``op_valid`` = 0. The fetch unit may present the first window of the
        stream at ``refetch_pc``, and ``fetch_ready`` may be 1.
    * - f+7
-     - Earliest first op of the refetched stream. The marked op's line was
-       invalidated, so it normally comes from the decoder, later.
+     - Earliest first op of the refetched stream, from a hit of the window
+       accepted in f+1. A miss gives it in f+8.
 
-When ``redirect_valid`` is high in cycle f, the redirect wins. The fetch unit
-follows the redirect, the refetch is cancelled, and cycle f+1 is cycle r+1 of
+A refetch is never raised in the cycle after a redirect or in the cycle after
+another refetch. When ``redirect_valid`` is high in cycle f-1, no refetch is
+raised, and the redirect proceeds as in section 3.1. When ``redirect_valid``
+is high in cycle f, the redirect wins. The fetch unit follows the redirect,
+the block treats the refetch as cancelled, and cycle f+1 is cycle r+1 of
 section 3.1. Section 12 lists the outcome of every such case.
 
 4 Decoded ops and credits
@@ -462,10 +499,22 @@ section 3.1. Section 12 lists the outcome of every such case.
 Up to four ops leave in a cycle. ``op_valid`` is contiguous from slot 0, and
 slot 0 holds the oldest op. Ops leave in program order across cycles. An op
 on the pins with its ``op_valid`` bit high is transferred, since the
-interface has no ready signal. ``op_flag[s]`` is 1 only for an op delivered
-after a repeated error (section 7).
+interface has no ready signal. ``op_flag[0]`` is 1 only for an op delivered
+after a repeated error (section 7), and ``op_flag[3:1]`` are always 0.
 
-4.2 Credits
+4.2 Head registers and bypass
+-----------------------------
+
+The op pins are driven by four head registers. A group of up to four ops from
+the op store or the decoder is loaded into them directly, and is on the pins
+in the next cycle, when the queue is empty, no marked op is pending, and the
+credits cover every op of the group. Otherwise the whole group is written to
+the queue, and its first ops reach the pins two cycles later at the earliest.
+From the queue the head registers load up to four ops a cycle, in order, up
+to the first marked op and within the credits. The six-cycle hit latency
+holds only for a group that is bypassed.
+
+4.3 Credits
 -----------
 
 The block holds a credit counter. It is ``RENAME_CREDITS`` (16) after
@@ -477,6 +526,9 @@ returned in cycle c can carry an op that is on the pins in cycle c+2 at the
 earliest. The block never sends more ops than it holds credits. Precisely,
 for every cycle t, the ops sent in cycles up to t never exceed
 ``RENAME_CREDITS`` plus the credits returned in cycles up to t-2.
+Ops loaded into the head registers for the cycle after a redirect are masked
+from ``op_valid`` and not sent, so the block gives their credits back to its
+counter in that cycle.
 
 The credit loop is shown below. The counter holds 4 credits before cycle t,
 and the queue holds more than four ops.
@@ -492,7 +544,7 @@ and the queue holds more than four ops.
    * - t
      - 1111
      - 0
-     - Four ops are transferred, and the counter falls to 0.
+     - Four ops are transferred, and the counter is at 0.
    * - t+1
      - 0000
      - 4
@@ -511,17 +563,18 @@ in flight at four ops a cycle. Rename may take up to two cycles to return a
 credit and the block still sends four ops a cycle. A return delay of d cycles
 limits the rate to 16/(d+2) ops a cycle.
 
-4.3 Credits at zero and at the maximum
+4.4 Credits at zero and at the maximum
 --------------------------------------
 
 With the counter at zero no op is sent. Ops wait in the queue, and when it is
-full the pipeline and the fetch buffer stall and ``fetch_ready`` falls. The
-counter reaches ``RENAME_CREDITS`` when every op sent has been credited, and
-rename then returns nothing. A return that would raise the counter above
-``RENAME_CREDITS``, or a value of 5 to 7 on ``op_credit``, is a protocol error
-of rename. The block's behaviour after it is undefined, and the testbench
-flags it. Credits returned in the cycle in which ops are sent are counted in
-the same update as the ops.
+full the pipeline and the fetch buffer stall and ``fetch_ready`` falls. A
+refetch is still raised when a marked op becomes the next op. The counter
+reaches ``RENAME_CREDITS`` when every op sent has been credited, and rename
+then returns nothing. A return that would raise the counter above
+``RENAME_CREDITS``, or a value of 5 to 7 on ``op_credit``, is a protocol
+error of rename. The block's behaviour after it is undefined, and the
+testbench flags it. Credits returned in the cycle in which ops are sent are
+counted in the same update as the ops.
 
 5 Op format
 ===========
@@ -644,7 +697,8 @@ under the rules below. Every other encoding sets ``illegal``.
      - Legal when the opcode, funct3 and funct7 (or funct5 and fmt) name an
        RV64IMAFD, Zicsr or Zifencei instruction, and rs2 has the value that
        the ISA fixes where it fixes one (FSQRT rs2 = 0, FCVT rs2 in its
-       defined values 0 to 3, FMV and FCLASS rs2 = 0, LR rs2 = 0).
+       defined values 0 to 3, FMV and FCLASS rs2 = 0, LR rs2 = 0). The FP
+       fmt field must be S or D.
    * - 48 bits or more (x[1:0] = 11, x[4:2] = 111)
      - Illegal, taken as a 4-byte instruction
    * - Shift immediates
@@ -656,11 +710,11 @@ under the rules below. Every other encoding sets ``illegal``.
    * - SYSTEM, funct3 = 4
      - Illegal
    * - Not checked
-     - FENCE fm, rs1 and rd, the rs1 and rd of ECALL and EBREAK, and the FP
-       rounding mode
+     - FENCE fm, rs1 and rd. FENCE.I imm, rs1 and rd. SFENCE.VMA rd. The rs1
+       and rd of ECALL, EBREAK, SRET, MRET and WFI. The FP rounding mode.
    * - 16-bit (x[1:0] not 11)
      - Legal unless reserved, as listed below. HINTs are legal and expand
-       normally.
+       normally, the shifts with a zero shift amount included.
 
 The reserved 16-bit encodings are listed below. Each sets ``illegal`` and
 counts as 2 bytes.
@@ -671,10 +725,10 @@ counts as 2 bytes.
 
    * - Instruction
      - Reserved case
-   * - Any
-     - All-zero halfword
    * - C.ADDI4SPN
-     - nzuimm = 0
+     - nzuimm = 0, the all-zero halfword included
+   * - Quadrant 0, funct3 = 100
+     - Every encoding
    * - C.LWSP, C.LDSP
      - rd = 0
    * - C.JR
@@ -682,38 +736,42 @@ counts as 2 bytes.
    * - C.ADDIW
      - rd = 0
    * - C.LUI
-     - nzimm = 0 (rd = 2 is C.ADDI16SP)
+     - nzimm = 0, for every rd (rd = 2 is C.ADDI16SP)
    * - C.ADDI16SP
      - nzimm = 0
    * - C.SUBW, C.ADDW group
-     - Reserved minor opcodes
-   * - Any
-     - Encodings defined only for RV32 or RV128
+     - The reserved minor opcodes (x[12] = 1, x[11:10] = 11, x[6:5] = 10
+       or 11)
 
 7 Marks, refetch and op_flag
 ============================
 
 An op is marked when a fetch chunk that its instruction's bytes overlap fails
 parity, when it was read from a line with bad op parity, or when it was read
-from a queue entry with bad parity. These marks follow the possibly-incorrect
-bit of "Techniques to Reduce the Soft Error Rate of a High-Performance
+from a queue entry with bad parity. A straddling instruction is marked when
+its upper half fails in chunk 0 of the next window. A failing chunk ahead of
+the entry offset marks nothing. These marks follow the possibly-incorrect bit
+of "Techniques to Reduce the Soft Error Rate of a High-Performance
 Microprocessor" (section 4.2). Ops older than the first marked op are
 delivered. When the marked op is the next op to be delivered, it and every
 younger op are dropped, the line it came from (if it came from the cache) is
 invalidated, the block flushes, and ``refetch_valid`` rises for one cycle
-with the op's PC (section 3.2).
+with the op's PC (section 3.2). A window with any failing chunk is never
+filled, so a refetch after a fetch error finds no line to invalidate. When
+two ops of one group are marked, the older one decides.
 
 The head PC loads ``fetch_pc`` of the first window accepted after a reset,
-redirect or refetch, and advances by 2 or 4 for each op delivered. It gives
-``refetch_pc``.
+redirect or refetch. It advances by 2 or 4 for each op loaded into the head
+registers, so it holds the PC of the oldest op on the pins, or of the next op
+when no op is on the pins. It gives ``refetch_pc``.
 
 After a refetch the block is in the retry state. If the first op delivered
-after it, the op at ``refetch_pc``, is marked again, it is delivered with
-``op_flag`` set instead of being refetched a second time. That first op ends
-the retry state either way. ``op_flag`` is 0 on every other op. A redirect
-clears the retry state. The ``op_flag`` policy keeps a hard fault from
-holding the core in a refetch loop. The core decides at commit what a flagged
-op means.
+after it, the op at ``refetch_pc``, is marked again, it is delivered in slot 0
+with ``op_flag[0]`` set instead of being refetched a second time. That first
+op ends the retry state either way, so at most one op a cycle is flagged and
+only in slot 0. ``op_flag`` is 0 on every other op. A redirect clears the
+retry state. The ``op_flag`` policy keeps a hard fault from holding the core
+in a refetch loop. The core decides at commit what a flagged op means.
 
 8 Register port
 ===============
@@ -723,21 +781,59 @@ op means.
 
 The register port is an AHB-Lite subordinate on ``hclk``. A transfer starts
 when ``hsel``, ``hready`` and ``htrans[1]`` (NONSEQ or SEQ) are high in its
-address phase. IDLE and BUSY transfers get a zero-wait OKAY response.
-``hsize`` is ignored and every access is taken as a 32-bit word at
-``haddr[11:2]``. A byte or halfword write therefore writes the whole word
-with ``hwdata``.
+address phase. IDLE and BUSY transfers, and cycles without ``hsel``, get a
+zero-wait OKAY response and change nothing. ``hsize`` is ignored and every
+access is taken as a 32-bit word at ``haddr[11:2]``. A byte or halfword write
+therefore writes the whole word with ``hwdata``.
 
-Fabric-domain registers are served with no wait state, also in the first
-cycle after ``hresetn`` rises. A core-domain register is read through a
-request and acknowledge snapshot of the addressed register, and a write to
-``COMMAND`` completes when the core domain has taken the command. Both insert
-wait states with ``hreadyout`` low, typically 3 or 4 and never more than 10.
-Any access to a core-domain register while the core domain is in reset gets
-an ERROR response. Offsets not in the register map read 0, ignore writes and
+Fabric-domain registers (``CONTROL``, ``INJECT`` and every unmapped offset)
+are served with no wait state, also in the first cycle after ``hresetn``
+rises. A write to one of them takes effect at the end of its data phase, and
+a read in the next address phase returns the new value.
+
+Every other mapped offset is a core-domain register. A read of one is served
+by a request and acknowledge handshake with the core domain, which returns a
+snapshot of the addressed register. A write to ``COMMAND`` completes when the
+core domain has taken the command. Writes to the read-only core registers go
+through the same handshake and change nothing, and a read of ``COMMAND``
+returns 0 after it. Offsets not in the register map read 0, ignore writes and
 answer OKAY with no wait state.
 
-8.2 Timing
+8.2 Wait states
+---------------
+
+A core-domain access holds ``hreadyout`` low for the wait states listed
+below, in ``hclk`` cycles. The count depends on the phase of the two clocks
+and on whether the previous handshake has fully returned to idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - Wait states
+   * - Read, handshake idle
+     - 4
+   * - Read directly after another core-domain access
+     - up to 6
+   * - ``COMMAND`` or other core-register write
+     - 5 or 6
+   * - First core-domain access after ``hresetn`` rises
+     - 5 or 6
+   * - Any core-domain access
+     - never more than 10
+
+Any access to a core-domain register while the core domain is in reset, or
+in the cycles after it given in section 11.1, gets an ERROR response. When the
+core domain enters reset during the wait states of an access, that access
+ends with an ERROR response as well, unless the core domain had already
+served it. Such an access may end OKAY, and a command that it carried is then
+abandoned by the reset. An ERROR response takes two cycles, as
+AHB-Lite defines. In its first cycle ``hreadyout`` is 0 and ``hresp`` is 1, and
+in its second cycle both are 1. ``hrdata`` has no meaning during an ERROR
+response, and a ``COMMAND`` write that ends in ERROR is not carried out.
+
+8.3 Timing
 ----------
 
 A write to a fabric register followed by a read of it is shown below in
@@ -772,7 +868,7 @@ A write to a fabric register followed by a read of it is shown below in
      - OKAY
      - 0x00000000
 
-A read of a core-domain register with three wait states is shown below.
+A read of a core-domain register with four wait states is shown below.
 
 .. list-table::
    :header-rows: 1
@@ -788,30 +884,20 @@ A read of a core-domain register with three wait states is shown below.
      - 1
      - OKAY
      -
-   * - 2
+   * - 2 to 5
      - IDLE
      - 0
      - OKAY
      -
-   * - 3
-     - IDLE
-     - 0
-     - OKAY
-     -
-   * - 4
-     - IDLE
-     - 0
-     - OKAY
-     -
-   * - 5
+   * - 6
      - IDLE
      - 1
      - OKAY
      - Snapshot of ``FETCH_ERRORS``
 
 An access to a core-domain register while the core domain is in reset is
-shown below. The ERROR response takes two cycles, as AHB-Lite defines, and
-the manager may cancel the following transfer during them.
+shown below. The manager may cancel the following transfer during the first
+cycle of the ERROR response.
 
 .. list-table::
    :header-rows: 1
@@ -836,10 +922,7 @@ the manager may cancel the following transfer during them.
      - IDLE
      - 1
      - ERROR
-     - 0
-
-When the core domain enters reset during the wait states of an access, that
-access ends with the same two-cycle ERROR response.
+     - No meaning
 
 9 Register map
 ==============
@@ -943,34 +1026,35 @@ reset with ``hresetn`` and core registers with ``rst_n`` only.
      - ``invalidate_all``
      - W1
      - 0
-     - Write 1 to drain the block and sweep every line invalid.
+     - Write 1, with bit 1 at 0, to drain the block and sweep every line
+       invalid.
    * - ``COMMAND``
      - 1
      - ``bist_start``
      - W1
      - 0
-     - Write 1 to drain the block and run the BIST.
+     - Write 1 to drain the block and run the BIST. Bit 0 is then ignored,
+       since the BIST leaves every line invalid.
    * - ``INJECT``
      - 0
      - ``fetch_arm``
      - RW
      - 0
-     - Flip stored parity bit ``fetch_chunk`` of the next window written
-       into the fetch buffer. Clears when applied.
+     - Arms a flip of stored parity bit ``fetch_chunk`` of the next window
+       accepted (section 9.4).
    * - ``INJECT``
      - 1
      - ``store_arm``
      - RW
      - 0
-     - Flip bit 63 of op ``store_op`` of the next line filled. Clears when
-       applied.
+     - Arms a flip of bit 63 of op ``store_op`` of the next line filled.
    * - ``INJECT``
      - 2
      - ``queue_arm``
      - RW
      - 0
-     - Flip bit 63 of the next op written into a queue entry (a bypassed op
-       is not written). Clears when applied.
+     - Arms a flip of bit 63 of the oldest op of the next group written into
+       the queue. A bypassed group is not written.
    * - ``INJECT``
      - 10:8
      - ``fetch_chunk``
@@ -987,21 +1071,22 @@ reset with ``hresetn`` and core registers with ``rst_n`` only.
      - 0
      - ``invalidate_busy``
      - RO
-     - 0
-     - An invalidation is pending, draining or sweeping, including the sweep
-       after ``rst_n`` and after a fenced redirect.
+     - 1
+     - An invalidate command is pending or draining, or a sweep runs. It
+       reads 1 during every sweep, those after ``rst_n`` and after a fenced
+       redirect included, so it is 1 for 64 cycles after a core reset.
    * - ``STATUS``
      - 1
      - ``bist_busy``
      - RO
      - 0
-     - A BIST is pending, draining or running.
+     - A BIST is draining or running.
    * - ``STATUS``
      - 2
      - ``bist_done``
      - RO
      - 0
-     - The last BIST has ended. Clears at the next ``bist_start``.
+     - The last BIST has ended. Clears at the next accepted ``bist_start``.
    * - ``STATUS``
      - 3
      - ``bist_fail``
@@ -1014,7 +1099,9 @@ reset with ``hresetn`` and core registers with ``rst_n`` only.
      - RO
      - 0
      - Bits 0 to 3 are tag ways 0 to 3. Bit 4+2w+h is the data macro of way
-       w and half h (half 0 holds ops 0 to 3).
+       w and half h (half 0 holds ops 0 to 3). A bit is set by a mismatch in
+       any read of the March run and holds until the next accepted
+       ``bist_start``.
    * - Each counter
      - 15:0
      - ``count``
@@ -1022,16 +1109,100 @@ reset with ``hresetn`` and core registers with ``rst_n`` only.
      - 0
      - Saturates at 0xFFFF. Reading does not clear it.
 
-The counters count in the core domain, up to four events a cycle, and a read
-returns their value in the core cycle in which the snapshot is taken.
-``FETCH_ERRORS`` counts each window with a failing chunk once.
-``TAG_ERRORS`` counts every failing tag word of a lookup. ``REFETCHES`` counts
-every cycle with ``refetch_valid`` high on the pin, including one cancelled by
-a redirect in the same cycle.
+A write to ``CONTROL.cache_enable`` reaches the core domain within 3 ``clk``
+cycles of the end of its data phase.
 
-An arm bit reads 1 until a few ``hclk`` cycles after its injection has been
-applied. A write to ``CONTROL.cache_enable`` reaches the core domain within
-3 ``clk`` cycles of the end of its data phase.
+9.3 Counters
+------------
+
+Each counter counts the events defined below in the core domain. A read
+returns its value in the core cycle in which the snapshot is taken. A counter
+has counted an event by the third ``clk`` cycle after the cycle named in the
+table, and by the second for ``REFETCHES`` and ``FLAGGED_OPS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Counter
+     - Counts
+     - Cycle of the event
+   * - ``FETCH_ERRORS``
+     - Each window with at least one failing chunk, once, when it is looked
+       up. A failing chunk that marks nothing (ahead of the entry offset)
+       counts too. A window dropped by a flush before its tag read does not
+       count. At most one a cycle.
+     - Tag read, cycle 1 of the window
+   * - ``STORE_ERRORS``
+     - Each op with bad parity that the aligner passes from a line register
+       towards the queue, up to four a cycle. An op dropped afterwards, for
+       example behind an older marked op, still counts. An op discarded from
+       a line register by a flush does not.
+     - The aligner's group, cycle 5 of a hit
+   * - ``QUEUE_ERRORS``
+     - Each op read from the queue with bad parity and no mark from the
+       fetch window or the op store, when it is the next op to be delivered
+       and is either refetched or delivered with ``op_flag``. It counts also
+       when a redirect in that cycle cancels the refetch. An op flushed
+       before it reaches the head does not count. At most one a cycle.
+     - Refetch decision, or delivery
+   * - ``TAG_ERRORS``
+     - Each tag word that fails parity in a lookup that reaches its compare
+       without a flush, one count for each failing way. It counts whether
+       the cache is enabled or not, and again at each lookup until the word
+       is rewritten.
+     - Tag compare, cycle 2 of the window
+   * - ``REFETCHES``
+     - Each cycle with ``refetch_valid`` high, also one met by a redirect in
+       the same cycle. A refetch cancelled by a redirect in the cycle in
+       which it is decided raises no pulse and does not count.
+     - ``refetch_valid`` at the pin
+   * - ``FLAGGED_OPS``
+     - Each op delivered with ``op_flag`` set, at most one a cycle
+     - ``op_flag`` at the pin
+
+9.4 Parity injection
+--------------------
+
+Each arm bit of ``INJECT`` arms one injection at its source. Writing 1 to a
+clear arm bit sets it, and writing 0 clears it. The bit clears itself a few
+``hclk`` cycles after the core domain has applied the injection, so one arm
+gives at most one injection. Writing 1 to a bit that is already set changes
+nothing. A write of 1 in the cycle in which the bit clears itself therefore
+leaves it clear and arms nothing. The injections are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Arm
+     - Injection
+   * - ``fetch_arm``
+     - Flips stored parity bit ``fetch_chunk`` of the next window accepted
+       after the arm reaches the core domain. The window is then a miss,
+       the instructions that overlap that chunk are marked, and it counts in
+       ``FETCH_ERRORS``. A window that is accepted and then dropped by a
+       flush still takes the injection.
+   * - ``store_arm``
+     - Flips bit 63 of op ``store_op`` of the next line written into the op
+       store. The next hit on that line marks the op, and it counts in
+       ``STORE_ERRORS``. If ``store_op`` is not below the line's op count,
+       the flipped word is never read. While the cache is disabled no line is
+       written, and the arm stays set.
+   * - ``queue_arm``
+     - Flips bit 63 of the oldest op of the next group written into the
+       queue. When that op becomes the next op, it is refetched, or
+       delivered with ``op_flag`` in the retry state, and counts in
+       ``QUEUE_ERRORS``, unless a flush drops it first.
+
+``fetch_chunk`` and ``store_op`` are held while their arm bit is set. A write
+that leaves a set arm bit at 1 keeps the select's old value, and a write that
+sets the arm bit or leaves it at 0 writes the select. The core domain samples
+the select when the arm reaches it. A write of 0 to an arm bit in the few
+cycles in which the core domain applies the injection may come too late, and
+the injection is then applied once. An arm bit set during a core reset is
+applied after the reset. An injection applied just before a core reset and
+not yet reported is applied again after it.
 
 10 Invalidation and BIST
 ========================
@@ -1046,7 +1217,7 @@ completed. It is looked up or decoded and filled, and its ops enter the queue
 in order. The queue goes on delivering to rename as credits allow, during the
 drain and during the operation that follows. The drain ends when the fetch
 buffer, the lookup pipeline, the line registers, the decoder and the fill
-buffer are empty.
+buffer are empty, and no sweep runs.
 
 A decoder that waits only for the next window's first halfword, because the
 last instruction of its window straddles, counts as drained. Its window stays
@@ -1062,34 +1233,57 @@ next sequential window.
 ------------------------
 
 The invalidate command runs a sweep after the drain, which writes an all-zero
-tag word into every way of one set a cycle, for 64 cycles. The BIST runs
-March C- after the drain on all 12 macros in parallel, with solid
-backgrounds. Its elements are {up or down (w0); up (r0, w1); up (r1, w0);
-down (r0, w1); down (r1, w0); up or down (r0)}. That is 10 operations on each
-of 64 words, about 640 cycles. It leaves every word of every macro at zero,
-so every tag is invalid. The BIST enables all 12 macros in every cycle of its
-run.
+tag word into every way of one set a cycle, for 64 cycles, and clears the
+pseudo-LRU trees. The BIST runs March C- after the drain on all 12 macros in
+parallel, with solid backgrounds. Its elements are {up (w0); up (r0, w1);
+up (r1, w0); down (r0, w1); down (r1, w0); up (r0)}. That is 10 operations
+on each of 64 words, 640 cycles, one operation a cycle on every macro. A read
+is compared with its expected background in the next cycle. The run leaves
+every word of every macro at zero, so every tag is invalid. The BIST enables
+all 12 macros in every cycle of the March run, and lookups and fills are held
+off for all of it.
 
-The operations cycle by cycle are shown below, with cycle c the core cycle in
-which the command is taken.
+The operations cycle by cycle are shown below. Cycle c is the first cycle
+with ``fetch_ready`` low for the command, and cycle d is the first cycle, c or
+later, in which the block is drained. ``STATUS`` is read through the snapshot,
+so a read shows these changes a few cycles late.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 74
 
    * - Cycle
      - Effect
-   * - c+1
-     - ``fetch_ready`` = 0. ``STATUS`` shows the operation busy.
-   * - c+1 to d
+   * - c
+     - ``fetch_ready`` = 0. ``invalidate_busy`` is 1 from this cycle, and
+       ``bist_busy`` from the cycle before.
+   * - c to d
      - Drain. Ops go on leaving the queue.
    * - d+1 to d+64
      - Sweep, for the invalidate command
-   * - d+1 to about d+640
-     - March C-, for the BIST
-   * - After the end
-     - ``fetch_ready`` may rise, and the busy bit falls. After a BIST,
-       ``bist_done`` = 1 and ``BIST_FAIL`` holds the result.
+   * - d+65 or d+66
+     - ``invalidate_busy`` = 0 from d+65. ``fetch_ready`` rises in d+65 when
+       a straddling window waits in the fetch buffer, else in d+66.
+   * - d+2 to d+641
+     - March C-, for the BIST, with all 12 macros enabled
+   * - d+643
+     - ``bist_busy`` = 0, ``bist_done`` = 1, and ``BIST_FAIL`` holds the
+       result.
+   * - d+644 or d+645
+     - ``fetch_ready`` rises after a BIST, in d+644 when a straddling window
+       waits in the fetch buffer, else in d+645.
+
+10.3 Commands that meet
+-----------------------
+
+A ``COMMAND`` write with both bits set starts only the BIST. A ``bist_start``
+while a BIST is busy is ignored. An ``invalidate_all`` while an invalidate is
+pending or draining merges with it. An ``invalidate_all`` while a sweep runs,
+or while a BIST is busy, runs its own sweep after that operation ends. A
+``bist_start`` while an invalidate is pending or draining runs first, and the
+sweep follows the BIST. A ``bist_start`` while a sweep runs waits for the
+sweep to end. In every case every tag word is invalid when ``fetch_ready``
+rises, and the busy bits fall when no operation is left.
 
 11 Resets
 =========
@@ -1097,10 +1291,11 @@ which the command is taken.
 11.1 Core domain
 ----------------
 
-``rst_n`` resets the core domain alone when ``hresetn`` stays high. From the
-first rising edge of ``clk`` after ``rst_n`` falls, the core-domain ports are
-as listed below, until the core domain leaves reset 2 or 3 cycles after
-``rst_n`` rises.
+``rst_n`` resets the core domain alone when ``hresetn`` stays high. A pulse
+of any length, even shorter than a ``clk`` cycle, resets it. From the first
+rising edge of ``clk`` after ``rst_n`` falls, the core-domain ports are as
+listed below, until the core domain leaves reset at the second rising edge of
+``clk`` after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -1109,30 +1304,53 @@ as listed below, until the core domain leaves reset 2 or 3 cycles after
    * - Port or state
      - During the core reset
    * - ``fetch_ready``
-     - 0, and stays 0 through the 64-cycle sweep after the reset
+     - 0, and it stays 0 through the 64-cycle sweep after the reset. It
+       rises at the 67th rising edge of ``clk`` after ``rst_n`` rises.
    * - ``op_valid``, ``op_flag``, ``refetch_valid``
      - 0
    * - ``op_data``, ``refetch_pc``
-     - No meaning
+     - No meaning. They are not reset.
    * - ``fetch_valid``, ``redirect_valid``, ``op_credit``
      - Ignored
    * - Credit counter
      - ``RENAME_CREDITS``, since rename shares ``rst_n``
    * - Translation mode, retry state, head PC
      - Untranslated, cleared, loaded by the first window accepted
-   * - Counters, ``STATUS``, ``BIST_FAIL``
-     - Cleared to 0. A BIST or sweep in progress is abandoned.
+   * - Counters, ``BIST_FAIL``, ``bist_done``
+     - Cleared to 0. A BIST or a sweep in progress is abandoned, and a
+       pending invalidate command is dropped.
+   * - ``invalidate_busy``
+     - 1, and it stays 1 through the sweep after the reset
    * - AHB-Lite access to a core register
      - ERROR response
    * - AHB-Lite access to a fabric register
      - Served as usual. ``CONTROL`` and ``INJECT`` keep their values, and
        an armed injection is applied after the reset.
 
-An access to a core-domain register whose address phase is in the first
-``hclk`` cycle after ``rst_n`` rises gets ERROR. One whose address phase is
-in the fifth ``hclk`` cycle after it or later is served. Between the two,
-either response can occur. A redirect while the core domain is in reset is
-lost, and one during the sweep after the reset is taken.
+The fabric domain learns of a core reset through a flag that every core reset
+sets and that stays set until the fabric has seen it, so a short pulse is not
+missed. It answers core-register accesses with ERROR until the flag has been
+released, which takes a few ``hclk`` cycles after the core domain leaves
+reset. The outcome for an access whose address phase is sampled at the n-th
+rising edge of ``hclk`` after ``rst_n`` rises is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Address phase at edge n
+     - Response
+   * - n = 1 to 3
+     - ERROR
+   * - n = 4 or 5
+     - ERROR or served
+   * - n = 6 or later
+     - Served, when ``rst_n`` was low for at least 3 ``clk`` cycles
+   * - n = 7 or later
+     - Served, after a shorter pulse
+
+A redirect while the core domain is in reset is lost. One during the sweep
+after the reset is taken, and sets the translation mode of the first stream.
 
 11.2 Fabric domain
 ------------------
@@ -1157,10 +1375,13 @@ effects are listed below.
        a sweep go on unchanged.
    * - A ``COMMAND`` write in progress
      - Whether it is carried out is free.
+   * - A core-register read in progress
+     - Abandoned. The next core-register read returns its own register,
+       never the snapshot taken for the abandoned one.
 
 An access in the first ``hclk`` cycle after ``hresetn`` rises is served. A
-fabric register answers with no wait state, and a core register with its
-usual wait states.
+fabric register answers with no wait state, and a core register with 5 or 6
+wait states.
 
 12 Requests that meet
 =====================
@@ -1174,19 +1395,22 @@ below, or the order is stated to be free.
 
    * - Case
      - Outcome
-   * - ``redirect_valid`` and ``refetch_valid`` in one cycle f
+   * - ``redirect_valid`` in cycle f, the cycle of ``refetch_valid``
      - The redirect wins. The fetch unit follows it, and the block treats
-       the refetch as cancelled and clears the retry state. The ops on the
-       pins in f are delivered. In f+1 ``op_valid`` and ``refetch_valid``
-       are 0, and the window accepted in f+1 or later starts the redirect's
-       stream. ``REFETCHES`` counts the pulse. Whether the marked op's line
-       is invalidated is free.
-   * - Redirect in cycle r with a marked op at the head, whose refetch would
-       come in r+1 or later
-     - The marked op is dropped with every other op. No refetch is raised
-       and ``REFETCHES`` does not count. Whether its line is invalidated is
-       free. A later hit on a line left in place is marked and refetched
-       again.
+       the refetch as cancelled and clears the retry state. In f+1
+       ``op_valid`` and ``refetch_valid`` are 0, and the window accepted in
+       f+1 or later starts the redirect's stream. ``REFETCHES`` counts the
+       pulse, and the marked op's line, if it came from the cache, is
+       invalidated in cycle f.
+   * - ``redirect_valid`` in cycle f-1, the cycle in which the refetch is
+       decided
+     - No refetch is raised, ``REFETCHES`` does not count, and the marked
+       op's line is not invalidated. ``QUEUE_ERRORS`` still counts a queue
+       parity error that marked the op. A later hit on the line left in
+       place is marked and refetched again.
+   * - Redirect while a marked op waits behind older ops
+     - The marked op is dropped with every other op. Nothing is raised or
+       counted for it, and its line is not invalidated.
    * - Redirect in the cycle after a refetch
      - An ordinary redirect. A window accepted in that cycle is dropped, and
        the redirect's stream starts with the window accepted in the next
@@ -1194,68 +1418,89 @@ below, or the order is stated to be free.
    * - Redirect while the first op after a refetch is pending
      - The retry state is cleared. A later marked op is refetched.
    * - Fenced redirect during a sweep
-     - The sweep in progress is not restarted. No fill can land while it
-       runs, so every line is invalid when it ends, and ``fetch_ready``
-       stays low until then. The redirect's mode applies to the new stream.
-   * - Redirect during a drain, BIST run or sweep
+     - The sweep starts again from its first set in r+2, so it ends in r+65,
+       and ``fetch_ready`` stays low until then. The redirect's mode
+       applies to the new stream.
+   * - Fenced redirect while an invalidate command drains
+     - The fence's sweep starts in r+2. The command's own sweep follows it
+       once the block is drained again, unless the block was already drained
+       in r+1, when the two are one sweep.
+   * - Fenced redirect while a BIST drains or runs
+     - The fence's sweep starts in r+2. A draining BIST waits for it to end.
+       During the March run the BIST holds the macros, so the sweep's writes
+       are overridden until the run ends. Every line is invalid when
+       ``fetch_ready`` rises.
+   * - Redirect without a fence during a drain, a BIST run or a sweep
      - The flush empties the pipeline and drops a window held for a
        straddling instruction. The operation goes on, and the new stream is
-       accepted after it ends. After a fenced redirect every line is invalid
-       when the operation ends. Whether a further sweep runs is free.
+       accepted after it ends.
    * - Fill against a lookup's data read
-     - The read goes first. The fill waits for a cycle without a data-macro
-       read, and at most two data macros are enabled in any cycle.
+     - The fill goes first, and the read waits for the next cycle without a
+       fill. At most two data macros are enabled in any cycle.
    * - Tag read and tag write on one set
-     - A fill of a set waits while a lookup of that set is between its tag
-       read and its data read, both cycles included. A lookup that reads the
-       tags later sees the new word.
-   * - Tag-parity invalidation and a fill on one tag macro
-     - The invalidation is written first and the fill one cycle later.
-   * - Refetch during a sweep or BIST run
-     - The refetch is raised as usual. Its line invalidation is skipped,
-       since the operation leaves every line invalid.
+     - A tag read waits while a fill to its set is staged. A staged fill
+       waits while a lookup of its set is in the compare stage or waits for
+       its data read.
+   * - Tag writes on one tag macro in one cycle
+     - The sweep goes first, then a refetch invalidation, then a fill, then
+       a tag-parity invalidation. A tag-parity invalidation that loses is
+       dropped, and the word goes on missing and counting in
+       ``TAG_ERRORS`` at each lookup until it is rewritten.
+   * - Refetch during a sweep or a BIST run
+     - The refetch is raised as usual. Its line invalidation is overridden,
+       and the operation leaves every line invalid.
+   * - Refetch with the credit counter at zero
+     - The refetch is raised. It does not wait for credits.
    * - BIST or invalidate against traffic
      - Windows accepted before ``fetch_ready`` fell are completed, and their
        ops are delivered in order, none lost or repeated (section 10.1).
    * - Straddling instruction pending when BIST or invalidate starts
      - The decoder counts as drained. Its window stays, its fill is
        discarded, and decoding resumes after the operation (section 10.1).
-   * - ``invalidate_all`` and ``bist_start`` in one write, or a command
-       while another operation runs
-     - Both operations are carried out, one after the other, in an order
-       that is free. A bit written while the same operation is pending or
-       running merges with it. Every tag word is invalid when
-       ``fetch_ready`` rises, and the busy bits fall when no operation is
-       left.
+   * - Two commands, or a command during another operation
+     - As listed in section 10.3
    * - Credits at zero
      - No op is sent. A credit returned in cycle c carries an op in cycle
        c+2 at the earliest.
    * - Credits at the maximum
      - The counter holds ``RENAME_CREDITS``. A return above it is a
-       protocol error of rename (section 4.3).
+       protocol error of rename (section 4.4).
    * - Credits returned in the cycle in which ops leave
      - Both are counted in the same update.
+   * - Ops in the head registers in the cycle after a redirect
+     - Not sent. Their credits are given back to the counter in that cycle.
    * - AHB-Lite access during the core reset
      - ERROR for a core register, served for a fabric register (section
        11.1).
    * - AHB-Lite access during the fabric reset
      - Not accepted (section 11.2).
    * - Core reset during the wait states of an access
-     - ERROR response
+     - ERROR response, or OKAY when the core domain had already served the
+       access before its reset (section 8.2)
+   * - Fabric reset during the wait states of an access
+     - The access is abandoned (section 11.2).
    * - Write then read of one fabric register, back to back
      - The read returns the value written.
-   * - ``INJECT`` write in the cycle in which an arm bit clears
-     - The write wins, so a bit written as 1 stays armed for one more
-       injection.
-   * - ``INJECT`` selects changed while armed
-     - Whether the injection uses the old or the new select is free.
+   * - ``INJECT`` write of 1 in the cycle in which that arm bit clears
+     - The clear wins. The bit reads 0 afterwards and nothing more is armed.
+   * - ``INJECT`` write of 0 while its injection is being applied
+     - The injection may be applied once. The bit reads 0 afterwards.
+   * - ``INJECT`` select written while its arm bit is set
+     - Kept at its old value by a write that leaves the arm bit at 1
+       (section 9.4).
    * - ``cache_enable`` changed during traffic
-     - A lookup that starts within 3 cycles of the change may use either
-       value. Lines filled before a disable stay valid, so only the
-       invalidate command or a fenced redirect removes them.
+     - A lookup within 3 cycles of the change may use either value. A line
+       is filled only if the cache is enabled both when its window
+       completes and in its fill cycle. Lines filled before a disable stay
+       valid, so only the invalidate command, the BIST or a fenced redirect
+       removes them.
    * - Failing fetch chunk in a window that would hit
      - The window is treated as a miss and is decoded, marked and not
        filled.
    * - Two marked ops in one group
      - The older one decides. Ops older than it are delivered and it is
        refetched.
+   * - Marked op in a group that bypasses the queue
+     - The ops older than it are loaded into the head registers, it waits
+       one cycle and is then refetched, and the ops younger than it are
+       dropped.

@@ -40,8 +40,9 @@ specification. The two module parameters are listed below.
      - Meaning
    * - ``QUEUE_DEPTH``
      - 24
-     - Entries of the decoded-op queue, 16 to 32. It is set once after the
-       first synthesis (section 7).
+     - Entries of the decoded-op queue, a multiple of 4 from 16 to 32. Any
+       other value stops elaboration with an error. Its effect on the size
+       is given in section 7.
    * - ``RENAME_CREDITS``
      - 16
      - Depth of rename's input buffer, and the credit count after ``rst_n``.
@@ -50,44 +51,55 @@ specification. The two module parameters are listed below.
 =======
 
 The block has the units below, one module per file. The top module
-``op_cache`` instantiates them and one clock gate per unit.
+``op_cache`` instantiates them, the reset synchronizer, the two registers that
+capture ``redirect_valid`` and ``redirect_translated``, and one clock gate per
+unit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 20 32 48
 
    * - Unit
      - Modules
      - Contents
    * - Fetch buffer
      - ``fetch_buffer``
-     - Four entries, each a 32-byte window with its 8 parity bits, PC and
-       entry offset.
+     - Four entries, each a 32-byte window with its 8 parity bits, PC, entry
+       offset, window number and lookup result. Chunk parity check.
+   * - Tag lookup
+     - ``tag_lookup``, ``window_predecode``, four ``tag_memory``
+     - Instruction-start predecode, tag read and compare, the three-entry
+       hit queue, tag writes, the sweep and the drain control.
+   * - Op store
+     - ``op_cache_array``, ``line_aligner``, ``fill_buffer``,
+       ``replacement``, eight ``data_memory``
+     - Data macros, way select, four line registers, the aligner, the
+       three-line fill buffer and pseudo-LRU replacement.
    * - Decoder
-     - ``decoder``
+     - ``decoder``, ``instruction_slicer``, ``rvc_expander``,
+       ``instruction_decoder``, ``op_encoder``
      - Instruction boundaries across two windows, expansion of compressed
-       instructions, four decoders and op parity generation.
-   * - Decoded-op cache
-     - ``tag_lookup``, ``op_cache_array``
-     - Four tag macros and eight data macros, tag compare and way select,
-       three line registers, the aligner, the fill buffer and pseudo-LRU
-       replacement.
-   * - Decoded-op queue
-     - ``op_queue``
-     - ``QUEUE_DEPTH`` entries with four writes and four reads a cycle, the
-       head registers that drive the op pins, and the credit counter.
-   * - Error and redirect control
-     - ``error_control``
-     - Marks, head PC, flush, line invalidation, refetch and retry state.
+       instructions, four decoders and op parity generation, in three
+       stages.
+   * - Queue and error control
+     - ``op_queue``, ``error_control``, ``credit_counter``
+     - ``QUEUE_DEPTH`` entries in four banks, the head registers that drive
+       the op pins, the credit counter, marks, head PC, flush, line
+       invalidation, refetch and retry state.
    * - Register port
-     - ``register_port``, ``memory_bist``
-     - AHB-Lite registers, error counters, parity injection and the March C-
-       controller over all 12 macros.
+     - ``register_port``, ``register_fabric_side``,
+       ``register_core_side``
+     - AHB-Lite registers, clock-domain crossings, error counters and
+       parity injection.
+   * - BIST controller
+     - ``memory_bist``
+     - March C- over all 12 macros.
 
 Macros, clock gates and synchronizers sit behind wrappers: ``tag_memory``
 (one ``fakeregfile_64x64``), ``data_memory`` (one ``fakeram7_64x256``),
 ``clock_gate`` (``ICGx1_ASAP7_75t_R``), ``synchronizer`` (two flops) and
-``reset_synchronizer``. Shared types are in the package ``op_cache_pkg``.
+``reset_synchronizer``. The tag word layout and the common widths are in the
+package ``op_cache_pkg``.
 
 3 Pipeline
 ==========
@@ -105,74 +117,90 @@ and ``fetch_ready`` are both high.
    * - Cycle
      - Stage
    * - 0
-     - The window is captured into the fetch buffer entry at the tail.
+     - The window is captured into the fetch buffer entry at the write
+       pointer, with a 4-bit window number.
    * - 1
-     - The window's eight chunks are checked for parity. All four tag macros
-       are read at set ``pc[10:5]``.
+     - The window is read at the lookup pointer. Its eight chunks are
+       checked for parity, and its instruction starts are found from its
+       entry offset by a prefix over the halfword length bits. All four tag
+       macros are read at set ``pc[10:5]``.
    * - 2
      - Each way's PC tag, valid bit, entry offset and mode are compared and
-       its tag parity is checked. The window's second line, if it needs one,
-       is found by the first line's end offset. The hit ways, the set and the
-       window's end offset are registered.
+       its tag parity is checked. Line B, if the window needs one, is the way
+       whose entry offset equals the window's ninth instruction start. A
+       hit is pushed into the hit queue with its set, ways and op counts.
    * - 3
-     - Only the hitting way's two data macros are enabled, at the same set.
+     - The oldest hit reads its line. Only the hitting way's two data macros
+       are enabled, at the same set.
    * - 4
-     - The 512-bit line is selected by the registered hit way. Its eight ops
-       are checked for parity, and it is loaded into a free line register.
+     - The 512-bit line is selected by the registered way. Its eight ops are
+       checked for parity, and it is loaded into a line register.
    * - 5
-     - The aligner takes the next four ops in order across the three line
-       registers. They are written to the queue, or bypassed into the head
-       registers when the queue is empty and credits allow.
+     - The aligner takes the next four ops in order across the line
+       registers. They are bypassed into the head registers when the queue
+       is empty and the credits cover the whole group, and written to the
+       queue otherwise.
    * - 6
      - The ops are at the pins.
 
 The six-cycle bound is met with no cycle to spare, so the bypass in cycle 5 is
 required. The latency counts the cycles from the acceptance of the window to
-its first ops at the pins, without contention. The timing of each cycle is
-budgeted in section 11.
+its first ops at the pins, without contention. The bench measures 6 cycles.
+The timing of each cycle is budgeted in section 11.
+
+A lookup waits in cycle 1 while the sweep or the BIST runs, while the hit
+queue and the compare stage together hold three lookups, and while a fill to
+the same set is staged (section 4.4). A data read waits in cycle 3 while no
+line register is free and in a cycle in which a fill writes the macros.
 
 3.2 Windows and entry offsets
 -----------------------------
 
-Windows are handled strictly in order. The ops of a window enter the queue
-only after every op of the window before it. A lookup can start every cycle.
+Windows are handled strictly in order. Each window gets a 4-bit number when
+it is accepted, and the ops of a window enter the queue only after every op
+of the window before it. A hit behind a miss waits in its line register until
+the miss window's last group has entered the queue. A lookup can start every
+cycle.
 
 The entry offset is the halfword at which decoding of a window starts. For the
 first window after a reset, redirect or refetch it is ``fetch_pc[4:1]``. For a
 later window it is 1 when the previous window's last instruction straddles
-into it, and 0 otherwise. After a hit the block takes it from the end offset
-of the window's last line, which is registered in cycle 2 in time for the next
-window's compare. After a miss it is known only when the decoder has issued
-the miss window's last instruction. A lookup that reaches cycle 2 before then
-keeps its tag words and computes its hits for both possible entry offsets. It
-reads the data macros once the decoder reports the offset, and the tag macros
-are not read again.
+into it, and 0 otherwise. The predecode in cycle 1 finds that straddle from
+the previous window's own halfwords and entry offset, whether that window hits
+or misses, so every window is looked up with its final entry offset. A window
+with a failing chunk may predecode wrong lengths, but the instruction that
+overlaps the failing chunk is marked and is older than every op that a wrong
+offset could affect, so those ops are dropped by its refetch.
 
-A hit whose ops cannot yet enter the queue waits in its line register, and the
-lookup pipeline stalls behind it without reading a macro again. A window that
-needs two lines finds both in one tag read, and their data are read in
-consecutive cycles. A window with a failing fetch chunk is treated as a miss,
-so that its instructions are decoded and marked.
+A window that needs two lines finds both in one tag read, and their data are
+read in consecutive read cycles. A window with a failing fetch chunk is
+treated as a miss, so that its instructions are decoded and marked.
 
 3.3 Miss path
 -------------
 
 A miss is known at the end of cycle 2. It is a window for which a needed line
 is absent, a fetch chunk failed parity, or the cache is disabled. The decoder
-then takes the window from the fetch buffer. It finds up to four instruction
-starts a cycle, expands compressed instructions, decodes them, and adds op
-parity. An instruction that straddles into the next window is the last
-instruction of its own window. It needs the first halfword of the next window,
-whose entry offset is then 1. A decoder group never mixes the instructions of
-a window's two lines.
+takes the window from the fetch buffer in cycle 3 and issues its first group
+three cycles later. With an empty queue and enough credits, the first ops of a
+miss are at the pins in cycle 7.
+
+The decoder finds up to four instruction starts a cycle, expands compressed
+instructions, decodes them, and adds op parity. An instruction that
+straddles into the next window is the last instruction of its own window. It
+needs the first halfword of the next window, whose entry offset is then 1.
+When that window has not arrived, the straddling instruction waits and then
+issues alone. Every other group starts at instruction 0, 4, 8 or 12 of the
+window, so a group never mixes the instructions of a window's two lines, and
+no group holds instructions of two windows. A window of 8 and 1 instructions
+therefore decodes in groups of 4, 4 and 1, at 3.0 ops a cycle.
 
 Decoded ops enter the queue in order and are also collected in the fill
-buffer. The fill buffer holds two lines, the one being collected and the one
-waiting to be written, so that the decoder runs four-wide under full load. The
-decoder stalls while both are occupied. A window with a marked op is not
-filled, and a flush discards every fill in progress. The decoder's depth is
-set by its RTL. A miss adds that depth to the hit path, and no requirement
-bounds it.
+buffer. The fill buffer holds three lines, and each line takes a slot with its
+first group. A complete line moves to a fill stage register one cycle ahead of
+its fill, which frees its slot. The decoder stalls while the group it holds
+needs a slot and none is free. A window with a marked op or with any failing
+fetch chunk is not filled, and a flush discards every fill in progress.
 
 Full load is a miss stream of windows of eight 32-bit instructions. The
 decoder then issues four ops a cycle, a line is completed every other cycle,
@@ -181,32 +209,47 @@ and one fill lands every other cycle.
 3.4 Line registers and aligner
 ------------------------------
 
-Three line registers feed the aligner. Each holds one line of up to eight ops,
-with a mark bit per op from the parity check in cycle 4. The aligner takes the
-next four ops in order across the three registers, so lines shorter than eight
-ops still give four ops a cycle.
+Four line registers feed the aligner. Each holds one line of up to eight ops,
+with a mark bit per op from the parity check in cycle 4. A register is taken
+from the cycle of its data read and is free again in the cycle in which the
+aligner takes its last op. The aligner takes the next four ops in order
+across the registers, joining the lines of one window and of consecutive
+windows. It does not join a line to the line before it when a miss window lies
+between them, because that window's ops from the decoder go first.
 
-Three registers are needed because a data read issued in cycle 3 delivers its
-line one cycle later. A line of one op empties its register in the cycle in
-which the aligner reaches it, so the line after next must already be held.
-With two registers, windows of nine ops (lines of 8 and 1) gave 3.6 ops a
-cycle. With three, the aligner takes four ops every cycle as long as the lines
-average four or more ops.
+Four registers are needed because a line holds its register from its data
+read, two cycles before the aligner can take from it, until its last op is
+taken. A window of 8 and 1 ops needs 0.89 line reads a cycle at four ops a
+cycle. An eight-op line that starts in the middle of a group spans three
+groups, so three registers cannot keep one free for every read. A cycle model
+of the pipeline with three registers gave 3.86 ops a cycle on such windows.
+With four, the aligner takes four ops every cycle as long as the lines
+average four or more ops, and the bench measures 4.00 ops a cycle on windows
+of 8 and 1 ops.
 
 3.5 Queue, head registers and credits
 -------------------------------------
 
-The queue is a circular buffer with head and tail pointers. Its first row is
-the set of head registers, which drive ``op_valid``, ``op_flag`` and
-``op_data`` directly. Ops from the aligner or the decoder are written at the
-tail, up to four a cycle. When the queue is empty and credits allow, they are
-loaded straight into the head registers.
+The queue is ``QUEUE_DEPTH`` entries in four banks, written up to four ops a
+cycle at the tail and read up to four at the head. The head registers are
+four separate slots that drive ``op_valid``, ``op_flag`` and ``op_data``
+directly. A group from the aligner or the decoder is loaded straight into the
+head registers when the queue is empty, no marked op is pending, and the
+credits cover every op of the group. Such a group is on the pins in the next
+cycle. Otherwise the whole group is written to the queue and reaches the pins
+two cycles later at the earliest. The queue takes a group only when it has
+room for four ops.
+
+The head registers load ops in order up to the first marked op and within the
+credits. When a bypassed group holds a marked op, the ops before it are
+loaded, the marked op waits one cycle in a pending register and is then
+refetched, and the ops after it are dropped.
 
 The credit counter holds ``RENAME_CREDITS`` after ``rst_n``. It falls by the
-number of ops sent and rises by the credits returned on ``op_credit``, which
-are registered before use. The head registers load at most as many ops as the
-counter and the registered return together allow. The credit loop therefore
-runs as shown below, for ops on the pins in cycle t.
+number of ops loaded into the head registers and rises by the credits returned
+on ``op_credit``. The return is registered, and the registered value is spent
+in the cycle in which it is counted. The credit loop therefore runs as shown
+below, for ops on the pins in cycle t.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +260,7 @@ runs as shown below, for ops on the pins in cycle t.
    * - t
      - Ops are on the pins. The counter was reduced when they were loaded.
    * - t+1
-     - Rename returns their credits, at the earliest.
+     - Rename returns their credits.
    * - t+2
      - The credit register holds them. The head registers load new ops using
        the counter plus the register.
@@ -226,12 +269,16 @@ runs as shown below, for ops on the pins in cycle t.
 
 A credit that rename returns d cycles after its op was on the pins carries a
 new op d+2 cycles after that op. Four ops a cycle need 4(d+2) credits in
-flight. With
-rename returning in the next cycle (d = 1), 12 credits are in flight and
-``RENAME_CREDITS`` = 16 leaves 4 credits, one cycle of margin. Rename may
-return a credit up to two cycles after the op was on the pins and still
-sustain four ops a cycle. With a return delay of d cycles in general, the rate
-is at most 16/(d+2) ops a cycle.
+flight. With rename returning in the next cycle (d = 1), 12 credits are in
+flight and ``RENAME_CREDITS`` = 16 leaves 4 credits, one cycle of margin.
+Rename may return a credit up to two cycles after the op was on the pins and
+still sustain four ops a cycle. With a return delay of d cycles in general,
+the rate is at most 16/(d+2) ops a cycle.
+
+Ops in the head registers in the cycle after a redirect are masked from
+``op_valid``. They were counted as spent, so their credits are given back to
+the counter in that cycle, and rename returns credits only for ops that it
+received.
 
 4 Memories and tag word
 =======================
@@ -266,8 +313,8 @@ model for the tag macro.
 Both macros have a typical-only Liberty model with 218 ps from clock to
 output and 50 ps of setup. Timing takes both with a 10% derate (section 11).
 Op j of a line is stored in the data macro of half j/4 of its way (half 0
-holds ops 0 to 3), in bits 64(j mod 4)+63 to 64(j mod 4). Words beyond a
-line's op count are never used.
+holds ops 0 to 3), in bits 64(j mod 4)+63 to 64(j mod 4). A fill writes all
+eight words. Words beyond a line's op count are never read out to the queue.
 
 4.2 Tag word
 ------------
@@ -307,64 +354,79 @@ every line invalid.
      - 0
    * - 63
      - parity
-     - Even parity over bits 62 to 0
+     - Even parity over bits 62 to 0, formed in the fill cycle
+
+A lookup reads the PC tag, valid bit, entry offset, mode and parity. It
+finds the op counts and the key of line B from the window's own predecode, so
+the end offset and op count fields are written by every fill but are not read
+in operation.
 
 4.3 Lines and lookups
 ---------------------
 
 A window used from entry offset e holds n instructions, 1 to 16. Line A holds
 the first min(8, n) of them. When n is above 8, line B holds the rest and is
-keyed by the halfword at which line A ends. Both lines sit in set ``pc[10:5]``
-in different ways. A window needs line B exactly when line A's end offset is
-below 16. The two-line form keeps compressed code cacheable, since a 32-byte
-window can hold up to sixteen instructions.
+keyed by the halfword at which line A ends, the start of the ninth
+instruction. Both lines sit in set ``pc[10:5]`` in different ways. The
+two-line form keeps compressed code cacheable, since a 32-byte window can hold
+up to sixteen instructions.
 
 A lookup hits when every line that the window needs is present with a
-matching PC tag, the valid bit set, a matching entry offset and a mode equal
-to the current stream's translation mode. The mode comes from
+matching PC tag, the valid bit set, a matching entry offset, a mode equal to
+the current stream's translation mode, and good tag parity, and when the
+window has no failing chunk and the cache is enabled. The mode is
 ``redirect_translated`` of the last redirect and is 0 after ``rst_n``. It
-keeps the lines of an untranslated stream (machine mode) apart from those of
-a translated one at the same PC. A tag word with bad parity does not hit. Its
-way is invalidated (section 4.6). When the cache is disabled, every lookup
-misses and nothing is filled.
+keeps the lines of an untranslated stream (machine mode) apart from those of a
+translated one at the same PC. When two ways match, the lower way is read.
+The fill rule of section 4.4 keeps a line from being held twice.
 
 4.4 Fills and replacement
 -------------------------
 
 A fill writes a line's tag word and both of its way's data macros in the same
 cycle. Each line goes to the way that already holds the same PC tag, entry
-offset and mode, if there is one. Otherwise it goes to the pseudo-LRU victim of
-the set, a 3-bit tree per set held in flops. Line B never goes to the way that
-holds line A of the same window. The first rule keeps a line from being held
-twice in a set. Without it, a window first entered at halfword 8 and later at
-halfword 0 would leave two copies of the line that starts at halfword 8, and a
-lookup would hit two ways.
+offset and mode, if the window's lookup found one. Otherwise it goes to the
+pseudo-LRU victim of the set. Line B never goes to the way given to line A of
+the same window, and line A never goes to a way that already holds the
+window's line B. The first rule keeps a line from being held twice in a set.
+Without it, a window first entered at halfword 8 and later at halfword 0
+would leave two copies of the line that starts at halfword 8, and a lookup
+would hit two ways.
 
 The way is chosen from the tag words read by the window's own lookup. They are
 still current at the fill, because the windows in flight are a few
-consecutive windows of one sequential stream (at most about ten, 320 bytes),
-so they never share a set, and a flush discards every fill in progress. Hits
-and fills update the set's pseudo-LRU tree.
+consecutive windows of one sequential stream, so they never share a set, and
+a flush discards every fill in progress. The replacement state is a 3-bit tree
+per set in flops. It is read for a line when the line takes its fill buffer
+slot, and updated one cycle after each line read and each fill. The sweep
+clears the trees. A tree that changes between its read and the fill costs
+only replacement quality.
 
-A fill lands only in a cycle with no data-macro read. It also waits while a
-lookup of the same set is between its tag read and its data read, both cycles
-included. A read therefore has priority over a fill. The wait is bounded,
-because the lookups behind a miss stop at the line registers until the miss
-window's ops have entered the queue.
+A staged fill lands in the first cycle in which no lookup of its set is in the
+compare stage or waits in the hit queue for its data read, and no sweep or
+BIST runs. A tag read of a set waits while a fill to that set is staged. In
+the cycle in which a fill lands, no data read is issued, so the fill has
+priority over a hit's data read. The fill may fall between the two line reads
+of one window. Holding a fill back for reads could deadlock, since a miss
+whose decoder waits for a fill buffer slot blocks the hits behind it. When
+the cache is disabled, a staged line is dropped unwritten.
 
 4.5 Data-macro enables
 ----------------------
 
-The data macros follow one rule. In a lookup read cycle only the hitting way's
-two are enabled. In idle none are enabled. A fill enables only the victim
-way's two, in a cycle with no read. The BIST alone enables all eight at once.
-The bench asserts the rule in every cycle.
+The data macros follow one rule outside the BIST. In a data read cycle only
+the hitting way's two are enabled. In a fill cycle only the victim way's two
+are enabled, and no read is issued. In every other cycle none are enabled.
+The BIST enables all 12 macros in every cycle of its March run. The RTL
+asserts the rule in every cycle, and the bench runs with the assertions on.
 
 4.6 Invalidation
 ----------------
 
-Lines are invalidated in four ways. Each writes all-zero tag words through
-the tag macros' write port.
+Lines are invalidated in four ways, listed below. The first three write
+all-zero tag words through the tag macros' write port, and the BIST writes
+through its multiplexer. A tag macro takes one write a cycle, with the
+priority sweep, refetch invalidation, fill, then tag-parity invalidation.
 
 .. list-table::
    :header-rows: 1
@@ -373,18 +435,22 @@ the tag macros' write port.
    * - Cause
      - Action
    * - Tag parity error
-     - The way whose tag word failed is rewritten in the cycle after its read
-       (cycle 3). A fill to the same way waits one cycle.
+     - The ways whose tag words failed are written zero in the cycle after
+       the compare (cycle 3). When the sweep, a refetch invalidation or a fill
+       staged for the same way holds that macro's write port in that cycle,
+       the write is dropped. The word then goes on failing parity, every
+       lookup of it misses and counts it again, and the next such lookup
+       tries the write again.
    * - Refetch
-     - The line that supplied the marked op is rewritten when the refetch is
-       raised. The pipeline is empty then, so nothing else uses the port. The
-       write is skipped during a sweep or BIST run, which leave the line
-       invalid anyway.
+     - The line that supplied the marked op is written zero in the cycle in
+       which ``refetch_valid`` is high. The pipeline is being flushed then, so
+       no fill competes. During a sweep or a BIST run the write is overridden,
+       and the operation leaves the line invalid anyway.
    * - Sweep
-     - Sixty-four cycles write all-zero words into every way, one set a cycle.
-       It runs after ``rst_n``, after a fenced redirect and after the
-       invalidate command, with ``fetch_ready`` low and no lookup or fill in
-       progress.
+     - Sixty-four cycles write all-zero words into every way, one set a
+       cycle, and clear the pseudo-LRU trees. It runs after ``rst_n``, after
+       a fenced redirect and after the invalidate command, with
+       ``fetch_ready`` low and no lookup or fill in progress.
    * - BIST
      - The March C- run ends with every word of every macro at zero.
 
@@ -392,7 +458,8 @@ the tag macros' write port.
 ================
 
 Parity marks an op in three places, and a fourth check protects the tag
-words. The checks are listed below with the counter that each one feeds.
+words. The checks are listed below with the counter that each one feeds. The
+counters are defined exactly in the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -404,30 +471,35 @@ words. The checks are listed below with the counter that each one feeds.
      - Counter
    * - Fetch window
      - Even parity on each 32-bit chunk, cycle 1
-     - Every instruction whose bytes overlap a failing chunk is marked. The
-       window is treated as a miss and is not filled.
+     - Every instruction whose bytes overlap a failing chunk is marked,
+       including a straddling instruction whose upper half fails in the next
+       window's chunk 0. The window is treated as a miss and is not filled.
      - ``FETCH_ERRORS``
    * - Op store
-     - Op parity (bit 63) on each op of a line, cycle 4
+     - Op parity (bit 63) on each op of a line as it enters its line
+       register, cycle 4
      - That op is marked.
      - ``STORE_ERRORS``
    * - Queue
-     - Op parity on each entry as it is read
+     - Op parity on each entry as it is read at the queue head
      - That op is marked.
      - ``QUEUE_ERRORS``
    * - Tag word
      - Even parity over the word, cycle 2
-     - The way counts as a miss and is invalidated. No op is marked.
+     - The way counts as a miss and is invalidated (section 4.6). No op is
+       marked.
      - ``TAG_ERRORS``
 
 A marked op moves in order like any other, and ops older than it are still
-delivered. When it is the next op to be delivered, it and every younger op are
-dropped, along with the lookup pipeline, the fetch buffer, the decoder and the
-fill buffer. The line it came from, if it came from the cache, is invalidated.
-The block then raises ``refetch_valid`` for one cycle with ``refetch_pc`` set
-to the op's PC. That PC comes from the head PC register, which loads
-``fetch_pc`` of the first window accepted after a reset, redirect or refetch
-and advances by 2 or 4 for each op delivered.
+delivered. When it is the next op to be delivered, the block decides the
+refetch, whatever the credits. In the next cycle it raises ``refetch_valid``
+with ``refetch_pc`` set to the op's PC, and flushes the fetch buffer, the
+lookup pipeline, the line registers, the decoder, the fill buffer, the queue
+and the head registers. The marked op and every younger op are dropped. The
+line it came from, if it came from the cache, is invalidated. The PC comes
+from the head PC register, which loads ``fetch_pc`` of the first window
+accepted after a reset, redirect or refetch and advances by 2 or 4 for each op
+loaded into the head registers.
 
 If the first op delivered after a refetch is marked again, it is delivered
 with ``op_flag`` set instead of being refetched a second time, so a hard fault
@@ -436,10 +508,12 @@ either case. The core decides at commit what a flagged op means, as the
 reference paper describes for its possibly-incorrect bit.
 
 A branch redirect flushes everything in the block and clears the retry state.
-It raises nothing for a marked op that it flushes, even one at the head. When
-``redirect_valid`` is high in the cycle in which ``refetch_valid`` is high,
-the fetch unit follows the redirect and the refetch is cancelled. The
-cycle-by-cycle behaviour at the pins is in the interface specification.
+It raises nothing for a marked op that it flushes, even one at the head. A
+redirect in the cycle in which the refetch is decided cancels it, and no
+``refetch_valid`` follows. A redirect in the cycle in which ``refetch_valid``
+is high wins at the fetch unit, which follows the redirect, and the block
+treats the refetch as cancelled. The cycle-by-cycle behaviour at the pins is
+in the interface specification.
 
 6 Clocks, modes and resets
 ==========================
@@ -483,12 +557,16 @@ Scan capture is not a signed-off mode.
 ----------
 
 ``rst_n`` resets the core domain. It is asserted asynchronously and released
-through a two-flop reset synchronizer, which ``test_mode`` bypasses. Every
-other core-domain flop that needs a reset takes a synchronous, active-high
-reset named ``reset`` from the synchronizer's output, because no ASAP7 scan
-flop has an asynchronous reset. After release, the sweep writes every tag word
-invalid in 64 cycles before ``fetch_ready`` can rise, since the macros'
-contents are unknown at power-up.
+through a two-flop reset synchronizer, which ``test_mode`` bypasses. The core
+domain leaves reset at the second rising edge of ``clk`` after ``rst_n``
+rises. Every other core-domain flop that needs a reset takes a synchronous,
+active-high reset named ``reset`` from the synchronizer's output, because no
+ASAP7 scan flop has an asynchronous reset. Data registers that are always
+loaded before use have no reset, among them the head PC, ``op_data`` and the
+decoder's data stages. After release, the sweep writes every tag word invalid
+in 64 cycles before ``fetch_ready`` can rise, since the macros' contents are
+unknown at power-up. ``fetch_ready`` rises at the 67th rising edge of ``clk``
+after ``rst_n`` rises.
 
 ``hresetn`` resets the fabric domain. AHB-Lite releases it in step with
 ``hclk``, so the fabric flops take it as a synchronous reset without a
@@ -508,29 +586,35 @@ Every signal between the two domains crosses by one of the methods below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 16 52
+   :widths: 30 16 54
 
    * - Signal
      - Direction
      - Method
-   * - ``cache_enable``, injection arm bits
+   * - ``cache_enable``
      - fabric to core
-     - Two-flop synchronizer per bit, reset to the register's reset value
+     - Two-flop synchronizer, reset to 1 by either reset
+   * - Injection arm bits
+     - fabric to core
+     - Three-bit two-flop synchronizer, one bit per source
    * - Injection chunk and op selects
      - fabric to core
-     - Sampled by the core when it applies the injection
+     - Held stable by the fabric while their arm bit is set, and sampled by
+       the core in the cycle in which the synchronized arm raises its request
    * - Injection applied
      - core to fabric
-     - Two-flop synchronizer, clears the arm bit
-   * - ``COMMAND`` write
-     - fabric to core
-     - Request and acknowledge handshake
-   * - Core-domain register read
-     - core to fabric
-     - Request and acknowledge snapshot of the addressed register
+     - Three-bit two-flop synchronizer, held until the arm bit falls. It
+       reads as set after ``hresetn`` until its true level arrives.
+   * - Core-domain register access (read, or ``COMMAND`` write)
+     - both
+     - Request and acknowledge handshake, with the address, write flag and
+       write data held in the fabric domain and a 16-bit snapshot held in
+       the core domain
    * - Core domain in reset
      - core to fabric
-     - Reset-state synchronizer, asserted asynchronously
+     - A core flag set by every core reset and held until the fabric returns
+       a release through a synchronizer, so even a short ``rst_n`` pulse is
+       seen by the fabric
 
 Counters count in the core domain and are read through the snapshot, because
 a Gray count cannot follow events that arrive faster than ``hclk`` samples
@@ -540,42 +624,72 @@ period (1.1765 ns).
 7 Size
 ======
 
-The cell count is estimated by unit below. The figures are estimates, to be
-replaced by the first synthesis.
+The cells of each unit as built are listed below, from the Yosys synthesis of
+the units at the RVT SS corner, before buffering, at ``QUEUE_DEPTH`` = 24. The
+plan's estimate is kept beside them where its grouping allows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 16 34
 
    * - Unit
-     - Cells (estimate)
+     - Cells
+     - Plan estimate
    * - Fetch buffer
+     - 4,063
      - 2,500
+   * - Tag lookup with its four tag wrappers
+     - 2,552
+     - 2,000 with replacement
+   * - Replacement (64 trees)
+     - 1,194
+     -
+   * - Op store control and way select
+     - 1,730
+     - 12,000 for these four rows
+   * - Line registers and aligner
+     - 8,579
+     -
+   * - Fill buffer
+     - 5,299
+     -
+   * - Eight data wrappers (BIST multiplexer and compare)
+     - 4,064
+     -
    * - Decoder
+     - 4,816
      - 9,500
-   * - Tag lookup and replacement
-     - 2,000
-   * - Op store datapath, BIST multiplexers, three line registers, two-line
-       fill buffer
-     - 12,000
-   * - Queue at 24 entries, head registers
-     - 9,600
-   * - Error and redirect control
-     - 800
-   * - Register port, counters, BIST controller
-     - 3,000
-   * - Buffers, clock tree and hold repair (about 15%)
-     - 5,900
-   * - Total
-     - 45,300
+   * - Queue at 24 entries, head registers, credits and error control
+     - 6,287
+     - 10,400
+   * - Register port and counters
+     - 979
+     - 3,000 with the BIST controller
+   * - BIST controller
+     - 154
+     -
+   * - Top-level glue
+     - 36
+     -
 
-The third line register and the second line of the fill buffer add about
-1,000 cells each to the op store datapath. One queue entry is about 350 cells,
-so ``QUEUE_DEPTH`` moves the total by only about 2,800 cells either way. It is
-set after the first synthesis to bring the block nearest 50,000 cells. On this
-estimate that is 32 entries (about 48,100 cells). If the block is still off the
-target at 16 or 32, the planned size is corrected rather than the function.
-The block holds about 8,000 flops, all but two of them scan flops (estimate).
+The run counted 39,751 cells in all, 9,383 of them flops, and 120 clock
+gates. The plan's 45,300 included about 5,900 cells of buffers, clock tree and
+hold repair. The op store side is far above its estimate, because the four
+line registers with their 32-source aligner and the three-line fill buffer
+hold about 4,100 flops of op bits. The decoder is about half its estimate.
+
+The flow's own synthesis (``make synth``) maps the whole block and adds the
+buffers that mapping places. It reports cells by unit in
+``build/flow/reports/synth_units.rpt``, about 45,900 cells for the current RTL
+at ``QUEUE_DEPTH`` = 24, of which about 5,700 are buffers. That count is the
+figure carried in the README. After placement the first flow run held about
+49,500 instances with taps.
+
+Synthesized alone, the queue unit has 5,507, 6,490 and 7,305 cells at 16, 24
+and 32 entries, so one entry costs about 110 cells, against the plan's 350,
+and ``QUEUE_DEPTH`` moves the block by only about 900 cells either way from
+24. The depth is fixed at RTL freeze. Every flop but the two reset
+synchronizer flops is a scan flop.
 
 8 Floorplan
 ===========
@@ -585,29 +699,36 @@ The block holds about 8,000 flops, all but two of them scan flops (estimate).
 
 The outline is a 2:1 rectangle with its long edge south. At RTL freeze it is
 sized so that standard cells, taps and macros after placement fill 54% of the
-core. The estimate below sets the first outline, and the first synthesis
-replaces it.
+core. The flow derives the outline from the synthesized area. The plan's
+estimate and the first flow run are compared below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 27 27
 
    * - Item
-     - Area (um2)
-   * - Standard cells, 50,000 at about 0.11 um2
-     - 5,500
-   * - Data macros, 8 x 1,556
+     - Plan estimate
+     - First flow run
+   * - Standard cells (um2)
+     - 5,500 (50,000 at 0.11)
+     - 7,119 (45,209 at 0.157)
+   * - Data macros, 8 x 1,556 (um2)
      - 12,449
-   * - Tag macros, 4 x 234
+     - 12,449
+   * - Tag macros, 4 x 234 (um2)
      - 936
-   * - Cells and macros
-     - 18,885
-   * - Core at 54%
+     - 936
+   * - Core at 54% (um2)
      - 34,970
+     - 38,221
+   * - Core (um)
+     - 264 x 132
+     - 276.5 x 138.2
 
-A 2:1 core of 34,970 um2 is about 264 x 132 um. Taps add about 100 um2.
-About 8,000 scan flops at 0.36 um2 take about 2,900 um2, so the mean cell
-area may come out nearer 0.12 um2, which would widen the core by about 5 um.
+The mean cell area came out at 0.157 um2 rather than 0.11 um2, because scan
+flops (about 9,400 at 0.29 um2) and the wide multiplexers of the aligner are
+a larger share than the plan assumed. The core is therefore about 12 um wider
+than planned. After placement the cells, taps and macros fill 54.2% of it.
 
 8.2 Macro placement
 -------------------
@@ -622,14 +743,14 @@ Each channel holds its ways' write-data buffers and way-select gates. It
 carries 512 read bits south and 512 write bits north, about 1,000 vertical
 wires. A 30 um channel offers about 1,900 tracks on M3, M5 and M7, so the
 wires use about half of them. The two groups are 4 x 33.25 + 2 x 30 = 193 um
-wide, which leaves about 71 um for the side columns together. The south band
-below the rows is about 35 um tall.
+wide. In the first flow run's 276.5 um core that leaves about 83 um for the
+tag column and the side columns together, and a south band about 41 um tall.
 
-The tag macros stand in the west column as two facing pairs, two rows of
-28 um, with their pins facing the compare logic between them. The tag path
-therefore carries little wire, and the long wires are on the data path
-(section 11). Macros keep a halo, and no cell row beside a macro is narrower
-than 14 um, because such rows get no taps.
+The tag macros stand in one column at the west edge, stacked from the north
+with way 0 on top. Each is mirrored so that its pins face east, toward the
+lookup logic beside them. The tag path therefore carries little wire, and the
+long wires are on the data path (section 11). Macros keep a halo, and no cell
+row beside a macro is narrower than 14 um, because such rows get no taps.
 
 8.3 Standard-cell regions
 -------------------------
@@ -707,8 +828,9 @@ rename abut. The pin count per edge is derived below.
      -
      - 124
 
-The 681 south pins over a 264 um edge average 0.39 um apart, about eight M5
-tracks. The 124 north pins average 2.1 um apart. Pins sit on M5, and M7 is
+The 681 south pins over the first run's 276 um edge average 0.41 um apart,
+about eight M5 tracks. The 124 north pins sit over the west part of the north
+edge, near the register port. Pins sit on M5, and M7 is
 the second choice. The pin order of each edge is given in the integration
 notes.
 
@@ -721,44 +843,59 @@ Signals route on M1 to M7. M8 and M9 carry only power.
 =======================
 
 At least 95% of flops sit behind clock gates, two levels deep. One gate per
-unit sits near the clock root, and below it one gate per register bank. The
-gates are listed below.
+unit sits near the clock root in ``op_cache``, and below it synthesis places
+one gate per register bank. The unit gates and their enables are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 22 42 36
 
    * - Unit gate
+     - Enable
      - Bank gates below it
    * - Fetch buffer
-     - Each entry
+     - Reset, a flop set while the buffer holds or may receive a window,
+       or the flush
+     - Each entry, the entry status and lookup results
+   * - Tag lookup and op store
+     - Reset, a flop set while the fetch buffer, lookup, op store, decoder
+       or BIST has work, the flush, the registered redirect or an
+       invalidate command
+     - The compare stage, each hit queue entry, each line register, each
+       fill buffer slot, the fill stage, the pseudo-LRU trees
    * - Decoder
+     - Reset, or a flop set while the decoder is busy, a miss resolves or a
+       miss window waits
      - Each stage
-   * - Decoded-op cache
-     - Each line register, each fill buffer line, the lookup stage registers,
-       the pseudo-LRU rows
-   * - Queue
-     - Each entry, the head registers
-   * - Error control
-     - Head PC, refetch registers
+   * - Queue and error control
+     - Tied open
+     - Each queue entry, each head register slot, the head PC, the refetch
+       registers
+   * - Register port (core side)
+     - Tied open
+     - The counters, the snapshot and the operation registers
    * - BIST controller
+     - Reset, BIST busy or the start pulse
      - Its state and address
-   * - Register port (``hclk``)
-     - Each register block
 
-A unit gate's enable is a flop that is set while the unit has work or while
-reset is asserted. Bank enables are written as clean register enables, and
-synthesis gives each bank its own gate. An enable comes from flops and short
-logic, never straight from an input pin or from a long chain, because the
-gates sit early in the tree. The redirect and the credit return are therefore
-registered before they drive any enable. A gate's test enable is ``scan_en``.
-The ungated flops are the reset and crossing synchronizers and the unit-enable
-flops, well under 5% of the total. SLVT cells stay at or below 25% of cells.
+The queue unit registers ``redirect_valid`` and ``op_credit`` in every cycle,
+and the register port's synchronizers must sample in every cycle to see a
+request, so their unit gates stay open and only their bank gates act. The
+fabric-domain flops of the register port are clocked by ``hclk`` and gated by
+bank only. Bank enables are written as clean register enables, and synthesis
+gives each bank its own gate. An enable comes from flops and short logic,
+never straight from an input pin or from a long chain, because the gates sit
+early in the tree. The fetch buffer entry at the write pointer is written in
+every ready cycle for that reason, whatever ``fetch_valid`` is. The redirect
+and the credit return are registered before they drive any enable. A gate's
+test enable is ``scan_en``. The first flow run placed 114 clock gates with
+99.55% of the registers behind one. SLVT cells stay at or below 25% of cells.
 
 Every flop but the two reset synchronizer flops is a scan flop. The flops are
-stitched into 16 chains after placement, 15 in the core domain (about 530
-flops each) and 1 in the fabric domain. Chains never mix the two clock
-domains. A full load of the longest chain takes about 5.3 us at 100 MHz.
+stitched into 16 chains after placement, 15 in the core domain and 1 in the
+fabric domain. Chains never mix the two clock domains. In the first flow run
+the core chains held 586 flops each and the fabric chain 54, so a full load
+of the longest chain takes about 5.9 us at 100 MHz.
 
 10 Power grid and IR budget
 ===========================
@@ -769,8 +906,9 @@ domains. A full load of the longest chain takes about 5.3 us at 100 MHz.
 The grid has M1 and M2 rails on every cell row, M5 and M6 straps, and an M8
 and M9 mesh. M5 straps also run over the macros and connect to their M4
 supply pins. The supplies come from bumps on a 50 um grid for each rail over
-the whole block, with VSS offset by half a pitch. A 34,970 um2 core holds
-about 14 bumps of each rail. The M9 straps pass over every bump of their rail.
+the whole block, with VSS offset by half a pitch. The first run's 38,221 um2
+core holds about 15 bumps of each rail. The M9 straps pass over every bump of
+their rail.
 
 10.2 IR limit
 -------------
@@ -822,8 +960,11 @@ Three workloads are measured on the final netlist with extracted parasitics.
 Full load is the miss stream of section 3.3. Idle is rename stalled with the
 queue full. Hit stream has every window hitting and the decoder idle.
 Standard-cell power in idle must be at most 15% of full load, and in the hit
-stream at most 50%. In idle every unit gate is off, so only the root of the
-clock tree, the synchronizers and the unit-enable flops are clocked.
+stream at most 50%. In idle the fetch buffer, lookup, decoder and BIST unit
+gates are off. The queue and register-port unit gates stay open (section 9),
+so their clock branches are clocked, with the flops that sample in every
+cycle (the redirect and credit registers, the synchronizers and the event
+registers of the counters), while their banks are gated.
 
 11 Timing budgets
 =================
@@ -880,7 +1021,7 @@ period less the use.
      - 335
      - 841
    * - 2
-     - Tag macro output to hit and end-offset registers
+     - Tag macro output to the hit queue and lookup result registers
      - 10 levels, 20 um
      - 740
      - 437
@@ -906,13 +1047,16 @@ period less the use.
      - 719
      - 457
 
-Cycle 2 is the tag path. Its longest chain is the 64-bit tag parity tree and
-the compares (6 levels), the hit gating (2 levels) and the selection of the
-hitting way's end offset for the next window (2 levels). The pairwise compares
-of every way's end offset with every other way's entry offset run in parallel
-with the tag compares, so finding line B adds no levels. Cycle 4 is the data
-path. It carries the longest wires, from the upper macro row down a channel
-and across to the line registers.
+Cycle 1 also carries the predecode of the window's instruction starts, a
+prefix of four multiplexer levels over the halfword length bits, beside the
+short tag address path. It gives the next window's entry offset, so no cycle
+of the hit path waits for the previous window's result. Cycle 2 is the tag
+path. Its longest chain is the 64-bit tag parity tree and the compares
+(6 levels) and the hit gating (2 levels). The prefix count that finds line
+B's key from the registered instruction starts runs in parallel with the tag
+read, so finding line B adds no levels. Cycle 4 is the data path. It carries
+the longest wires, from the upper macro row down a channel and across to the
+line registers.
 
 The op parity check is placed in cycle 4, on the eight ops of the line, rather
 than on the four aligned ops in cycle 5. In cycle 5 it would follow the
@@ -960,16 +1104,20 @@ the pin.
 
 The input budgets have a minimum delay of 0 ps. Each input register must
 therefore hold its data for its clock insertion delay plus its hold time, and
-the hold buffers on about 680 inputs are counted in the 15% allowance of
+the hold buffers on about 680 inputs come on top of the synthesized count of
 section 7.
+
 
 12 Verification and sign-off
 ============================
 
 The level is ``op_cache``, and its limits are in
 ``signoff/op_cache.limits.toml``. The self-checking testbench compares every
-op at the pins with a reference model. Its runs are selected with
-``+test=NAME`` and are listed below.
+op at the pins with a reference model, and checks the handshakes, the credit
+bound, the refetch PC and the register values against this specification and
+the interface specification. Its runs are selected with ``+test=NAME`` and are
+listed below. The ``random`` run is made with ``+seed=1`` and ``+seed=2``, so
+the bench has eleven runs.
 
 .. list-table::
    :header-rows: 1
@@ -978,45 +1126,71 @@ op at the pins with a reference model. Its runs are selected with
    * - Run
      - Content
    * - ``workload``
-     - Full-load miss stream. Gives the activity for the power and IR runs.
+     - Full-load miss stream of 2,400 windows of eight 32-bit instructions,
+       checked to decode four ops a cycle, then rename stalled with the queue
+       full. Gives the activity for the power and IR runs.
    * - ``hits``
-     - Warm passes of at least 128 sequential windows between two redirects,
-       short lines included. Prints ``FIGURE hit_ops_per_cycle`` and
-       ``FIGURE hit_latency_cycles``.
+     - Warm passes of 128 two-line windows between two redirects, with
+       credits returned at once and two cycles late. Hit latency after
+       redirects and on windows presented one at a time. Mixed and varied
+       line lengths, the replacement order, windows of 8 and 1 ops at four
+       ops a cycle, and lines that differ in one PC tag bit. Prints
+       ``FIGURE hit_ops_per_cycle`` and ``FIGURE hit_latency_cycles``.
    * - ``compressed``
-     - Code dense in compressed instructions, two-line windows, straddling
-       instructions at every window edge, windows entered at several offsets.
+     - Code dense in compressed instructions, every RVC encoding with the
+       reserved ones, straddling instructions at every window edge and every
+       entry offset, a straddling instruction issued alone, and a window
+       whose line B is already cached from a later entry.
    * - ``errors``
-     - Parity injection at each source, refetch, repeated error and
-       ``op_flag``.
+     - Fetch chunk errors at every position, across a straddle, ahead of the
+       entry and on hits. A hard fault delivered with ``op_flag``, the retry
+       state cleared by a redirect, injection at each source, also on a
+       window dropped at a fence, a bad op behind a full queue, the refetch
+       invalidating one line from any line register and any way, a refetch
+       PC carried through bit 47, and the counters past 64.
    * - ``redirects``
-     - Redirects in every phase, with refetch in the same cycle, with a
-       marked op at the head, mode switches, credit balance.
+     - Random and back-to-back redirects, a redirect at every distance from
+       a marked op, a redirect in the cycle of ``refetch_valid`` and in the
+       cycles after it, credits at zero and at the maximum, redirects into a
+       hit stream with the credit balance and the rate checked after them,
+       translation mode switches, also during a fill, and a redirect in the
+       first cycle after ``rst_n``.
    * - ``resets``
-     - Each reset alone in mid-traffic, and an access in the first cycle
-       after each.
+     - Each reset alone in mid-traffic, a window, a redirect and accesses in
+       the first cycles after each, short ``hresetn`` pulses, and each reset
+       during the wait states of a core-register read.
    * - ``ahb``
-     - Every register, wait states, ERROR responses, invalidate in
-       mid-traffic.
+     - Reset values, unmapped offsets, back-to-back write and read, disarmed
+       injections, IDLE transfers, read-only registers, snapshots while
+       errors arrive, the invalidate command and the cache enable.
    * - ``bist``
-     - BIST in mid-traffic and with a straddling instruction pending.
+     - BIST in mid-traffic, during hits, with a straddling instruction
+       pending, with a redirect, with rename stalled and after an injection.
    * - ``fence``
-     - Rewritten code behind a fenced redirect, and a fence during a sweep.
+     - Rewritten code behind a fenced redirect, a redirect during the sweep,
+       the invalidate command during hits, with a straddling instruction
+       pending and in mid-traffic, and a fenced redirect into the translated
+       mode.
    * - ``random``
-     - Random mix of all of the above.
+     - Random mix of streams, redirects, faults, credit stalls, resets,
+       commands and one BIST.
 
 ``hit_ops_per_cycle`` is counted over a warm pass from its first op at the pins
-to its last, with rename returning every credit in the cycle after its op. The
-refill after the redirect is printed apart. ``hit_latency_cycles`` is the
-longest count from a hit's acceptance to its first op at the pins without
-contention. The bench asserts in every cycle that at most two data macros are
-enabled, and none in idle.
+to its last, with rename returning every credit at once. The refill after the
+redirect is printed apart. ``hit_latency_cycles`` is the longest count from a
+hit's acceptance to its first op at the pins without contention. The RTL
+asserts the data-macro enable rule in every cycle of every run.
+
+All eleven runs pass on the RTL. They give ``hit_ops_per_cycle`` = 4.000 and
+``hit_latency_cycles`` = 6, and 4.00 ops a cycle on windows of 8 and 1 ops.
 
 The project's own scripts measure what ``signoff`` does not: utilization, pin
 sides and order, macro orientation and halos, layers, scan chains and the
 scan share, the clock-gated share, the SLVT share, skew and insertion delay,
 the power ratios, the macro enable rule, a scan shift simulation, a
 four-state reset simulation, and the BIST simulation on the final netlist.
-
-No run has been made yet. Every size, margin and power figure in this
-document is an estimate until the run named beside it replaces it.
+The flow has run through placement, and the floorplan check passes on the
+placed design. Clock tree, routing, timing with parasitics, power, IR drop
+and the netlist simulations have not been run yet. Every margin and power
+figure in this document is an estimate until the run named beside it
+replaces it.

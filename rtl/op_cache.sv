@@ -54,8 +54,10 @@ module op_cache
   // ===========================================================================
   // Reset and unit clocks
   // ===========================================================================
-  logic reset_n;
-  logic reset;
+  logic       reset_n;
+  logic       reset;
+  logic       fetch_ready_unit;
+  logic [3:0] op_valid_unit;
 
   reset_synchronizer reset_synchronizer (
     .clock       (clk),
@@ -211,7 +213,7 @@ module op_cache
     .fetch_pc             (fetch_pc),
     .fetch_data           (fetch_data),
     .fetch_parity         (fetch_parity),
-    .fetch_ready          (fetch_ready),
+    .fetch_ready          (fetch_ready_unit),
     .refetch_valid        (refetch),
     .hold_next            (hold_next),
     .inject_fetch_request (inject_fetch_request),
@@ -504,7 +506,7 @@ module op_cache
     .invalidate_set       (invalidate_set),
     .invalidate_way       (invalidate_way),
     .queue_empty          (),
-    .op_valid             (op_valid),
+    .op_valid             (op_valid_unit),
     .op_flag              (op_flag),
     .op_data              (op_data),
     .op_credit            (op_credit),
@@ -519,7 +521,12 @@ module op_cache
     .flag_count           (flag_count)
   );
 
-  assign refetch_valid = refetch;
+  // The handshake outputs fall with rst_n itself, through the synchronizer's
+  // asynchronous assert, so that no transfer is offered in the cycle in which
+  // the reset starts.
+  assign fetch_ready   = fetch_ready_unit & reset_n;
+  assign op_valid      = op_valid_unit & {4{reset_n}};
+  assign refetch_valid = refetch & reset_n;
 
   // ===========================================================================
   // Register port and memory BIST
