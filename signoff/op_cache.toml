@@ -50,6 +50,63 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["register_port.core_side.access_acknowledge", "register_port.core_side.core_down",
+          "register_port.core_side.inject_used", "register_port.fabric_side.access_request",
+          "register_port.fabric_side.control_cache_enable", "register_port.fabric_side.core_release",
+          "register_port.fabric_side.inject_arm"]
+reason = "single-bit controls and handshake levels between hclk and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["register_port.fabric_side.access_write", "register_port.fabric_side.access_select",
+          "register_port.fabric_side.access_data"]
+reason = "register access fields held stable while the request level crosses; captured under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["register_port.fabric_side.fetch_chunk", "register_port.fabric_side.store_op"]
+reason = "injection positions locked while their arm bit is set; captured under the synchronized arm bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["register_port.core_side.snapshot"]
+reason = "counter snapshot held until the next request; read under the synchronized acknowledge"
+
+# ---------------------------------------------------------------------------
+# Netlist structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[22]",
+          "hrdata[23]", "hrdata[24]", "hrdata[25]", "hrdata[26]", "hrdata[27]", "hrdata[28]", "hrdata[29]",
+          "hrdata[30]", "hrdata[31]"]
+reason = "every register is at most 16 bits wide; the upper read data bits read 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["op_flag[1]", "op_flag[2]", "op_flag[3]"]
+reason = "a repeated error is flagged only on the op at the refetched PC, which is always in slot 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["redirect_pc"]
+reason = "the new stream's PC is taken from fetch_pc of its first window; redirect_pc is informational"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fetch_pc[0]", "haddr[0]", "haddr[1]", "hsize", "htrans[0]"]
+reason = "instruction PCs are halfword aligned; registers are word accessed and every size is taken as a word; SEQ and NONSEQ are served alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[11]", "hwdata[15]",
+          "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]",
+          "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]",
+          "hwdata[30]", "hwdata[31]"]
+reason = "write data bits that no register field holds"
+
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
