@@ -88,3 +88,60 @@ ci-place: $(FLOW_BUILD)/8_scan_stitch.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# ===========================================================================
+# Back end: clock tree, routing, final layout, views and sign-off
+# ===========================================================================
+BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
+VIEW_DIR       := $(FLOW_BUILD)/views
+VIEW_CORNERS   := slow fast
+SIGNOFF_CONFIG ?= signoff/op_cache.toml
+
+.PHONY: cts route final views report-final signoff
+
+cts:          $(FLOW_BUILD)/10_cts.odb
+route:        $(FLOW_BUILD)/12_route.odb
+final:        $(FLOW_BUILD)/final.gds
+views:        $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/op_cache_$(corner).lib)
+report-final: $(REPORT_DIR)/final_summary.rpt
+
+$(FLOW_BUILD)/10_cts.odb: $(FLOW_BUILD)/9_place.odb flow/cts.tcl $(BACKEND_COMMON)
+	$(call OPENROAD,10_cts,flow/cts.tcl)
+
+$(FLOW_BUILD)/12_route.odb: $(FLOW_BUILD)/10_cts.odb flow/route.tcl
+	$(call OPENROAD,12_route,flow/route.tcl)
+
+# final.odb, final.def and final.v come with the GDS.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/12_route.odb flow/final.tcl
+	$(call OPENROAD,final,flow/final.tcl)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.gds
+
+# One session a corner; the first corner's also writes the LEF, SDC and netlist.
+$(VIEW_DIR)/op_cache_%.lib: $(FLOW_BUILD)/final.gds flow/views.tcl
+	VIEW_CORNER=$* $(call OPENROAD,views_$*,flow/views.tcl)
+
+$(REPORT_DIR)/final_summary.rpt: $(FLOW_BUILD)/final.gds flow/report_final.tcl
+	$(call OPENROAD,report_final,flow/report_final.tcl)
+
+# From a clean checkout: synthesis to GDS, views and reports, then every sign-off group.
+signoff: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/final.gds views report-final
+	signoff run $(SIGNOFF_CONFIG)
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+CI_JOBS ?= 6
+
+.PHONY: ci ci-function ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci_function
+
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_scan_stitch.odb -j $(CI_JOBS) --out build/signoff/ci_early
+
+# The bench and mutants run beside the flow, which takes most of the time.
+ci:
+	$(MAKE) -j 2 ci-function ci-early
+	$(MAKE) check-floorplan

@@ -14,8 +14,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ===========================================================================
 # Mode
 # ===========================================================================
-# Functional mode: the reset synchronizer is in use and every clock gate follows its enable.
+# Functional mode: rst_n is released through its synchronizer.
 set_case_analysis 0 [get_ports test_mode]
+# Every clock gate follows its enable, and every scan flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
 # ===========================================================================
@@ -75,24 +76,6 @@ set_input_delay  {*}$fabric_clock -min 0    $ahb_inputs
 set_output_delay {*}$fabric_clock -max 1250 [get_ports {hreadyout hresp hrdata[*]}]
 set_output_delay {*}$fabric_clock -min 0    [get_ports {hreadyout hresp hrdata[*]}]
 
-# Scan chain ends
-# The tester holds the chains still in this mode; the budgets keep the chain ends timed like the core's pins.
-# Chain 15 holds the hclk registers, the other chains the clk registers.
-set core_scan_in  {}
-set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
-    lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
-    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
-}
-set_input_delay  {*}$core_clock   -max 470  $core_scan_in
-set_input_delay  {*}$core_clock   -min 0    $core_scan_in
-set_output_delay {*}$core_clock   -max 530  $core_scan_out
-set_output_delay {*}$core_clock   -min 0    $core_scan_out
-set_input_delay  {*}$fabric_clock -max 1250 [get_ports {scan_in[15]}]
-set_input_delay  {*}$fabric_clock -min 0    [get_ports {scan_in[15]}]
-set_output_delay {*}$fabric_clock -max 1250 [get_ports {scan_out[15]}]
-set_output_delay {*}$fabric_clock -min 0    [get_ports {scan_out[15]}]
-
 # Core reset
 # rst_n has no budget of its own: the bound below times it. The delay only names its clock.
 set_input_delay  {*}$core_clock 0 [get_ports rst_n]
@@ -105,6 +88,16 @@ set_input_delay  {*}$core_clock 0 [get_ports rst_n]
 set_max_delay 1176.5 -ignore_clock_latency -from [get_ports rst_n]
 # Reset assertion is asynchronous to clk, so removal and hold are not timed from the pin.
 set_false_path -hold -from [get_ports rst_n]
+
+# The tester holds the scan chains still in this mode and only shift mode budgets their ports, so
+# here they keep the one-period bound of an asynchronous port.
+set_max_delay 1176.5 -ignore_clock_latency -from [get_ports scan_in*]
+# Held scan inputs have no hold relation to either clock.
+set_false_path -hold -from [get_ports scan_in*]
+# Same bound on the chain outputs, which nothing samples in this mode.
+set_max_delay 1176.5 -ignore_clock_latency -to [get_ports scan_out*]
+# Nothing samples the chain outputs, so they have no hold check.
+set_false_path -hold -to [get_ports scan_out*]
 
 # clk and hclk are asynchronous. Every crossing passes a two-flop synchronizer or a request and
 # acknowledge handshake, so its skew is bounded to one core period without clock latency.

@@ -14,8 +14,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ===========================================================================
 # Mode
 # ===========================================================================
-# Shift mode: rst_n bypasses its synchronizer, and every clock gate and scan flop is in test.
+# Shift mode: rst_n bypasses its synchronizer.
 set_case_analysis 1 [get_ports test_mode]
+# Every clock gate is open, and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
 # ===========================================================================

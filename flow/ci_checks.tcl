@@ -19,6 +19,7 @@ proc record {item passed detail} {
 
 load_libraries
 read_db $build_dir/8_scan_stitch.odb
+time_open_gates
 load_parasitics
 set block [ord::get_db_block]
 
@@ -35,11 +36,13 @@ if {$mode eq "func"} {
 } else {
     set checks {-no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}
 }
-utl::teeStringBegin
-check_setup -verbose {*}$checks
-set text [utl::teeStringEnd]
-set warnings [regexp -all -line {^Warning} $text]
-record "check_setup" [expr {$warnings == 0}] "$warnings warnings ($checks)"
+set findings [setup_findings $checks]
+set summary {}
+dict for {title items} $findings {
+    lappend summary "[llength $items] of '$title' ([lrange $items 0 2])"
+}
+record "check_setup" [expr {[dict size $findings] == 0}] \
+    [expr {[dict size $findings] == 0 ? "clean ($checks)" : [join $summary "; "]}]
 
 # ===========================================================================
 # Macros
@@ -124,5 +127,5 @@ puts $report [join $lines "\n"]
 close $report
 puts [join $lines "\n"]
 if {[llength $failures] > 0} {
-    utl::error FLW 50 "$mode: [llength $failures] checks failed: [join [lsort -unique $failures] {, }]"
+    utl::error FLW 80 "$mode: [llength $failures] checks failed: [join [lsort -unique $failures] {, }]"
 }

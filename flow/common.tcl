@@ -74,6 +74,69 @@ proc free_test_ports {} {
     }
 }
 
+# check_setup findings as {warning {objects}}, less two kinds that are expected: the scan chain
+# ends, which only shift mode times, and the enables of unit gates tied open (time_open_gates).
+proc setup_findings {checks} {
+    utl::teeStringBegin
+    check_setup -verbose {*}$checks
+    set text [utl::teeStringEnd]
+    set findings {}
+    set title ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Warning: (.*)$} $line -> title]} continue
+        set item [string trim $line]
+        if {$item eq "" || $title eq "" || [expected_finding $item]} continue
+        dict lappend findings $title $item
+    }
+    return $findings
+}
+
+proc expected_finding {name} {
+    global scan_in_port scan_out_port
+    if {[string match "$scan_in_port\\\[*" $name] || [string match "$scan_out_port\\\[*" $name]} {
+        return 1
+    }
+    if {[string match */ENA $name]} {
+        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+            if {[string match TIEHI* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                return 1
+            }
+        }
+        return 0
+    }
+    if {![string match */SI $name]} {
+        return 0
+    }
+    foreach start [get_fanin -to [get_pins $name] -startpoints_only] {
+        if {![string match "$scan_in_port\\\[*" [get_full_name $start]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A unit gate whose enable is tied high passes no rising edge in OpenSTA, which leaves its registers
+# untimed. An unknown value on such an enable restores the clock arc in this session only; the
+# netlist keeps its tie.
+proc time_open_gates {} {
+    suppress_message STA 1521
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm ENA] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == ENA"]
+            }
+        }
+    }
+    if {[llength $pins] > 0} {
+        set_logic_dc $pins
+    }
+    utl::info FLW 4 "[llength $pins] clock gates with a constant enable timed as open"
+}
+
 proc apply_dont_use {} {
     foreach pattern $::dont_use_cells {
         set cells [get_lib_cells -quiet */$pattern]
@@ -89,6 +152,7 @@ proc apply_dont_use {} {
 proc open_stage {stage} {
     load_libraries
     read_db $::build_dir/$stage.odb
+    time_open_gates
     read_constraints constraints/func.sdc
     load_parasitics
     apply_dont_use

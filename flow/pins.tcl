@@ -38,10 +38,10 @@ foreach bterm [$block getBTerms] {
 # Placement
 # ===========================================================================
 # Pins are spread evenly along their span, each on the nearest track of the pin layer.
-set layer       [[ord::get_db_tech] findLayer $pin_layer]
-set track_grid_of_layer [$block findTrackGrid $layer]
-set track_pitch  [microns [lindex [$track_grid_of_layer getGridPatternX 0] 2]]
-set track_origin [microns [lindex [$track_grid_of_layer getGridPatternX 0] 0]]
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
+lassign [$tracks getGridPatternX 0] track_origin track_count track_pitch
+set track_origin [microns $track_origin]
+set track_pitch  [microns $track_pitch]
 
 proc place_edge {names left right y} {
     global pin_layer pin_size track_pitch track_origin
@@ -57,6 +57,7 @@ proc place_edge {names left right y} {
 
 place_edge [dict get $order south] $pin_edge_margin [expr {$die_width - $pin_edge_margin}] 0.0
 
+# North pins sit over the west logic column, next to the register port and the reset synchronizer.
 lassign $north_pin_span north_start north_end
 place_edge [dict get $order north] \
     [expr {$pin_edge_margin + $north_start * $die_width}] \

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# place_detail.tcl  Electrical repair and detailed placement
+# place_detail.tcl  Repair and detailed placement
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -15,6 +15,13 @@ free_test_ports
 # repaired once more on the placed netlist.
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $repair_margin -cap_margin $repair_margin
+
+# ===========================================================================
+# Setup repair
+# ===========================================================================
+# Ideal clocks still, so only setup is repaired here; hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 
 # ===========================================================================
 # Detailed placement

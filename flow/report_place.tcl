@@ -21,10 +21,10 @@ report_checks -path_delay min -corner fast -group_path_count $report_path_count 
     > $report_dir/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
 check_setup -verbose > $report_dir/place_check_setup.rpt
-utl::teeStringBegin
-check_setup -unconstrained_endpoints
 set unconstrained 0
-regexp {There (?:is|are) (\d+) unconstrained endpoint} [utl::teeStringEnd] -> unconstrained
+dict for {title items} [setup_findings -unconstrained_endpoints] {
+    incr unconstrained [llength $items]
+}
 
 set summary [open $report_dir/place_summary.rpt w]
 puts $summary [format "%-32s %10.1f" "setup WNS slow (ps)"  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
@@ -83,8 +83,9 @@ close $summary
 # ===========================================================================
 # Picture
 # ===========================================================================
-# Cells and macros only: the grid would hide them.
-foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
-    gui::set_display_controls $control visible false
-}
-save_image -width $image_width $report_dir/place.png
+# Cells and macros only: the grid and the instance names would hide them.
+save_image -width $image_width \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} \
+    $report_dir/place.png

@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
     switch $root {
         clk     { lappend core_flops $inst }
         hclk    { lappend fabric_flops $inst }
-        default { utl::error FLW 40 "[$inst getName] is clocked from $root, not from clk or hclk" }
+        default { utl::error FLW 31 "[$inst getName] is clocked from $root, not from clk or hclk" }
     }
 }
 
@@ -231,7 +231,7 @@ proc stitch_chain {index flops} {
     if {$driver ne "NULL"} {
         set tie [$driver getInst]
         if {![string match TIE* [[$tie getMaster] getName]]} {
-            utl::error FLW 43 "$scan_out_port\[$index\] is driven by [$tie getName], not by a tie"
+            utl::error FLW 34 "$scan_out_port\[$index\] is driven by [$tie getName], not by a tie"
         }
         odb::dbInst_destroy $tie
     }
@@ -258,7 +258,7 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
         incr core_index
     }
     if {[llength $flops] == 0} {
-        utl::error FLW 41 "scan chain $index is empty"
+        utl::error FLW 32 "scan chain $index is empty"
     }
     stitch_chain $index $flops
     lappend chains [llength $flops]
@@ -277,6 +277,6 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
     puts $report [format "%-8d %-8s %8d" $index $clock [lindex $chains $index]]
 }
 close $report
-utl::info FLW 42 "[llength $core_flops] clk and [llength $fabric_flops] hclk scan flip-flops in $scan_chain_count chains"
+utl::info FLW 33 "[llength $core_flops] clk and [llength $fabric_flops] hclk scan flip-flops in $scan_chain_count chains"
 
 save_stage 8_scan_stitch

@@ -151,6 +151,8 @@ set place_pad_global   1
 set place_pad_detail   0
 set max_wire_length    250
 set repair_margin      10
+set setup_margin       20
+set max_utilization    70
 
 # ===========================================================================
 # Reports

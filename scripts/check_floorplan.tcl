@@ -479,5 +479,5 @@ puts $report [expr {[llength $failures] == 0 ? "CHECK PASS" : "CHECK FAIL: [join
 close $report
 puts [join $lines "\n"]
 if {[llength $failures] > 0} {
-    utl::error FLW 60 "floorplan check failed: [join $failures {, }]"
+    utl::error FLW 90 "floorplan check failed: [join $failures {, }]"
 }

@@ -1,0 +1,122 @@
+# ---------------------------------------------------------------------------
+# backend.tcl  Back-end settings and procedures, clock tree to views
+# ---------------------------------------------------------------------------
+# Lengths in um, times in ps, capacitances in fF.
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+# Clock wires are estimated on M5, whose 19 ohm/um the tree really sees; the platform's
+# default is 51 ohm/um.
+set clock_wire_layer   M5
+set clock_buffers      {BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_ports        {clk hclk}
+set macro_clock_pins   {clk rclk wclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_buffer_delay 20
+set clock_wire_delay   0.2
+set macro_clock_passes 3
+set unit_gate_offset   {3.0 6.0}
+set hold_margin        10
+# Setup repair runs unless SETUP_REPAIR is 0. A trial on a netlist that misses by far more than
+# repair can recover turns it off, since each of its passes then takes seconds and gains little.
+set setup_repair       [expr {[info exists ::env(SETUP_REPAIR)] ? $::env(SETUP_REPAIR) : 1}]
+set cts_max_utilization 75
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+# Global route capacity kept back on each layer. The macro rows leave few horizontal tracks and the
+# macro channels few vertical ones, so the margins above M2 stay small; with these the block routed
+# globally without overflow.
+set route_adjustment {
+    M2  0.30
+    M3  0.15
+    M4  0.15
+    M5  0.10
+    M6  0.10
+    M7  0.10
+}
+set route_congestion_iterations 100
+set route_end_iteration         64
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ===========================================================================
+# Final and views
+# ===========================================================================
+set klayout_template   $platform_dir/KLayout/asap7.lyt
+set gds_files {}
+foreach flavor $vt_flavors {
+    lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}
+# The fake SRAM and register file views have a LEF and no layout.
+set gds_allow_empty    {fake.*}
+set rcx_rules          $platform_dir/rcx_patterns.rules
+set view_dir           $build_dir/views
+
+# ===========================================================================
+# Procedures
+# ===========================================================================
+proc cell_lefs {} {
+    global tech_lef platform_dir vt_flavors data_macro tag_macro
+    set lefs [list $tech_lef]
+    foreach flavor $vt_flavors {
+        lappend lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    lappend lefs $platform_dir/lef/$data_macro.lef $platform_dir/lef/$tag_macro.lef
+    return $lefs
+}
+
+# The queue and register unit gates have their enable tied high, and OpenSTA then passes no rising
+# edge through them, which leaves their registers untimed. An unknown value on those enables
+# restores the clock arc in this session only; the netlist keeps its tie.
+proc time_open_gates {} {
+    suppress_message STA 1521
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm ENA] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == ENA"]
+            }
+        }
+    }
+    if {[llength $pins] > 0} {
+        set_logic_dc $pins
+    }
+    utl::info FLW 40 "[llength $pins] clock gates with a constant enable timed as open"
+}
+
+# Later stages read the SDC after the tree, so port budgets count from its mean arrival.
+proc open_routed_stage {stage} {
+    set ::clock_tree_built 1
+    load_libraries
+    read_db $::build_dir/$stage.odb
+    time_open_gates
+    read_constraints constraints/func.sdc
+    load_parasitics
+    set_wire_rc -clock -layer $::clock_wire_layer
+    apply_dont_use
+}
+
+# Hold is repaired with the test ports free, then held at each value. The scan flops' hold
+# arcs depend on SE, so functional mode (0) and shift mode (1) each find a few paths of their own.
+# With SE at 1 OpenSTA passes no edge through the clock gates, so the free pass stands in for the
+# gated registers in shift mode.
+proc repair_hold_all_modes {} {
+    repair_timing -hold -hold_margin $::hold_margin -max_utilization $::cts_max_utilization -verbose
+    foreach value {0 1} {
+        foreach port {test_mode scan_en} {
+            set_case_analysis $value [get_ports $port]
+        }
+        repair_timing -hold -hold_margin $::hold_margin -max_utilization $::cts_max_utilization -verbose
+    }
+    free_test_ports
+}
+
+proc report_summary_line {channel label value {format %10.1f}} {
+    puts $channel [format "%-36s $format" $label $value]
+}

@@ -1,0 +1,278 @@
+# ---------------------------------------------------------------------------
+# cts.tcl  Clock trees, port budgets and timing repair
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+open_stage 9_place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+free_test_ports
+time_open_gates
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+
+proc center {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# ===========================================================================
+# Unit gates at the root
+# ===========================================================================
+# The gates on the clk net itself are the unit gates. They go in a row just inside the core below
+# the clk pin, so that each unit's tree starts at the root; bank gates stay by their banks.
+set clock_bterm [$block findBTerm clk]
+set pin_box     [$clock_bterm getBBox]
+set pin_x       [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core_top    [[$block getCoreArea] yMax]
+lassign $unit_gate_offset gate_pitch gate_depth
+
+set unit_gates {}
+foreach iterm [[$clock_bterm getNet] getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend unit_gates [$iterm getInst]
+    }
+}
+set unit_gates [lsort -command instance_order $unit_gates]
+set index 0
+foreach gate $unit_gates {
+    set x [expr {$pin_x + round(($index - ([llength $unit_gates] - 1) / 2.0) * [database_units $gate_pitch])}]
+    set y [expr {$core_top - [database_units $gate_depth]}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr index
+}
+utl::info FLW 41 "[llength $unit_gates] unit clock gates moved under the clk pin"
+detailed_placement
+
+# ===========================================================================
+# SRAM clock pins
+# ===========================================================================
+# The tree builder would put the macros on a tree of their own and clock them well before the
+# registers. Their clock pins come off before the tree and go onto the register tree after it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+utl::info FLW 42 "[llength $macro_clocks] macro clock pins taken off their nets"
+
+# ===========================================================================
+# Clock tree synthesis
+# ===========================================================================
+clock_tree_synthesis \
+    -buf_list               $clock_buffers \
+    -root_buf               $clock_root_buffer \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# ===========================================================================
+# SRAM clocks on the register tree
+# ===========================================================================
+# Each macro gets a clock buffer beside its clock pin, fed from the net of its former gate's
+# register tree whose arrival, plus buffer and wire, comes closest to the registers' median.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+
+proc rise_arrival {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk slow]} {
+        return ""
+    }
+    return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+proc tree_nets {root_name} {
+    set nets {}
+    set pending [list [[ord::get_db_block] findNet $root_name]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+            if {[$master isSequential]} {
+                lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            } elseif {[string match BUF* [$master getName]] || [string match CKINV* [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+        lappend nets [list $net $registers]
+    }
+    return $nets
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The net whose driver's arrival, plus buffer, wire and a measured correction, is nearest the target
+proc feeding_net {nets pin_x pin_y target correction} {
+    set best ""
+    foreach entry $nets {
+        set net [lindex $entry 0]
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set arrival [rise_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        if {$arrival eq ""} continue
+        lassign [center $driver] x y
+        set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set estimate [expr {$arrival + $::macro_buffer_delay + $::clock_wire_delay * $distance + $correction}]
+        set cost [expr {abs($estimate - $target)}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+            set best_estimate $estimate
+        }
+    }
+    return [list $best $best_estimate]
+}
+
+set macro_pins {}
+foreach entry $macro_clocks {
+    lassign $entry iterm root_name
+    dict lappend macro_pins [list [$iterm getInst] $root_name] $iterm
+}
+
+set buffer_master  [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_buffers  {}
+set root_nets      {}
+set index 0
+dict for {key iterms} $macro_pins {
+    lassign $key inst root_name
+    if {![dict exists $root_nets $root_name]} {
+        set nets [tree_nets $root_name]
+        set arrivals {}
+        foreach entry $nets {
+            foreach pin [lindex $entry 1] {
+                set arrival [rise_arrival $pin]
+                if {$arrival ne ""} {
+                    lappend arrivals $arrival
+                }
+            }
+        }
+        set arrivals [lsort -real $arrivals]
+        dict set root_nets $root_name [list $nets [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
+    }
+    lassign [dict get $root_nets $root_name] nets target
+
+    lassign [center [lindex $iterms 0]] pin_x pin_y
+    lassign [feeding_net $nets $pin_x $pin_y $target 0.0] feed estimate
+    if {$feed eq ""} {
+        utl::error FLW 43 "no tree net of $root_name for [$inst getName]"
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+    set net    [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers [list $buffer [lindex $iterms 0] $nets $target $estimate $pin_x $pin_y]
+    incr index
+}
+
+# The estimate misses the long input wire's slew. Each pass measures every macro, keeps the best
+# feed seen so far, and chooses again with the measured error; the best feed then stays.
+set best_feeds {}
+for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
+    estimate_parasitics -placement
+    report_worst_slack -max
+    set index 0
+    foreach entry $macro_buffers {
+        lassign $entry buffer iterm nets target estimate pin_x pin_y
+        set input    [$buffer findITerm A]
+        set measured [rise_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set error    [expr {abs($measured - $target)}]
+        if {![dict exists $best_feeds $index] || $error < [lindex [dict get $best_feeds $index] 1]} {
+            dict set best_feeds $index [list [$input getNet] $error $measured]
+        }
+        lassign [feeding_net $nets $pin_x $pin_y $target [expr {$measured - $estimate}]] feed estimate
+        lset macro_buffers $index 4 $estimate
+        $input disconnect
+        $input connect $feed
+        incr index
+    }
+}
+set index 0
+foreach entry $macro_buffers {
+    lassign $entry buffer iterm nets target
+    lassign [dict get $best_feeds $index] feed error measured
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $feed
+    utl::info FLW 44 [format "%s fed from %s, %.0f ps against a register median of %.0f ps" \
+        [[$iterm getInst] getName] [$feed getName] $measured $target]
+    incr index
+}
+
+set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+detailed_placement
+
+# ===========================================================================
+# Port budgets from the tree
+# ===========================================================================
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+free_test_ports
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup -corner slow
+report_clock_skew -hold  -corner fast
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ===========================================================================
+# Timing repair
+# ===========================================================================
+# Both corners are loaded, so setup is repaired at slow and hold at fast in one pass each.
+if {$setup_repair} {
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $cts_max_utilization -verbose
+}
+repair_hold_all_modes
+
+# ===========================================================================
+# Detailed placement
+# ===========================================================================
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage 10_cts
