@@ -193,5 +193,8 @@ yet.
      - A fill overwrites the way that already holds the same PC tag, entry
        offset and mode.
      - ``compressed`` (window whose line B is already cached with a bad op
-       from a later entry), RTL enable assertions in every bench run
+       from a later entry, so a duplicate fill shows as a refetch without a
+       marked op), RTL enable assertions in every bench run. The way select
+       is priority encoded, so a duplicate cannot enable four macros here, and
+       a stale copy is what the case detects.
      - passes

@@ -339,7 +339,7 @@ below.
    * - Case
      - Cycles with ``fetch_ready`` low
    * - Core domain in reset
-     - From the first rising edge of ``clk`` after ``rst_n`` falls. After
+     - From the moment ``rst_n`` falls, without waiting for a clock edge. After
        release it rises at the 67th rising edge of ``clk`` after ``rst_n``
        rises, at the end of the sweep.
    * - Fenced redirect in cycle r
@@ -819,7 +819,7 @@ and on whether the previous handshake has fully returned to idle.
    * - ``COMMAND`` or other core-register write
      - 5 or 6
    * - First core-domain access after ``hresetn`` rises
-     - 5 or 6
+     - 5 or 6, or 7 when the reset cut a core-register read short
    * - Any core-domain access
      - never more than 10
 
@@ -1292,10 +1292,12 @@ rises, and the busy bits fall when no operation is left.
 ----------------
 
 ``rst_n`` resets the core domain alone when ``hresetn`` stays high. A pulse
-of any length, even shorter than a ``clk`` cycle, resets it. From the first
-rising edge of ``clk`` after ``rst_n`` falls, the core-domain ports are as
-listed below, until the core domain leaves reset at the second rising edge of
-``clk`` after ``rst_n`` rises.
+of any length, even shorter than a ``clk`` cycle, resets it. ``fetch_ready``,
+``op_valid`` and ``refetch_valid`` fall as soon as ``rst_n`` falls, without
+waiting for a clock edge, so no transfer is offered in the cycle in which the
+reset starts. From the first rising edge of ``clk`` after ``rst_n`` falls, the
+other core-domain ports are as listed below, until the core domain leaves
+reset at the second rising edge of ``clk`` after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -1381,7 +1383,7 @@ effects are listed below.
 
 An access in the first ``hclk`` cycle after ``hresetn`` rises is served. A
 fabric register answers with no wait state, and a core register with 5 or 6
-wait states.
+wait states (7 when the reset cut a core-register read short).
 
 12 Requests that meet
 =====================

@@ -28,6 +28,7 @@ module op_cache_tb;
   localparam int CREDIT_RANDOM    = 1;
   localparam int CREDIT_HOLD      = 2;
   localparam int CREDIT_DELAYED   = 3;
+  localparam int CREDIT_SHORT     = 4;
 
   // -------------------------------------------------------------------------
   // Design ports
@@ -209,6 +210,9 @@ module op_cache_tb;
   bit              redirect_pc_random          = 0;
   longint          last_bad_accept_cycle       = -1000;
   longint          redirects_with_ops          = 0;
+  bit              credit_exact                = 0;
+  longint          rst_n_rise_cycle            = -1000;
+  bit              reset_sweep_plain           = 0;
   longint unsigned bad_windows [$];
   longint          fetch_errors_certain        = 0;
   longint          fetch_errors_uncertain      = 0;
@@ -231,6 +235,8 @@ module op_cache_tb;
   logic [31:0]     ahb_write_data;
   logic [31:0]     ahb_read_data;
   bit              ahb_error;
+  int              ahb_waits                   = 0;
+  real             rst_n_rise_time             = 0.0;
   assign hready = ahb_data_phase ? hreadyout : 1'b1;
 
   // -------------------------------------------------------------------------
@@ -429,6 +435,7 @@ module op_cache_tb;
           give = 0;
       end
       CREDIT_RANDOM:    give = traffic_rng.chance(credit_percent) ? int'(traffic_rng.below(most + 1)) : 0;
+      CREDIT_SHORT:     give = (most < 2) ? most : 2 + int'(traffic_rng.below(most - 1 < 2 ? most - 1 : 2));
       default:          give = 0;
     endcase
     if (trace && (give != 0 || received != 0))
@@ -467,7 +474,8 @@ module op_cache_tb;
 
     if (sweep_checked && cycle >= redirect_cycle + 2 && cycle <= redirect_cycle + 1 + SWEEP_CYCLES)
       fail($sformatf("window accepted %0d cycles after a fenced redirect, during its sweep", cycle - redirect_cycle));
-    if (cycle - reset_release_cycle < SWEEP_CYCLES + 2)
+    // Test mode bypasses the two synchronizer cycles
+    if (cycle - reset_release_cycle < SWEEP_CYCLES + (test_mode ? 0 : 2))
       fail($sformatf("window accepted %0d cycles after rst_n rose, before the synchronizer and the sweep",
                      cycle - reset_release_cycle));
     if (trace)
@@ -570,6 +578,11 @@ module op_cache_tb;
 
     // outputs of this cycle
     check_outputs_known();
+    if (!test_mode && cycle - rst_n_rise_cycle <= 66 && fetch_ready !== 1'b0)
+      fail($sformatf("fetch_ready high %0d cycles after rst_n rose, before the 67th clk edge",
+                     cycle - rst_n_rise_cycle));
+    if (!test_mode && cycle - rst_n_rise_cycle == 67 && reset_sweep_plain && fetch_ready !== 1'b1)
+      fail("fetch_ready low at the 67th clk edge after rst_n rose");
     if (!(op_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111}))
       fail($sformatf("op_valid %04b not contiguous from slot 0", op_valid));
     if (cycle == redirect_cycle + 1 && (op_valid != 4'h0 || refetch_valid))
@@ -586,6 +599,15 @@ module op_cache_tb;
     if (ops_received > RENAME_CREDITS + credits_returned_before)
       fail($sformatf("%0d ops sent against %0d credits returned two cycles before", ops_received,
                      RENAME_CREDITS + credits_returned_before));
+
+    // With ops waiting, every credit is used as soon as the head registers may load it
+    if (credit_exact) begin
+      longint usable;
+
+      usable = RENAME_CREDITS + credits_returned_before - (ops_received - received);
+      if (received != (usable > 4 ? 4 : usable))
+        fail($sformatf("%0d ops sent with %0d credits usable and ops waiting", received, usable));
+    end
     if (refetch_cycle == cycle - 1 && op_valid != 4'h0)
       fail($sformatf("op_valid %04b in the cycle after refetch_valid", op_valid));
 
@@ -612,6 +634,8 @@ module op_cache_tb;
       redirect_pc         = redirect_pc_random ? 48'({traffic_rng.word(), traffic_rng.word()}) : request_target;
       redirect_cycle      = cycle;
       redirects_with_ops += (op_valid != 4'h0);
+      if (request_fence)
+        reset_sweep_plain = 0;
       sweep_checked       = request_fence && !operation_active && cycle > sweep_busy_until;
       if (request_fence)
         sweep_busy_until = cycle + 2 + SWEEP_CYCLES;
@@ -660,6 +684,33 @@ module op_cache_tb;
   always @(negedge rst_n)
     reset_pulse = 1;
 
+  always @(posedge rst_n) begin
+    rst_n_rise_cycle  = cycle;
+    rst_n_rise_time   = $realtime;
+    reset_sweep_plain = 1;
+  end
+
+  // No transfer is offered at the first clk edge after rst_n falls
+  real last_edge_time     = 0.0;
+  real previous_edge_time = 0.0;
+
+  always @(posedge clk) begin
+    previous_edge_time = last_edge_time;
+    last_edge_time     = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    real edge_time;
+
+    if (reset_release_cycle >= 0) begin
+      edge_time = last_edge_time + (last_edge_time - previous_edge_time);
+      #(edge_time - $realtime - 0.002);
+      if (fetch_ready !== 1'b0 || op_valid !== 4'h0 || refetch_valid !== 1'b0)
+        fail($sformatf("fetch_ready %b, op_valid %04b, refetch_valid %b at the first clk edge after rst_n fell",
+                       fetch_ready, op_valid, refetch_valid));
+    end
+  end
+
   // -------------------------------------------------------------------------
   // AHB-Lite manager
   // -------------------------------------------------------------------------
@@ -693,8 +744,21 @@ module op_cache_tb;
       fail("AHB ERROR response did not last two cycles");
     if (!error && hresp === 1'b1)
       fail("AHB ERROR response without its first cycle");
-    error = (hresp === 1'b1);
+    error     = (hresp === 1'b1);
+    ahb_waits = waits;
   endtask
+
+  function automatic bit core_register(logic [11:0] address);
+    return address[11:2] inside {10'h001, 10'h003, 10'h004, [10'h008:10'h00D]};
+  endfunction
+
+  // Away from a core reset, a core-register read takes 4 to 6 wait states and a write 5 or 6
+  function automatic void check_wait_states(bit write, logic [11:0] address, bit error);
+    if (error || !core_register(address) || rst_n !== 1'b1 || $realtime - rst_n_rise_time < 20.0 * hclk_period_ns)
+      return;
+    if (ahb_waits > 6 || ahb_waits < (write ? 5 : 4))
+      fail($sformatf("AHB %s %03h took %0d wait states", write ? "write" : "read", address, ahb_waits));
+  endfunction
 
   // One transfer at a time, run by the manager process below
   task automatic ahb_transfer();
@@ -709,6 +773,7 @@ module op_cache_tb;
     hwdata         = ahb_write_data;
     ahb_data_phase = 1;
     ahb_wait_data(ahb_error);
+    check_wait_states(ahb_write_flag, ahb_address, ahb_error);
     ahb_read_data  = hrdata;
     @(negedge hclk);
     ahb_data_phase = 0;
@@ -942,7 +1007,8 @@ module op_cache_tb;
   task automatic do_start_operation(logic [31:0] command_bits, string what);
     if (trace)
       $display("TRACE %0d command %0h", cycle, command_bits);
-    operation_active = 1;
+    operation_active  = 1;
+    reset_sweep_plain = 0;
     do_ahb_write(REG_COMMAND, command_bits);
     @(negedge clk);
     if (fetch_ready !== 1'b0)
@@ -1247,6 +1313,7 @@ module op_cache_tb;
     logic [47:0] recent;
     logic [47:0] nine;
     real         nine_rate;
+    logic [47:0] aliases [148];
 
     windows = 128;
     start   = 48'h0000_2000_0000;
@@ -1300,6 +1367,19 @@ module op_cache_tb;
       fail($sformatf("warm pass with credits returned two cycles late: %0.3f ops per cycle, expected 4", late_rate));
     ahb_expect(REG_INJECT, 32'h2, 32'h2, "second warm pass filled a line, so a revisited window missed");
 
+    // Rename returning two or three credits a cycle
+    credit_mode = CREDIT_SHORT;
+    redirect(start, 0, 0, start + 48'(32 * windows));
+    wait_for_ops(200);
+    credit_exact = 1;
+    while (model.head_pc < start + 48'(32 * (windows - 16)))
+      @(posedge clk);
+    credit_exact = 0;
+    credit_mode  = CREDIT_IMMEDIATE;
+    wait_quiet();
+    check_drained("warm pass with two or three credits a cycle");
+    ahb_expect(REG_INJECT, 32'h2, 32'h2, "third warm pass filled a line, so a revisited window missed");
+
     // The closing stream fills one line in a set that has free ways, and spends the injection
     redirect(other, 0, 0, other + 48'd32);
     wait_quiet();
@@ -1345,7 +1425,7 @@ module op_cache_tb;
     cold_then_warm(varied + 48'd6, 64, "varied density with late credits");
     credit_mode = CREDIT_IMMEDIATE;
 
-    // The most recently used line of a set outlives the next two fills of the set
+    // Most recently used line outlives two fills
     invalidate_all("before the replacement check");
     fill_code(0, recent, 257, 0);
     fill_code(0, recent + 48'h0010_0000, 65, 0);
@@ -1366,7 +1446,7 @@ module op_cache_tb;
     ahb_expect(REG_INJECT, 32'h2, 32'h2, "one of two fills evicted the most recently used line of its set");
     consume_store_arm("replacement check");
 
-    // Lines of 8 and 1 ops in every window still give four ops a cycle
+    // Warm pass on lines of 8 and 1 ops
     image.fill_nine(0, nine, 65, rng);
     run_stream(nine, nine + 48'(32 * 64), 0, 0, "lines of 8 and 1 cold");
     ahb_write(REG_INJECT, 32'h0000_0002);
@@ -1385,7 +1465,46 @@ module op_cache_tb;
       fail($sformatf("warm pass on lines of 8 and 1: %0.3f ops per cycle, expected 4", nine_rate));
     ahb_expect(REG_INJECT, 32'h2, 32'h2, "a window of lines of 8 and 1 missed on its warm pass");
     consume_store_arm("lines of 8 and 1");
+
+    // Windows differing in one tag bit
+    // For each bit the window with the bit set is filled first in one pair and second in the other,
+    // so a tag bit stuck either way makes two lines alias.
+    for (int bit_number = 11; bit_number < 48; bit_number++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        aliases[4 * (bit_number - 11) + 2 * pair]     = alias_window(bit_number, pair);
+        aliases[4 * (bit_number - 11) + 2 * pair + 1] = alias_window(bit_number, pair) ^ (48'd1 << bit_number);
+      end
+    end
+    foreach (aliases[i])
+      fill_code(0, aliases[i], 1, 0);
+    foreach (aliases[i]) begin
+      redirect(aliases[i], 0, 0, aliases[i] + 48'd32);
+      wait_quiet(12);
+      check_drained("window differing in one tag bit");
+    end
+    ahb_write(REG_INJECT, 32'h0000_0002);
+    cycles(30);
+    foreach (aliases[i]) begin
+      redirect(aliases[i], 0, 0, aliases[i] + 48'd32);
+      wait_quiet(12);
+      check_drained("window differing in one tag bit, warm");
+    end
+    ahb_expect(REG_INJECT, 32'h2, 32'h2, "a window differing from another in one tag bit missed on its warm pass");
+    ahb_write(REG_INJECT, 32'h0);
   endtask
+
+  // Window in set bit_number, with the bit set in pair 0 and clear in pair 1
+  function automatic logic [47:0] alias_window(int bit_number, int pair);
+    logic [47:0] window;
+
+    window = (pair == 0) ? 48'hA5A5_A5A5_A000 : 48'h5A5A_5A5A_5000;
+    window = window | 48'(bit_number << 5);
+    if (pair == 0)
+      window = window | (48'd1 << bit_number);
+    else
+      window = window & ~(48'd1 << bit_number);
+    return window;
+  endfunction
 
   // -------------------------------------------------------------------------
   // compressed: RVC-dense, straddling and two-line windows, all RVC encodings
@@ -1458,6 +1577,7 @@ module op_cache_tb;
     logic [47:0] duplicate;
     logic [47:0] alone;
     logic [15:0] values [$];
+    logic [31:0] illegal_system [3];
     int          directed_windows;
 
     dense         = 48'h0000_3000_07C0;
@@ -1469,6 +1589,11 @@ module op_cache_tb;
     fill_code(0, dense, 49, 85, 3);
     fill_straddling(0, straddle, 41, 60, 2);
     directed_rvc(values);
+    illegal_system = '{32'h0000_4073, 32'h1234_C0F3, 32'hFFFF_CFF3};
+    foreach (illegal_system[i]) begin
+      values.push_back(illegal_system[i][15:0]);
+      values.push_back(illegal_system[i][31:16]);
+    end
     image.write_halfwords(0, directed, values);
     directed_windows = (values.size() + 15) / 16;
     fill_code(0, directed + 48'(2 * values.size()), 3, 50);
@@ -1497,8 +1622,9 @@ module op_cache_tb;
     run_stream(dense + 48'd6, dense + 48'(32 * 48), 0, 0, "dense with gaps");
     fetch_gap_percent = 0;
 
-    // A straddling last instruction whose next window is not yet presented issues alone, so it
-    // lands at every position of its line
+    // Straddling instruction issued alone
+    // Windows are presented one at a time, so each last instruction waits for the next window and
+    // issues alone. Across these windows it takes every position of its line.
     fetch_step  = 1;
     fetch_pause = 0;
     redirect(alone, 0, 0, alone + 48'(32 * 32));
@@ -1517,9 +1643,10 @@ module op_cache_tb;
     ahb_expect(REG_INJECT, 32'h2, 32'h2, "a window decoded one window at a time missed on its warm pass");
     consume_store_arm("instruction issued alone");
 
+    // Duplicate line
     // Line B of a window entered at halfword 0 is already cached, with a bad op, from an entry at
-    // halfword 8. The window's fill must rewrite that way: a second copy in another way would leave
-    // the bad one in the lower way, which the lookup reads.
+    // halfword 8. The window's fill must rewrite that way, because a second copy in another way
+    // would leave the bad one in the lower way, which the lookup reads.
     invalidate_all("before the duplicate line check");
     ahb_write(REG_INJECT, 32'h0000_3002);
     cycles(30);
@@ -1549,6 +1676,7 @@ module op_cache_tb;
     logic [47:0] stall;
     logic [47:0] chain;
     logic [47:0] faults;
+    logic [47:0] carry;
     longint      refetches;
     longint      flags;
     longint      fence_cycle;
@@ -1564,6 +1692,7 @@ module op_cache_tb;
     stall    = 48'h0000_4700_0000;
     chain    = 48'h0000_4800_0000;
     faults   = 48'h0000_4900_0000;
+    carry    = 48'h7FFF_FFFF_FFC0;
     fill_code(0, aligned, 130, 0);
     for (int w = 0; w < 4; w++)
       fill_code(0, same_set + 48'(w * 'h800), 8, 0);
@@ -1576,6 +1705,7 @@ module op_cache_tb;
     for (int k = 0; k < 4; k++)
       fill_code(0, chain + 48'(k * 'h1000), 5, 0);
     fill_code(0, faults, 73, 0);
+    fill_code(0, carry, 5, 30);
     credit_mode = CREDIT_IMMEDIATE;
     $display("NOTE tag word parity cannot be injected from the ports; TAG_ERRORS is checked to stay 0");
 
@@ -1652,8 +1782,10 @@ module op_cache_tb;
     if (refetch_count - refetches != 1)
       fail($sformatf("fetch buffer injection: %0d refetches, expected 1", refetch_count - refetches));
 
-    // A fetch injection spent on a window that a redirect drops as a fenced redirect's sweep starts;
-    // armed again during the sweep, it goes to the first window after the sweep
+    // Fetch injection on a window dropped as a sweep starts
+    // The injected window is accepted in the cycle of a redirect that follows a fenced one, so the
+    // fetch buffer falls idle just as the injection is applied. The injection armed again during
+    // the sweep must reach the first window after it.
     ahb_write(REG_INJECT, 32'h0000_0101);
     cycles(40);
     redirect(hard + 48'(32 * 26), 0, 1, hard + 48'(32 * 28));
@@ -1697,27 +1829,33 @@ module op_cache_tb;
     run_stream(store, store + 48'd32, 0, 0, "refilled line");
     expect_counters("store injection", 1, 0);
 
-    // A bad op read from a line waits at the queue input while rename is stalled; it counts once
+    // Bad op behind a full queue, in each slot
+    // With rename stalled and 40 ops ahead of its group, the bad op waits at the queue input. It
+    // counts once.
     run_stream(stall, stall + 48'(32 * 5), 0, 0, "lines ahead of the bad one");
-    ahb_write(REG_INJECT, 32'h0000_2002);
-    cycles(40);
-    run_stream(stall + 48'(32 * 5), stall + 48'(32 * 6), 0, 0, "bad line behind a full queue");
-    wait_inject_clear(32'h2, 20, "store injection behind a full queue");
-    @(posedge clk);
-    model.force_mark(0, stall + 48'(32 * 5 + 8));
-    credit_mode = CREDIT_HOLD;
-    refetches   = refetch_count;
-    redirect(stall, 0, 0, stall + 48'(32 * 6));
-    cycles(150);
-    if (outstanding_ops() != RENAME_CREDITS || refetch_count != refetches)
-      fail($sformatf("bad line behind a full queue: %0d ops sent and %0d refetches with rename stalled",
-                     outstanding_ops(), refetch_count - refetches));
-    credit_mode = CREDIT_IMMEDIATE;
-    wait_quiet();
-    check_drained("bad line behind a full queue");
-    if (refetch_count - refetches != 1)
-      fail($sformatf("bad line behind a full queue: %0d refetches, expected 1", refetch_count - refetches));
-    expect_counters("store injection behind a full queue", 2, 0);
+    for (int slot = 0; slot < 4; slot++) begin
+      ahb_write(REG_INJECT, 32'h0000_0002 | (32'(slot) << 12));
+      cycles(40);
+      run_stream(stall + 48'(32 * 5), stall + 48'(32 * 6), 0, 0, "bad line behind a full queue");
+      wait_inject_clear(32'h2, 20, "store injection behind a full queue");
+      @(posedge clk);
+      model.force_mark(0, stall + 48'(32 * 5 + 4 * slot));
+      corrupt_on_refetch = 1;
+      credit_mode        = CREDIT_HOLD;
+      refetches          = refetch_count;
+      redirect(stall, 0, 0, stall + 48'(32 * 6));
+      cycles(150);
+      if (outstanding_ops() != RENAME_CREDITS || refetch_count != refetches)
+        fail($sformatf("bad op in slot %0d behind a full queue: %0d ops sent and %0d refetches with rename stalled",
+                       slot, outstanding_ops(), refetch_count - refetches));
+      credit_mode = CREDIT_IMMEDIATE;
+      wait_quiet();
+      check_drained("bad line behind a full queue");
+      if (refetch_count - refetches != 1)
+        fail($sformatf("bad op in slot %0d behind a full queue: %0d refetches, expected 1", slot,
+                       refetch_count - refetches));
+    end
+    expect_counters("store injection behind a full queue", 5, 0);
 
     // Queue injection: an op written into a queue entry carries bad parity
     credit_mode = CREDIT_HOLD;
@@ -1737,7 +1875,7 @@ module op_cache_tb;
       fail($sformatf("queue injection: %0d refetches, expected 1", refetch_count - refetches));
     @(posedge clk);
     model.wildcard_marks = 0;
-    expect_counters("queue injection", 2, 1);
+    expect_counters("queue injection", 5, 1);
 
     // A refetch from a line invalidates that line alone; the refetched window is not filled
     invalidate_all("before the line invalidation check");
@@ -1778,21 +1916,24 @@ module op_cache_tb;
       wait_inject_clear(32'h2, 20, "refetched line was not invalidated");
       consume_store_arm("line invalidation check");
     end
-    expect_counters("line invalidation", 6, 1);
+    expect_counters("line invalidation", 9, 1);
 
-    // Whichever line register holds the bad op's line, the refetch invalidates that line alone
+    // Refetch from each line register, and from each slot
     for (int k = 0; k < 4; k++) begin
+      int slot;
+
+      slot     = (k + 2) % 4;
       line_set = chain + 48'(k * 'h1000);
       invalidate_all("before the line register check");
       if (k > 0)
         run_stream(line_set, line_set + 48'(32 * k), 0, 0, "lines ahead of the bad one");
       run_stream(line_set + 48'(32 * (k + 1)), line_set + 48'(32 * 5), 0, 0, "lines behind the bad one");
-      ahb_write(REG_INJECT, 32'h0000_3002);
+      ahb_write(REG_INJECT, 32'h0000_0002 | (32'(slot) << 12));
       cycles(40);
       run_stream(line_set + 48'(32 * k), line_set + 48'(32 * (k + 1)), 0, 0, "bad line");
       wait_inject_clear(32'h2, 20, "store injection");
       @(posedge clk);
-      model.force_mark(0, line_set + 48'(32 * k + 12));
+      model.force_mark(0, line_set + 48'(32 * k + 4 * slot));
       corrupt_on_refetch = 1;
       refetches          = refetch_count;
       run_stream(line_set, line_set + 48'(32 * 5), 0, 0, "refetch from a line register");
@@ -1810,9 +1951,16 @@ module op_cache_tb;
       run_stream(line_set + 48'(32 * k), line_set + 48'(32 * (k + 1)), 0, 0, "line of the refetched op");
       wait_inject_clear(32'h2, 20, "line of the refetched op was not invalidated");
     end
-    expect_counters("line registers", 10, 1);
+    expect_counters("line registers", 13, 1);
 
-    // Hard faults in 72 windows take every counter that they touch past 64
+    // Refetch PC carry through every upper bit
+    corrupt_once[program_image::key(0, carry + 48'd64)] = 8'h04;
+    refetches = refetch_count;
+    run_stream(carry + 48'd4, carry + 48'(32 * 4), 0, 0, "refetch past 0x800000000000");
+    if (refetch_count - refetches != 1)
+      fail($sformatf("refetch past 0x800000000000: %0d refetches, expected 1", refetch_count - refetches));
+
+    // Counters past 64
     for (int w = 0; w < 72; w++)
       corrupt_always[program_image::key(0, faults + 48'(32 * w))] = 8'(1 << (w % 8));
     refetches = refetch_count;
@@ -1822,7 +1970,7 @@ module op_cache_tb;
     if (refetch_count - refetches != 72 || flag_count - flags != 72)
       fail($sformatf("hard faults in 72 windows: %0d refetches and %0d flagged ops", refetch_count - refetches,
                      flag_count - flags));
-    expect_counters("hard faults", 10, 1);
+    expect_counters("hard faults", 13, 1);
   endtask
 
   // -------------------------------------------------------------------------
@@ -1944,8 +2092,9 @@ module op_cache_tb;
     wait_quiet();
     check_drained("credits at maximum");
 
-    // Redirects into a hit stream: rename discards the old stream's ops, those on the pins in the
-    // redirect cycle included, and returns a credit for each
+    // Redirects into a hit stream
+    // Rename discards the old stream's ops, those on the pins in the redirect cycle included, and
+    // returns a credit for each.
     run_stream(credit, credit + 48'(32 * 40), 0, 0, "credit region cold");
     redirects_with_ops = 0;
     for (int i = 0; i < 40; i++) begin
@@ -1961,7 +2110,7 @@ module op_cache_tb;
     if (redirects_with_ops < 24)
       fail($sformatf("only %0d of 40 redirects met ops on the pins", redirects_with_ops));
 
-    // Every credit is back: exactly RENAME_CREDITS ops go out with rename stalled
+    // RENAME_CREDITS ops with rename stalled
     credit_mode = CREDIT_HOLD;
     redirect(credit, 0, 0, credit + 48'(32 * 40));
     cycles(100);
@@ -1972,7 +2121,7 @@ module op_cache_tb;
     wait_quiet();
     check_drained("credits held after redirects");
 
-    // And four ops a cycle again
+    // Four ops a cycle again
     measure_low  = credit;
     measure_high = credit + 48'(32 * 40);
     measure_ops  = 0;
@@ -2145,13 +2294,17 @@ module op_cache_tb;
       ahb_data_phase = 0;
       if (error)
         fail($sformatf("core register read in the first cycle after a %0d-cycle hresetn got ERROR", hold));
+      if (ahb_waits < 5 || ahb_waits > 6)
+        fail($sformatf("core register read in the first cycle after a %0d-cycle hresetn took %0d wait states", hold,
+                       ahb_waits));
       ahb_read(REG_STATUS, data, 0);
       ahb_write(REG_COMMAND, 32'h0, 0);
       expect_counters($sformatf("counters after a %0d-cycle hresetn", hold), 0, 0);
     end
 
-    // hresetn in the wait states of a core register read: the read in the first cycle after it
-    // returns its own register, not the snapshot taken for the interrupted one
+    // hresetn during a core register read
+    // The read in the first cycle after it returns its own register, not the snapshot taken for the
+    // interrupted one.
     if (refetch_count == 0)
       fail("no refetch before the interrupted reads, so REFETCHES and STATUS cannot be told apart");
     for (int phase = 0; phase < 8; phase++) begin
@@ -2187,9 +2340,10 @@ module op_cache_tb;
         data = hrdata;
         @(negedge hclk);
         ahb_data_phase = 0;
-        if (error || data !== expected)
-          fail($sformatf("read of %03h after a %0d-cycle hresetn %0d cycles into a read of %03h: %s %08h, expected %08h",
-                         second_address, hold, phase, first_address, error ? "ERROR" : "OKAY", data, expected));
+        if (error || data !== expected || ahb_waits < 5)
+          fail($sformatf("read of %03h after a %0d-cycle hresetn %0d cycles into a read of %03h: %s %08h after %0d wait states, expected %08h after at least 5",
+                         second_address, hold, phase, first_address, error ? "ERROR" : "OKAY", data, ahb_waits,
+                         expected));
       end
     end
     expect_counters("counters after interrupted reads", 0, 0);
@@ -2222,6 +2376,51 @@ module op_cache_tb;
     cycles(SWEEP_CYCLES + 30);
     expect_counters("after the second rst_n", 0, 0);
     run_stream(region + 48'(32 * 100), region + 48'(32 * 140), 0, 0, "after the second rst_n");
+
+    // rst_n in a cycle with ops and fetch_ready
+    credit_mode = CREDIT_IMMEDIATE;
+    redirect(region + 48'(32 * 100), 0, 0, region + 48'(32 * 140));
+    for (int i = 0; i < 2000 && !(op_valid !== 4'h0 && fetch_ready === 1'b1); i++) begin
+      @(negedge clk);
+      #(period_ns / 8.0);
+    end
+    if (op_valid === 4'h0 || fetch_ready !== 1'b1)
+      fail("no cycle with ops and fetch_ready to meet with rst_n");
+    rst_n = 1'b0;
+    cycles(3);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    cycles(SWEEP_CYCLES + 10);
+
+    // rst_n in a refetch cycle
+    corrupt_once[program_image::key(0, region + 48'(32 * 106))] = 8'h10;
+    redirect(region + 48'(32 * 100), 0, 0, region + 48'(32 * 140));
+    for (int i = 0; i < 2000 && refetch_valid !== 1'b1; i++) begin
+      @(negedge clk);
+      #(period_ns / 8.0);
+    end
+    if (refetch_valid !== 1'b1)
+      fail("no refetch to meet with rst_n");
+    rst_n = 1'b0;
+    cycles(3);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    cycles(SWEEP_CYCLES + 10);
+    run_stream(region + 48'(32 * 100), region + 48'(32 * 140), 0, 0, "after rst_n in a refetch cycle");
+
+    // rst_n in test mode, which bypasses the reset synchronizer
+    test_mode = 1'b1;
+    redirect(region + 48'(32 * 150), 0, 0, region + 48'(32 * 250));
+    cycles(60);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    cycles(3);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    wait_quiet(40, 5000);
+    check_drained("stream across rst_n in test mode");
+    test_mode = 1'b0;
+    run_stream(region + 48'(32 * 150), region + 48'(32 * 190), 0, 0, "after rst_n in test mode");
     fetch_gap_percent = 0;
     credit_mode       = CREDIT_IMMEDIATE;
   endtask
@@ -2422,6 +2621,11 @@ module op_cache_tb;
     wait_quiet();
     check_drained("straddle after BIST");
 
+    // Rewritten code of the waiting window
+    // Its fill was discarded, so the rewritten code is seen.
+    rewrite_instructions(0, straddle + 48'd2, 4);
+    run_stream(straddle + 48'd2, straddle + 48'd32, 0, 0, "rewritten window that waited during BIST");
+
     // Redirect while BIST runs
     redirect(region + 48'(32 * 100), 0, 0, region + 48'(32 * 200));
     cycles(50);
@@ -2461,11 +2665,34 @@ module op_cache_tb;
     invalidate_all("invalidate after an injection");
     run_stream(injected, injected + 48'd96, 0, 0, "after the injected lines were removed");
     ahb_expect(REG_INJECT, 32'h7, 32'h0, "injections applied");
+
+    // All-ones tag after BIST
+    // A tag word of all ones left by the BIST would hit this translated lookup, with entry offset 15
+    // in set 62.
+    image.write_half(1, 48'hFFFF_FFFF_FFDE, random_code::legal16_half(rng));
+    run_bist("BIST before a lookup of an all-ones tag");
+    run_stream(48'hFFFF_FFFF_FFDE, 48'hFFFF_FFFF_FFE0, 1, 0, "lookup of an all-ones tag after BIST");
   endtask
 
   // -------------------------------------------------------------------------
   // fence: rewritten code after a fenced redirect and after the invalidate command
   // -------------------------------------------------------------------------
+  // Other legal instructions of the same lengths, so every instruction boundary stays
+  function automatic void rewrite_instructions(bit mode, logic [47:0] pc, int count);
+    logic [15:0] half;
+
+    for (int i = 0; i < count; i++) begin
+      half = image.read_half(mode, pc);
+      if (half[1:0] == 2'b11) begin
+        image.write_insn32(mode, pc, image.legal_word(rng));
+        pc = pc + 48'd4;
+      end else begin
+        image.write_half(mode, pc, random_code::legal16_half(rng));
+        pc = pc + 48'd2;
+      end
+    end
+  endfunction
+
   task automatic rewrite_window(bit mode, logic [47:0] base, bit at_redirect);
     logic [31:0] word;
 
@@ -2538,6 +2765,10 @@ module op_cache_tb;
     fetch_pause = 0;
     wait_quiet();
     check_drained("straddle after invalidate");
+
+    // Rewritten code of the waiting window
+    rewrite_instructions(0, straddle, 4);
+    run_stream(straddle, straddle + 48'd32, 0, 0, "rewritten window that waited during the invalidate");
 
     // Fenced redirect with a straddle pending, and invalidate in mid-traffic
     fetch_step = 1;
