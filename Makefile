@@ -136,7 +136,7 @@ CI_JOBS ?= 6
 .PHONY: ci ci-function ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_function
 
 ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/8_scan_stitch.odb -j $(CI_JOBS) --out build/signoff/ci_early
@@ -144,4 +144,33 @@ ci-early: ci-place
 # The bench and mutants run beside the flow, which takes most of the time.
 ci:
 	$(MAKE) -j 2 ci-function ci-early
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan reset-xcheck
+
+# ===========================================================================
+# Project checks: reset X check on the RTL, scan shift and BIST on the netlist
+# ===========================================================================
+# The netlist is the routed one once it exists, else the placed one written here.
+CHECK_DIR     := build/checks
+CHECK_THREADS ?= 4
+PLACE_NETLIST := $(CHECK_DIR)/place.v
+NETLIST       ?= $(if $(wildcard $(FLOW_BUILD)/final.v),$(FLOW_BUILD)/final.v,$(PLACE_NETLIST))
+
+export CHECK_THREADS
+
+.PHONY: checks reset-xcheck scan-shift-sim bist-netlist-sim
+
+checks: reset-xcheck scan-shift-sim bist-netlist-sim
+
+$(PLACE_NETLIST): $(FLOW_BUILD)/9_place.odb scripts/write_netlist.tcl
+	mkdir -p $(CHECK_DIR)
+	CHECK_DATABASE=$< CHECK_NETLIST=$@ openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	    scripts/write_netlist.tcl > $(CHECK_DIR)/write_netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/write_netlist.log; exit 1; }
+
+reset-xcheck:
+	scripts/reset_xcheck
+
+scan-shift-sim: $(NETLIST)
+	scripts/scan_shift_sim --netlist $(NETLIST) --chains $(REPORT_DIR)/scan_chains.rpt
+
+bist-netlist-sim: $(NETLIST)
+	scripts/bist_netlist_sim --netlist $(NETLIST)
