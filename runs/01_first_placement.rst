@@ -1,6 +1,6 @@
-==============================================
+============================================
 Run 01: first placement of the full-size RTL
-==============================================
+============================================
 
 The first complete RTL was taken through synthesis, floorplan, power grid,
 scan swap, global and detailed placement with 8 threads. The netlist had

@@ -1,6 +1,6 @@
-=============================================
-Runs 02 to 04: placed timing of the lookup path
-=============================================
+===============================================
+Runs 02 to 05: placed timing of the lookup path
+===============================================
 
 Run 02 placed the RTL after the replacement fix. Setup at SS failed by
 144.5 ps on the path from the op store's line number into the aligner's
@@ -18,8 +18,8 @@ per-slot "through" flags, and by 42 ps on the tag compare into the hit queue.
 Between runs 02 and 03 the RTL of the aligner and the lookup and the
 placement settings both changed, and the intermediate states were not kept,
 so the gain cannot be split between them. Run 03 failed by 3.4 ps on the tag
-compare alone. Run 04, on the RTL of commit 3fea029 with the flow's placement
-settings of that time, met setup and hold before the clock tree.
+compare alone. Runs 04 and 05 met setup and hold before the clock tree. Run
+05 is on the RTL of commit 3fea029 and the flow of commit fa32f5b.
 
 .. list-table:: Placed timing by run (SS setup, FF hold, ideal clocks)
    :header-rows: 1
@@ -48,6 +48,23 @@ settings of that time, met setup and hold before the clock tree.
      - 19.4
      - 51,465
      - 54.97 %
+   * - 05
+     - 14.8
+     - 0.0
+     - 19.4
+     - 51,491
+     - 54.98 %
 
-Run 04 also reported two unconstrained endpoints and an estimated global
-route overflow of 614 at placement, both open at that point.
+Run 04 reported two unconstrained endpoints (scan ports in ``func``), which
+run 05 bounds with a written reason in ``constraints/func.sdc``. Both runs
+estimate a global-route overflow at placement (614 and 735), mostly
+horizontal along the data-macro channels and the macro read-data nets. That
+estimate, with five overflow passes only, is not a routing result.
+
+Run 05's worst setup path runs from the aligner to a queue entry:
+
+.. code-block:: text
+
+   op_store.aligner.oldest[0] -> queue.bank[0].row[*].stored[36]
+   27 stages, arrival 1095.6 ps, slack +14.8 ps (SS)
+   fetch_data[*] -> fetch_buffer.data[*]: hold slack +19.4 ps (FF)

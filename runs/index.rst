@@ -11,7 +11,7 @@ that decided something.
    :header-rows: 1
 
    * - Run
-     - RTL
+     - RTL (commit, or time of the uncommitted state)
      - Stage reached
      - WNS setup
      - TNS setup
@@ -21,7 +21,7 @@ that decided something.
      - Cells
      - Utilization
    * - 01
-     - before c5930a4
+     - 05:20, uncommitted
      - detailed placement
      - -588.4
      - not recorded
@@ -31,7 +31,7 @@ that decided something.
      - 43,788 synthesized
      - 53.29 % before taps
    * - 02
-     - before c5930a4
+     - 06:10, uncommitted
      - detailed placement
      - -144.5
      - not recorded
@@ -41,7 +41,7 @@ that decided something.
      - not recorded
      - not recorded
    * - 03
-     - c5930a4
+     - 06:16, uncommitted
      - detailed placement
      - -3.4
      - -23.6
@@ -51,7 +51,7 @@ that decided something.
      - not recorded
      - not recorded
    * - 04
-     - a1a25c4
+     - 07:10, between a1a25c4 and 3fea029
      - detailed placement
      - 19.4
      - 0.0
@@ -71,14 +71,14 @@ that decided something.
      - 51,491
      - 54.98 %
    * - 06
-     - a1a25c4
+     - as run 03
      - clock tree, hold repair
      - -844.2
      - not recorded
      - 6.5
      - not run
      - not run
-     - 51,465 and 8,709 hold buffers
+     - 8,709 hold buffers added
      - not recorded
 
 Records:
