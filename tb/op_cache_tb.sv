@@ -882,7 +882,7 @@ module op_cache_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // Script helpers (called at the rising edge, away from the engine)
+  // Script tasks (called at the rising edge, away from the engine)
   // -------------------------------------------------------------------------
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
@@ -977,7 +977,7 @@ module op_cache_tb;
   endfunction
 
   // -------------------------------------------------------------------------
-  // Test helpers
+  // Test tasks
   // -------------------------------------------------------------------------
   function automatic longint outstanding_ops();
     return ops_received - credits_returned;
