@@ -9,7 +9,9 @@ The architecture and each later change to it were reviewed by working
 concrete cases through them. The faults found are listed below, each with its
 failing case, its severity, the fix now in the specification, and the bench
 run (``+test=NAME``) or flow run that covers it. DR-13 to DR-17 come from the
-review of the first set of fixes. The status is the result of the named run on
+review of the first set of fixes, and DR-18 to DR-22 from the review of the
+design as built (four line registers, fill priority, unit gate enables, the
+reset term on the outputs and the bypass rule). The status is the result of the named run on
 the current design. A row marked planned names a run that has not been made
 yet.
 
@@ -197,4 +199,60 @@ yet.
        marked op), RTL enable assertions in every bench run. The way select
        is priority encoded, so a duplicate cannot enable four macros here, and
        a stale copy is what the case detects.
+     - passes
+   * - DR-18
+     - After a refetch to PC P, a hard fault marks the op at P again, and its
+       group bypasses the empty queue. If the marked op waited in the
+       pending register while the younger ops were dropped, it would be
+       delivered flagged and the younger ops would never come back.
+     - serious
+     - None needed in the design: in the retry state the marked op in slot 0
+       is loaded with ``op_flag`` together with the unmarked ops after it,
+       and the pending register serves only outside the retry state. The
+       specification now says so.
+     - ``errors`` (hard fault after a refetch, every later op checked);
+       whether that case takes the bypass path is not confirmed
+     - passes
+   * - DR-19
+     - A refetch is decided in cycle f-1 while a younger miss line is staged
+       for the same tag macro. If the fill landed in cycle f while the
+       refetch invalidation held the tag write port, the fill's data could be
+       written under an old valid tag.
+     - serious
+     - None needed in the design: a fill never lands in a flush cycle, the
+       invalidation is written in the flush cycle of its refetch, and the
+       flush discards the staged fill. The specification now says so.
+     - no directed case; the bench checks every op delivered after each
+       refetch
+     - not targeted
+   * - DR-20
+     - In the idle case (rename stalled, queue full) the fetch buffer,
+       lookup and op store, and decoder unit gates stay open, because each
+       unit holds work that it cannot pass on. The 15 % idle limit was
+       argued with these gates closed.
+     - moderate
+     - Open. Each unit enable is to clear while every stage of the unit is
+       held by a full queue with no credits, from registered queue and
+       credit state, if the idle power run shows the limit missed.
+     - idle power run on the ``workload`` activity
+     - planned
+   * - DR-21
+     - ``rst_n`` falls in mid-cycle with a flagged op on the pins.
+       ``op_valid[0]`` fell at once but ``op_flag[0]`` stayed 1 until the
+       next edge, against the rule that ``op_flag[0]`` is 1 only with
+       ``op_valid[0]``.
+     - minor
+     - ``op_flag`` is gated by the synchronized reset like the other
+       handshake outputs, and the interface lists every output that is not
+       a plain flop.
+     - ``resets`` (outputs checked at the first edge after ``rst_n``
+       falls)
+     - passes
+   * - DR-22
+     - The specification gave scan-chain lengths and clock-gate counts from
+       a run with three line registers.
+     - minor
+     - The figures are those of flow run 05 (16 chains, 15 of 621 flops and
+       one of 54, 120 clock gates).
+     - ``make check-floorplan``, ``make scan-shift-sim`` on run 05
      - passes

@@ -272,11 +272,15 @@ input in cycle c is the value sampled at the rising edge that ends cycle c,
 and an output in cycle c is the value driven after the rising edge that
 starts it.
 
-Every output is driven from a flop, with three exceptions. ``fetch_ready`` is
-the AND of a ready flop and the inverted ``refetch_valid`` flop. ``op_valid``
-and ``op_flag`` are the AND of their head register flops and the inverted
-registered ``redirect_valid`` of the previous cycle. ``scan_out`` is tied to 0
-until the chains are stitched.
+Every output is driven from a flop, with these exceptions. ``fetch_ready`` is
+the AND of a ready flop, the inverted ``refetch_valid`` flop and the
+synchronized reset. ``op_valid`` and ``op_flag`` are the AND of their head
+register flops, the inverted registered ``redirect_valid`` of the previous
+cycle and the synchronized reset. ``refetch_valid`` is the AND of its flop and
+the synchronized reset. The synchronized reset falls asynchronously with
+``rst_n``, so a fall of ``rst_n`` shortly before a clock edge can still leave
+these outputs at 1 at that edge; the neighbours share ``rst_n`` and discard
+such a transfer. ``scan_out`` is tied to 0 until the chains are stitched.
 
 A field qualified by a valid bit (``op_data`` by ``op_valid``, ``refetch_pc``
 by ``refetch_valid``) has no meaning while that bit is 0. ``op_data`` and

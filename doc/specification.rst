@@ -243,7 +243,10 @@ room for four ops.
 The head registers load ops in order up to the first marked op and within the
 credits. When a bypassed group holds a marked op, the ops before it are
 loaded, the marked op waits one cycle in a pending register and is then
-refetched, and the ops after it are dropped.
+refetched, and the ops after it are dropped. In the retry state after a
+refetch, a marked op in slot 0 of a group is loaded with ``op_flag`` set
+together with the unmarked ops after it, and the pending register is not
+used.
 
 The credit counter holds ``RENAME_CREDITS`` after ``rst_n``. It falls by the
 number of ops loaded into the head registers and rises by the credits returned
@@ -403,8 +406,10 @@ clears the trees. A tree that changes between its read and the fill costs
 only replacement quality.
 
 A staged fill lands in the first cycle in which no lookup of its set is in the
-compare stage or waits in the hit queue for its data read, and no sweep or
-BIST runs. A tag read of a set waits while a fill to that set is staged. In
+compare stage or waits in the hit queue for its data read, no flush is in
+progress, and no sweep or BIST runs. The invalidation of a refetched op's
+line is written in the flush cycle of that refetch, so it never meets a
+fill, and the flush discards the staged fill. A tag read of a set waits while a fill to that set is staged. In
 the cycle in which a fill lands, no data read is issued, so the fill has
 priority over a hit's data read. The fill may fall between the two line reads
 of one window. Holding a fill back for reads could deadlock, since a miss
@@ -888,14 +893,14 @@ never straight from an input pin or from a long chain, because the gates sit
 early in the tree. The fetch buffer entry at the write pointer is written in
 every ready cycle for that reason, whatever ``fetch_valid`` is. The redirect
 and the credit return are registered before they drive any enable. A gate's
-test enable is ``scan_en``. The first flow run placed 114 clock gates with
-99.55% of the registers behind one. SLVT cells stay at or below 25% of cells.
+test enable is ``scan_en``. Flow run 05 placed 120 clock gates (6 unit gates
+and 114 bank gates) with 99.57% of the registers behind one. SLVT cells stay at or below 25% of cells.
 
 Every flop but the two reset synchronizer flops is a scan flop. The flops are
 stitched into 16 chains after placement, 15 in the core domain and 1 in the
-fabric domain. Chains never mix the two clock domains. In the first flow run
-the core chains held 586 flops each and the fabric chain 54, so a full load
-of the longest chain takes about 5.9 us at 100 MHz.
+fabric domain. Chains never mix the two clock domains. In flow run 05 the
+core chains held 621 flops each and the fabric chain 54 (9,369 scan flops),
+so a full load of the longest chain takes about 6.2 us at 100 MHz.
 
 10 Power grid and IR budget
 ===========================

@@ -58,6 +58,7 @@ module op_cache
   logic       reset;
   logic       fetch_ready_unit;
   logic [3:0] op_valid_unit;
+  logic [3:0] op_flag_unit;
 
   reset_synchronizer reset_synchronizer (
     .clock       (clk),
@@ -507,7 +508,7 @@ module op_cache
     .invalidate_way       (invalidate_way),
     .queue_empty          (),
     .op_valid             (op_valid_unit),
-    .op_flag              (op_flag),
+    .op_flag              (op_flag_unit),
     .op_data              (op_data),
     .op_credit            (op_credit),
     .refetch_valid        (refetch),
@@ -521,11 +522,12 @@ module op_cache
     .flag_count           (flag_count)
   );
 
-  // The handshake outputs fall with rst_n itself, through the synchronizer's
+  // The handshake outputs and op_flag fall with rst_n itself, through the synchronizer's
   // asynchronous assert, so that no transfer is offered in the cycle in which
   // the reset starts.
   assign fetch_ready   = fetch_ready_unit & reset_n;
   assign op_valid      = op_valid_unit & {4{reset_n}};
+  assign op_flag       = op_flag_unit & {4{reset_n}};
   assign refetch_valid = refetch & reset_n;
 
   // ===========================================================================
