@@ -245,9 +245,10 @@ yet.
      - ``op_flag`` is gated by the synchronized reset like the other
        handshake outputs, and the interface lists every output that is not
        a plain flop.
-     - ``resets`` (outputs checked at the first edge after ``rst_n``
-       falls)
-     - passes
+     - ``resets`` checks ``op_valid``, ``fetch_ready`` and
+       ``refetch_valid`` at the first edge after ``rst_n`` falls; ``op_flag``
+       is not checked there
+     - fixed, not tested
    * - DR-22
      - The specification gave scan-chain lengths and clock-gate counts from
        a run with three line registers.

@@ -23,6 +23,9 @@ set hold_margin        10
 # repair can recover turns it off, since each of its passes then takes seconds and gains little.
 set setup_repair       [expr {[info exists ::env(SETUP_REPAIR)] ? $::env(SETUP_REPAIR) : 1}]
 set cts_max_utilization 75
+# Legalization may move a cell this far (um, x and y). Repair buffers land on their wire's path,
+# and one that lands over the middle of a macro is further than the default 27 um from a free site.
+set legal_displacement {100 100}
 
 # ===========================================================================
 # Routing

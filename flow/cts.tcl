@@ -50,7 +50,7 @@ foreach gate $unit_gates {
     incr index
 }
 utl::info FLW 41 "[llength $unit_gates] unit clock gates moved under the clk pin"
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 
 # ===========================================================================
 # SRAM clock pins
@@ -237,7 +237,7 @@ foreach entry $macro_buffers {
 }
 
 set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
 
 # ===========================================================================
 # Port budgets from the tree
@@ -257,7 +257,7 @@ report_tns
 # ===========================================================================
 # Timing repair
 # ===========================================================================
-# Both corners are loaded, so setup is repaired at slow and hold at fast in one pass each.
+# Both corners are loaded, so each repair sees the slow and the fast corner together.
 if {$setup_repair} {
     repair_timing -setup -setup_margin $setup_margin -max_utilization $cts_max_utilization -verbose
 }
@@ -266,7 +266,8 @@ repair_hold_all_modes
 # ===========================================================================
 # Detailed placement
 # ===========================================================================
-detailed_placement
+detailed_placement -max_displacement $legal_displacement
+
 check_placement -verbose
 global_connect
 

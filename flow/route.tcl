@@ -11,7 +11,7 @@ free_test_ports
 
 proc route_incremental {} {
     global_route -start_incremental
-    detailed_placement
+    detailed_placement -max_displacement $::legal_displacement
     global_route -end_incremental -congestion_report_file $::report_dir/route_congestion_repair.rpt
 }
 
