@@ -39,6 +39,7 @@ bench figures come from `signoff run signoff/op_cache.toml --only bench`.
 | Static IR drop | 2.4 % at full-load power | not measured | none |
 | Memory BIST on the netlist | passes | passes on the placed netlist; fail bits seen with a stuck model bit | `make bist-netlist-sim` |
 | No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | `make reset-xcheck` |
+| Bench on the netlists | passes from random and all-ones starts | passes on the synthesized and the placed netlist (22 items); equivalence of the two proved; crossings and structure pass | `signoff --only gatesim,size,equiv,crossings,structure` with the placed database standing in for the final one |
 | Bench coverage | 90 % of lines and branches | 100 % lines, 99.8 % branches | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 17 of 20 (default draw) | signoff `mutants` |
 | Sign-off | SIGNOFF PASS | not reached | none |
