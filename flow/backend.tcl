@@ -22,6 +22,10 @@ set hold_margin        10
 # Setup repair runs unless SETUP_REPAIR is 0. A trial on a netlist that misses by far more than
 # repair can recover turns it off, since each of its passes then takes seconds and gains little.
 set setup_repair       [expr {[info exists ::env(SETUP_REPAIR)] ? $::env(SETUP_REPAIR) : 1}]
+# Timing repair on global route parasitics runs unless ROUTE_TIMING_REPAIR is 0. Each hold buffer
+# there costs an incremental global route, so a trial whose tree still moves hold by 150 ps from
+# the placement estimate skips it and reads hold after routing instead.
+set route_timing_repair [expr {[info exists ::env(ROUTE_TIMING_REPAIR)] ? $::env(ROUTE_TIMING_REPAIR) : 1}]
 set cts_max_utilization 75
 # Legalization may move a cell this far (um, x and y). Repair buffers land on their wire's path,
 # and one that lands over the middle of a macro is further than the default 27 um from a free site.
@@ -71,28 +75,6 @@ proc cell_lefs {} {
     return $lefs
 }
 
-# The queue and register unit gates have their enable tied high, and OpenSTA then passes no rising
-# edge through them, which leaves their registers untimed. An unknown value on those enables
-# restores the clock arc in this session only; the netlist keeps its tie.
-proc time_open_gates {} {
-    suppress_message STA 1521
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm ENA] getNet]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
-                lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == ENA"]
-            }
-        }
-    }
-    if {[llength $pins] > 0} {
-        set_logic_dc $pins
-    }
-    utl::info FLW 40 "[llength $pins] clock gates with a constant enable timed as open"
-}
-
 # Later stages read the SDC after the tree, so port budgets count from its mean arrival.
 proc open_routed_stage {stage} {
     set ::clock_tree_built 1
@@ -105,7 +87,15 @@ proc open_routed_stage {stage} {
     apply_dont_use
 }
 
-# Hold is repaired with the test ports free, then held at each value. The scan flops' hold
+# Only scan_en is freed for repair. A free test_mode would also time the reset bypass, from rst_n
+# to every reset and to the outputs masked by reset, against the functional budgets, though that
+# path exists only in shift mode at 100 MHz.
+proc free_scan_enable {} {
+    free_test_ports
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# Hold is repaired with scan_en free, then with both test ports held at each value. The scan flops' hold
 # arcs depend on SE, so functional mode (0) and shift mode (1) each find a few paths of their own.
 # With SE at 1 OpenSTA passes no edge through the clock gates, so the free pass stands in for the
 # gated registers in shift mode.
@@ -117,7 +107,7 @@ proc repair_hold_all_modes {} {
         }
         repair_timing -hold -hold_margin $::hold_margin -max_utilization $::cts_max_utilization -verbose
     }
-    free_test_ports
+    free_scan_enable
 }
 
 proc report_summary_line {channel label value {format %10.1f}} {

@@ -7,8 +7,7 @@ source [file join [file dirname [info script]] backend.tcl]
 open_stage 9_place
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-free_test_ports
-time_open_gates
+free_scan_enable
 set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
@@ -244,7 +243,7 @@ detailed_placement -max_displacement $legal_displacement
 # ===========================================================================
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-free_test_ports
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] backend.tcl]
 open_routed_stage 10_cts
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-free_test_ports
+free_scan_enable
 
 proc route_incremental {} {
     global_route -start_incremental
@@ -46,12 +46,14 @@ report_tns
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 route_incremental
 
-estimate_parasitics -global_routing
-if {$setup_repair} {
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $cts_max_utilization -verbose
+if {$route_timing_repair} {
+    estimate_parasitics -global_routing
+    if {$setup_repair} {
+        repair_timing -setup -setup_margin $setup_margin -max_utilization $cts_max_utilization -verbose
+    }
+    repair_hold_all_modes
+    route_incremental
 }
-repair_hold_all_modes
-route_incremental
 global_connect
 
 estimate_parasitics -global_routing

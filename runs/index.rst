@@ -80,9 +80,20 @@ that decided something.
      - not run
      - 8,709 hold buffers added
      - not recorded
+   * - 07
+     - as run 03
+     - global route
+     - -1035.0
+     - not recorded
+     - -167.3
+     - 0
+     - not run
+     - as run 06
+     - not recorded
 
 Records:
 
 - ``01_first_placement.rst``: run 01.
 - ``02_placed_timing.rst``: runs 02 to 05.
 - ``06_clock_tree.rst``: run 06.
+- ``07_global_route.rst``: run 07.
