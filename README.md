@@ -26,6 +26,7 @@ bench figures come from `signoff run signoff/op_cache.toml --only bench`.
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | +14.8 ps placed with ideal clocks; -844 ps after the first clock tree | runs 05, 06 |
 | Hold at FF | 8 ps uncertainty | +19.4 ps placed with ideal clocks; +6.5 ps after the first clock tree | runs 05, 06 |
+| Routing | no overflow, signals on M1 to M7 | global route with no overflow (29.75 % usage); detailed route not started | run 07 |
 | Hit throughput | 4 ops a cycle | 4.000 ops a cycle | bench `hits` |
 | Hit latency | at most 6 cycles | 6 cycles | bench `hits` |
 | Size | 45,000 to 55,000 cells | 45,879 synthesized; 51,491 placed, taps included | run 05 |
@@ -90,7 +91,8 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
 ## Known weaknesses
 
 - The clock tree is not closed (run 06): -844 ps of setup after hold repair,
-  with bank-gate enables among the violators.
+  with bank-gate enables among the violators, and -1035 ps of setup and
+  -167 ps of hold with global-route parasitics (run 07).
 - The queue and register-port unit clock gates are tied open, because those
   units sample pins and synchronizers every cycle. OpenSTA passes no edge
   through a gate whose enable is held at 1, so the flow times those two gates
