@@ -6,30 +6,39 @@
 # ===========================================================================
 # Clock tree
 # ===========================================================================
-# Clock wires are estimated on M5, whose 19 ohm/um the tree really sees; the platform's
+# Clock wires are estimated on M5, whose 19 ohm/um the tree sees once routed; the platform's
 # default is 51 ohm/um.
-set clock_wire_layer   M5
-set clock_buffers      {BUFx12_ASAP7_75t_L}
-set clock_root_buffer  BUFx12_ASAP7_75t_L
-set clock_ports        {clk hclk}
-set macro_clock_pins   {clk rclk wclk}
-set macro_clock_buffer BUFx8_ASAP7_75t_L
-set macro_buffer_delay 20
-set clock_wire_delay   0.2
-set macro_clock_passes 3
-set unit_gate_offset   {3.0 6.0}
-set hold_margin        10
+set clock_wire_layer     M5
+set clock_buffers        {BUFx12_ASAP7_75t_L}
+set clock_root_buffer    BUFx12_ASAP7_75t_L
+set clock_ports          {clk hclk}
+set unit_gate_offset     {3.0 6.0}
+
+# SRAM clock pins hang on the register tree through a buffer of their own. Its feed is chosen by
+# estimate (buffer delay in ps, wire delay in ps/um), then corrected by measurement in a few passes.
+set macro_clock_pins     {clk rclk wclk}
+set macro_clock_buffer   BUFx8_ASAP7_75t_L
+set macro_buffer_delay   20
+set clock_wire_delay     0.2
+set macro_clock_passes   3
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+set hold_margin          10
+set cts_max_utilization  75
+# Legalization may move a cell this far (um, x and y). Repair buffers land on their wire's path,
+# and one that lands over the middle of a macro is further than the default 27 um from a free site.
+set legal_displacement   {100 100}
+
 # Setup repair runs unless SETUP_REPAIR is 0. A trial on a netlist that misses by far more than
 # repair can recover turns it off, since each of its passes then takes seconds and gains little.
-set setup_repair       [expr {[info exists ::env(SETUP_REPAIR)] ? $::env(SETUP_REPAIR) : 1}]
+set setup_repair         [expr {[info exists ::env(SETUP_REPAIR)] ? $::env(SETUP_REPAIR) : 1}]
+
 # Timing repair on global route parasitics runs unless ROUTE_TIMING_REPAIR is 0. Each hold buffer
 # there costs an incremental global route, so a trial whose tree still moves hold by 150 ps from
 # the placement estimate skips it and reads hold after routing instead.
-set route_timing_repair [expr {[info exists ::env(ROUTE_TIMING_REPAIR)] ? $::env(ROUTE_TIMING_REPAIR) : 1}]
-set cts_max_utilization 75
-# Legalization may move a cell this far (um, x and y). Repair buffers land on their wire's path,
-# and one that lands over the middle of a macro is further than the default 27 um from a free site.
-set legal_displacement {100 100}
+set route_timing_repair  [expr {[info exists ::env(ROUTE_TIMING_REPAIR)] ? $::env(ROUTE_TIMING_REPAIR) : 1}]
 
 # ===========================================================================
 # Routing
@@ -45,22 +54,22 @@ set route_adjustment {
     M6  0.10
     M7  0.10
 }
-set route_congestion_iterations 100
-set route_end_iteration         64
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route_congestion_iterations  100
+set route_end_iteration          64
+set filler_cells                 {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ===========================================================================
 # Final and views
 # ===========================================================================
-set klayout_template   $platform_dir/KLayout/asap7.lyt
+set klayout_template  $platform_dir/KLayout/asap7.lyt
 set gds_files {}
 foreach flavor $vt_flavors {
     lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
 }
 # The fake SRAM and register file views have a LEF and no layout.
-set gds_allow_empty    {fake.*}
-set rcx_rules          $platform_dir/rcx_patterns.rules
-set view_dir           $build_dir/views
+set gds_allow_empty   {fake.*}
+set rcx_rules         $platform_dir/rcx_patterns.rules
+set view_dir          $build_dir/views
 
 # ===========================================================================
 # Procedures
@@ -95,10 +104,10 @@ proc free_scan_enable {} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
-# Hold is repaired with scan_en free, then with both test ports held at each value. The scan flops' hold
-# arcs depend on SE, so functional mode (0) and shift mode (1) each find a few paths of their own.
-# With SE at 1 OpenSTA passes no edge through the clock gates, so the free pass stands in for the
-# gated registers in shift mode.
+# Hold is repaired with scan_en free, then with both test ports held at each value. The scan
+# flops' hold arcs depend on SE, so functional mode (0) and shift mode (1) each find a few paths
+# of their own. With SE at 1 OpenSTA passes no edge through the clock gates, so the free pass
+# stands in for the gated registers in shift mode.
 proc repair_hold_all_modes {} {
     repair_timing -hold -hold_margin $::hold_margin -max_utilization $::cts_max_utilization -verbose
     foreach value {0 1} {
@@ -112,4 +121,5 @@ proc repair_hold_all_modes {} {
 
 proc report_summary_line {channel label value {format %10.1f}} {
     puts $channel [format "%-36s $format" $label $value]
+    flush $channel
 }

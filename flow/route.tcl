@@ -65,8 +65,8 @@ save_stage 11_global_route
 # ===========================================================================
 # Detailed route
 # ===========================================================================
+# The router keeps to the layers that set_routing_layers gave above, M7 at most for signals.
 detailed_route \
-    -top_routing_layer [lindex [split $signal_layers -] end] \
     -output_drc        $report_dir/route_drc.rpt \
     -droute_end_iter   $route_end_iteration \
     -verbose           1

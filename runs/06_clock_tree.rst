@@ -44,11 +44,27 @@ a queue entry, through a chain of placement buffers (``place10111`` to
        0.9 2215.6 ^ queue.bank[2].row[5].stored[52]$_DFF_P_/D
 
 These endpoints were not among the violators with ideal clocks in run 03,
-so the loss comes from the clock tree and the repair after it. Among the
+but run 03 did not time them. The queue and register-port unit gates have
+their enables tied high, and OpenSTA passes no clock edge through such a
+gate, so about 2,750 registers behind them were unclocked during that
+placement. The clock-tree stage times them, which is where most of the loss
+appears. Later placements (runs 04 and 05) take those two enables as unknown
+in every flow session, and run 08 below starts from run 05. Among the
 violators are the enables of the bank clock gates (``ICGx1 ENA`` pins): a gate
 sits near the top of its branch and sees the clock earlier than its registers,
 which is the late-enable risk named in the plan. The causes still to be
 separated are the repair's rebuffering of high-fanout select nets after hold
 buffers were added, and the gate enable timing.
 
-Not run: routing on a closed tree, parasitic extraction, power and IR.
+Run 08 built the tree again on run 05's database, with each SRAM on its
+own buffer fed from the tree net nearest the register median. After the tree
+and repair it reached -83.6 ps of setup (TNS -1.52 ns) at SS and +3.8 ps of
+hold at FF with 4,181 hold buffers (53,316 cells). The worst path ends on a
+queue bank gate's enable, whose setup is 79 ps: the gate enables now limit
+setup. Global routing then ended with no overflow (28.2 % usage,
+984,878 um), but its estimates gave -463 ps of setup and -268 ps of hold
+against the unchanged placement estimates, a difference that extraction has
+not yet explained. Detailed routing was started and had about 28,500
+violations at 90 % of its first pass when the session ended.
+
+Not run: a completed detailed route, parasitic extraction, power and IR.

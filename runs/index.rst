@@ -80,6 +80,16 @@ that decided something.
      - not run
      - 8,709 hold buffers added
      - not recorded
+   * - 08
+     - as run 05
+     - global route, detailed route unfinished
+     - -83.6 after the tree; -463 on global-route estimates
+     - -1520 after the tree
+     - 3.8 after the tree; -268 on global-route estimates
+     - 0
+     - not run
+     - 53,316
+     - not recorded
    * - 07
      - as run 03
      - global route
@@ -95,5 +105,5 @@ Records:
 
 - ``01_first_placement.rst``: run 01.
 - ``02_placed_timing.rst``: runs 02 to 05.
-- ``06_clock_tree.rst``: run 06.
+- ``06_clock_tree.rst``: runs 06 and 08.
 - ``07_global_route.rst``: run 07.

@@ -24,9 +24,9 @@ bench figures come from `signoff run signoff/op_cache.toml --only bench`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | +14.8 ps placed with ideal clocks; -844 ps after the first clock tree | runs 05, 06 |
-| Hold at FF | 8 ps uncertainty | +19.4 ps placed with ideal clocks; +6.5 ps after the first clock tree | runs 05, 06 |
-| Routing | no overflow, signals on M1 to M7 | global route with no overflow (29.75 % usage); detailed route not started | run 07 |
+| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | +14.8 ps placed with ideal clocks; -83.6 ps after the clock tree | runs 05, 08 |
+| Hold at FF | 8 ps uncertainty | +19.4 ps placed with ideal clocks; +3.8 ps after the clock tree | runs 05, 08 |
+| Routing | no overflow, signals on M1 to M7 | global route with no overflow (28.2 % usage); detailed route unfinished | run 08 |
 | Hit throughput | 4 ops a cycle | 4.000 ops a cycle | bench `hits` |
 | Hit latency | at most 6 cycles | 6 cycles | bench `hits` |
 | Size | 45,000 to 55,000 cells | 45,879 synthesized; 51,491 placed, taps included | run 05 |
@@ -90,9 +90,10 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
 
 ## Known weaknesses
 
-- The clock tree is not closed (run 06): -844 ps of setup after hold repair,
-  with bank-gate enables among the violators, and -1035 ps of setup and
-  -167 ps of hold with global-route parasitics (run 07).
+- Timing after the clock tree is open (run 08): -83.6 ps of setup, limited
+  by bank-gate enables, and -463 ps setup and -268 ps hold on global-route
+  estimates, not yet explained. Run 06's larger loss came from registers
+  that run 03's placement had left untimed.
 - The queue and register-port unit clock gates are tied open, because those
   units sample pins and synchronizers every cycle. OpenSTA passes no edge
   through a gate whose enable is held at 1, so the flow times those two gates
