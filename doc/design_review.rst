@@ -222,9 +222,11 @@ yet.
      - None needed in the design: a fill never lands in a flush cycle, the
        invalidation is written in the flush cycle of its refetch, and the
        flush discards the staged fill. The specification now says so.
-     - no directed case; the bench checks every op delivered after each
-       refetch
-     - not targeted
+     - ``errors`` (refetch decided while the next window's line is staged
+       for the marked line's tag macro, the decision moved over seven
+       cycles by the credit return, then every later op and the four lines
+       of the victim set checked)
+     - passes
    * - DR-20
      - In the idle case (rename stalled, queue full) the fetch buffer,
        lookup and op store, and decoder unit gates stay open, because each
@@ -245,10 +247,10 @@ yet.
      - ``op_flag`` is gated by the synchronized reset like the other
        handshake outputs, and the interface lists every output that is not
        a plain flop.
-     - ``resets`` checks ``op_valid``, ``fetch_ready`` and
-       ``refetch_valid`` at the first edge after ``rst_n`` falls; ``op_flag``
-       is not checked there
-     - fixed, not tested
+     - ``resets`` (``rst_n`` falls with a flagged op on the pins).
+       ``op_flag[0]`` is checked with ``op_valid``, ``fetch_ready`` and
+       ``refetch_valid`` at the first edge after every fall of ``rst_n``.
+     - passes
    * - DR-22
      - The specification gave scan-chain lengths and clock-gate counts from
        a run with three line registers.

@@ -705,9 +705,9 @@ module op_cache_tb;
     if (reset_release_cycle >= 0) begin
       edge_time = last_edge_time + (last_edge_time - previous_edge_time);
       #(edge_time - $realtime - 0.002);
-      if (fetch_ready !== 1'b0 || op_valid !== 4'h0 || refetch_valid !== 1'b0)
-        fail($sformatf("fetch_ready %b, op_valid %04b, refetch_valid %b at the first clk edge after rst_n fell",
-                       fetch_ready, op_valid, refetch_valid));
+      if (fetch_ready !== 1'b0 || op_valid !== 4'h0 || op_flag[0] !== 1'b0 || refetch_valid !== 1'b0)
+        fail($sformatf("fetch_ready %b, op_valid %04b, op_flag[0] %b, refetch_valid %b at the first clk edge after rst_n fell",
+                       fetch_ready, op_valid, op_flag[0], refetch_valid));
     end
   end
 
@@ -1677,6 +1677,7 @@ module op_cache_tb;
     logic [47:0] chain;
     logic [47:0] faults;
     logic [47:0] carry;
+    logic [47:0] staged;
     longint      refetches;
     longint      flags;
     longint      fence_cycle;
@@ -1693,6 +1694,7 @@ module op_cache_tb;
     chain    = 48'h0000_4800_0000;
     faults   = 48'h0000_4900_0000;
     carry    = 48'h7FFF_FFFF_FFC0;
+    staged   = 48'h0000_4A00_0000;
     fill_code(0, aligned, 130, 0);
     for (int w = 0; w < 4; w++)
       fill_code(0, same_set + 48'(w * 'h800), 8, 0);
@@ -1706,6 +1708,9 @@ module op_cache_tb;
       fill_code(0, chain + 48'(k * 'h1000), 5, 0);
     fill_code(0, faults, 73, 0);
     fill_code(0, carry, 5, 30);
+    for (int line = 0; line < 8; line++)
+      fill_code(0, staged + 48'(line * 'h800), 2, 0);
+    fill_code(0, staged + 48'h140, 2, 0);
     credit_mode = CREDIT_IMMEDIATE;
     $display("NOTE tag word parity cannot be injected from the ports; TAG_ERRORS is checked to stay 0");
 
@@ -1953,6 +1958,55 @@ module op_cache_tb;
     end
     expect_counters("line registers", 13, 1);
 
+    // Refetch decided while a younger miss line is staged for the same tag macro
+    // After a sweep every set has the same replacement tree, and the marked line and the four lines
+    // of the set after it are filled in the same order. The next victim of a 3-bit tree after four
+    // fills is the way of the first, so the younger window's fill and the refetch invalidation want
+    // the same tag macro. Rename holds every credit until a chosen cycle, which moves the refetch
+    // decision across the cycles around that fill.
+    for (int release_cycle = 4; release_cycle <= 10; release_cycle++) begin
+      invalidate_all("before the staged fill check");
+      for (int line = 0; line < 4; line++) begin
+        if (line == 0) begin
+          ahb_write(REG_INJECT, 32'h0000_1002);
+          cycles(40);
+        end
+        run_stream(staged + 48'(line * 'h800), staged + 48'(line * 'h800 + 32), 0, 0, "marked set");
+        if (line == 0)
+          wait_inject_clear(32'h2, 20, "store injection");
+        run_stream(staged + 48'((line + 4) * 'h800 + 32), staged + 48'((line + 4) * 'h800 + 64), 0, 0,
+                   "victim set");
+      end
+      @(posedge clk);
+      model.force_mark(0, staged + 48'd4);
+
+      // Sixteen ops from other sets leave the credit counter at zero
+      credit_mode = CREDIT_HOLD;
+      redirect(staged + 48'h140, 0, 0, staged + 48'h180);
+      for (int i = 0; i < 200 && outstanding_ops() < RENAME_CREDITS; i++)
+        @(posedge clk);
+      if (outstanding_ops() != RENAME_CREDITS)
+        fail($sformatf("staged fill: %0d ops sent with rename stalled, expected %0d", outstanding_ops(),
+                       RENAME_CREDITS));
+
+      // The marked op waits behind one op for a credit, while the next window misses
+      refetches = refetch_count;
+      redirect(staged, 0, 0, staged + 48'd64);
+      cycles(release_cycle);
+      credit_mode = CREDIT_IMMEDIATE;
+      wait_quiet();
+      check_drained("refetch against a staged fill");
+      if (refetch_count - refetches != 1)
+        fail($sformatf("staged fill, credits %0d cycles after the redirect: %0d refetches, expected 1",
+                       release_cycle, refetch_count - refetches));
+
+      // A fill written without its tag would leave old tags over new ops
+      for (int line = 0; line < 4; line++)
+        run_stream(staged + 48'((line + 4) * 'h800 + 32), staged + 48'((line + 4) * 'h800 + 64), 0, 0,
+                   "victim set after the refetch");
+    end
+    expect_counters("staged fill", 20, 1);
+
     // Refetch PC carry through every upper bit
     corrupt_once[program_image::key(0, carry + 48'd64)] = 8'h04;
     refetches = refetch_count;
@@ -1970,7 +2024,7 @@ module op_cache_tb;
     if (refetch_count - refetches != 72 || flag_count - flags != 72)
       fail($sformatf("hard faults in 72 windows: %0d refetches and %0d flagged ops", refetch_count - refetches,
                      flag_count - flags));
-    expect_counters("hard faults", 13, 1);
+    expect_counters("hard faults", 20, 1);
   endtask
 
   // -------------------------------------------------------------------------
@@ -2407,6 +2461,22 @@ module op_cache_tb;
     rst_n = 1'b1;
     cycles(SWEEP_CYCLES + 10);
     run_stream(region + 48'(32 * 100), region + 48'(32 * 140), 0, 0, "after rst_n in a refetch cycle");
+
+    // rst_n with a flagged op on the pins
+    corrupt_always[program_image::key(0, region + 48'(32 * 110))] = 8'h02;
+    redirect(region + 48'(32 * 100), 0, 0, region + 48'(32 * 140));
+    for (int i = 0; i < 2000 && op_flag[0] !== 1'b1; i++) begin
+      @(negedge clk);
+      #(period_ns / 8.0);
+    end
+    if (op_flag[0] !== 1'b1)
+      fail("no flagged op to meet with rst_n");
+    rst_n = 1'b0;
+    corrupt_always.delete();
+    cycles(3);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    cycles(SWEEP_CYCLES + 10);
 
     // rst_n in test mode, which bypasses the reset synchronizer
     test_mode = 1'b1;
