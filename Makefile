@@ -157,9 +157,9 @@ NETLIST       ?= $(if $(wildcard $(FLOW_BUILD)/final.v),$(FLOW_BUILD)/final.v,$(
 
 export CHECK_THREADS
 
-.PHONY: checks reset-xcheck scan-shift-sim bist-netlist-sim
+.PHONY: checks reset-xcheck scan-shift-sim bist-netlist-sim power-ratios
 
-checks: reset-xcheck scan-shift-sim bist-netlist-sim
+checks: reset-xcheck scan-shift-sim bist-netlist-sim power-ratios
 
 $(PLACE_NETLIST): $(FLOW_BUILD)/9_place.odb scripts/write_netlist.tcl
 	mkdir -p $(CHECK_DIR)
@@ -174,3 +174,11 @@ scan-shift-sim: $(NETLIST)
 
 bist-netlist-sim: $(NETLIST)
 	scripts/bist_netlist_sim --netlist $(NETLIST)
+
+# The routed netlist is measured with its extracted parasitics, the placed one without.
+POWER_SPEF ?= $(if $(filter $(FLOW_BUILD)/final.v,$(NETLIST)),$(REPORT_DIR)/final.spef)
+
+$(REPORT_DIR)/final.spef: $(REPORT_DIR)/final_summary.rpt
+
+power-ratios: $(NETLIST) $(POWER_SPEF)
+	scripts/power_ratios --netlist $(NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF))

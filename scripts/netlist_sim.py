@@ -85,7 +85,7 @@ def physical_stubs(instances, sources, out):
 # ===========================================================================
 # Verilator
 # ===========================================================================
-def build(top, sources, out):
+def build(top, sources, out, options=()):
     """Two-state executable of the test top; unknowns start as random values."""
     # The simulations are short, so the C++ is compiled without optimization to save minutes.
     command = [
@@ -93,7 +93,7 @@ def build(top, sources, out):
         "--x-assign", "unique", "--x-initial", "unique", "--timescale", "1ns/1ps",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
         "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-        "--Mdir", str(out / "obj"), "-o", top, *map(str, sources),
+        *options, "--Mdir", str(out / "obj"), "-o", top, *map(str, sources),
     ]
     run(command, out / "verilator.log")
     return out / "obj" / top

@@ -118,6 +118,10 @@ reason = "write data bits that no register field holds"
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
+# The full-load window of the workload run is the miss stream: the decoder runs four wide, a fill
+# lands every other cycle and lookups go on.
 [power]
 mode     = "func"
 workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"

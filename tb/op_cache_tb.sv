@@ -178,6 +178,9 @@ module op_cache_tb;
   logic [47:0]     pending_write_pc [$];
   logic [15:0]     pending_write_value [$];
   bit              pending_write_mode [$];
+  longint          planned_fence_cycle [$];
+  logic [47:0]     planned_fence_target [$];
+  logic [47:0]     planned_fence_limit [$];
 
   // rename
   int              credit_mode                 = CREDIT_IMMEDIATE;
@@ -216,6 +219,11 @@ module op_cache_tb;
   longint unsigned bad_windows [$];
   longint          fetch_errors_certain        = 0;
   longint          fetch_errors_uncertain      = 0;
+  bit              watch_ready_fall            = 0;
+  longint          ready_fall_cycle            = -1;
+  longint          ready_low_origin            = 0;
+  longint          ready_low_first             = 0;
+  longint          ready_low_last              = -1;
 
   // measurement
   bit              measure_on                  = 0;
@@ -587,6 +595,13 @@ module op_cache_tb;
       fail($sformatf("op_valid %04b not contiguous from slot 0", op_valid));
     if (cycle == redirect_cycle + 1 && (op_valid != 4'h0 || refetch_valid))
       fail($sformatf("op_valid %04b refetch_valid %0d in the cycle after a redirect", op_valid, refetch_valid));
+    if (cycle >= ready_low_first && cycle <= ready_low_last && fetch_ready !== 1'b0)
+      fail($sformatf("fetch_ready high %0d cycles after the fenced redirect, before the command's own sweep",
+                     cycle - ready_low_origin));
+    if (watch_ready_fall && fetch_ready === 1'b0) begin
+      ready_fall_cycle = cycle;
+      watch_ready_fall = 0;
+    end
 
     // The slot count is a variable so that the checker is compiled once, not once per slot
     received = 0;
@@ -610,6 +625,18 @@ module op_cache_tb;
     end
     if (refetch_cycle == cycle - 1 && op_valid != 4'h0)
       fail($sformatf("op_valid %04b in the cycle after refetch_valid", op_valid));
+
+    // Fenced redirects planned for exact cycles
+    if (planned_fence_cycle.size() > 0 && cycle >= planned_fence_cycle[0]) begin
+      if (cycle > planned_fence_cycle[0] || request_redirect)
+        fail($sformatf("fenced redirect planned for cycle %0d not driven in it", planned_fence_cycle[0]));
+      void'(planned_fence_cycle.pop_front());
+      request_target     = planned_fence_target.pop_front();
+      request_limit      = planned_fence_limit.pop_front();
+      request_fence      = 1;
+      request_translated = 0;
+      request_redirect   = 1;
+    end
 
     // branch unit decision
     refetch_now = (refetch_valid === 1'b1);
@@ -1029,6 +1056,137 @@ module op_cache_tb;
     do_end_operation();
   endtask
 
+  // Time from t to the next rising edge of clk
+  function automatic real clock_lead(real t);
+    real period;
+    real phase;
+
+    period = last_edge_time - previous_edge_time;
+    phase  = t - last_edge_time;
+    phase  = phase - period * $floor(phase / period);
+    return period - phase;
+  endfunction
+
+  // Number of the first rising edge of clk after t, counted like cycle
+  function automatic longint clock_edge_after(real t);
+    real period;
+
+    period = last_edge_time - previous_edge_time;
+    return cycle + longint'($floor((t - last_edge_time) / period)) + 1;
+  endfunction
+
+  // Shift of the clk edges against the first three hclk rising edges of a transfer started at
+  // start_time, moved to later_time. It is returned only when no clk edge comes within 0.1 ns of
+  // one of those hclk edges at either time, else a value above one period.
+  function automatic real transfer_shift(real start_time, real later_time);
+    real period;
+    real shift;
+    real lead;
+
+    period = last_edge_time - previous_edge_time;
+    shift  = clock_lead(start_time + hclk_period_ns / 2.0) - clock_lead(later_time + hclk_period_ns / 2.0);
+    if (shift > period / 2.0)
+      shift -= period;
+    if (shift < -period / 2.0)
+      shift += period;
+    for (int k = 0; k < 3; k++) begin
+      lead = clock_lead(start_time + hclk_period_ns * (0.5 + k));
+      if (lead < 0.1 || lead > period - 0.1 || lead - shift < 0.1 || lead - shift > period - 0.1)
+        return 2.0 * period;
+    end
+    return shift;
+  endfunction
+
+  // Invalidate command taken in the first cycle of a fence's sweep
+  // A second fence in the last cycle of the first fence's sweep leaves nothing to keep the lookup
+  // clock running after its flush, so the command alone opens it. The command's latency from its
+  // hclk edges is measured from idle, where fetch_ready falls in the cycle after the take, and the
+  // second command starts where the clk edges stand as they did then.
+  task automatic do_invalidate_in_sweep(logic [47:0] target, logic [47:0] limit, string what);
+    real    start_time;
+    real    later_time;
+    real    period;
+    longint take_cycle;
+    longint latency;
+    longint fence_cycle;
+    bit     placed;
+
+    period = last_edge_time - previous_edge_time;
+    placed = 0;
+    for (int n = 0; n < 400 && !placed; n++) begin
+      @(negedge hclk);
+      start_time = $realtime + hclk_period_ns;
+      placed     = transfer_shift(start_time, start_time) == 0.0
+                   && clock_lead(start_time + hclk_period_ns / 2.0) >= 0.4
+                   && clock_lead(start_time + 2.5 * hclk_period_ns) >= 0.4;
+    end
+    if (!placed) begin
+      fail($sformatf("%s: no start time clear of the clk edges for the first command", what));
+      return;
+    end
+    if (fetch_ready !== 1'b1)
+      fail($sformatf("%s: fetch_ready low before the command that measures the latency", what));
+    latency          = -clock_edge_after(start_time + hclk_period_ns / 2.0);
+    ready_fall_cycle = -1;
+    watch_ready_fall = 1;
+    do_start_operation(32'h1, what);
+    do_wait_status_clear(32'h1, 200, what);
+    do_end_operation();
+    watch_ready_fall = 0;
+    if (ready_fall_cycle < 0) begin
+      fail($sformatf("%s: fetch_ready did not fall for the command from idle", what));
+      return;
+    end
+    latency += ready_fall_cycle - 1;
+
+    // Second command, with the fences 65 cycles apart and the second one two cycles before the take
+    @(negedge clk);
+    placed = 0;
+    for (int n = 8; n < 4000 && !placed; n++) begin
+      later_time = start_time + hclk_period_ns * n;
+      if (transfer_shift(start_time, later_time) > period)
+        continue;
+      take_cycle = clock_edge_after(later_time + hclk_period_ns / 2.0) + latency;
+      if (take_cycle - 67 < cycle + 20)
+        continue;
+      placed = 1;
+    end
+    if (!placed) begin
+      fail($sformatf("%s: no start time for the second command", what));
+      return;
+    end
+    fence_cycle = take_cycle - 2;
+    planned_fence_cycle.push_back(fence_cycle - 65);
+    planned_fence_target.push_back(target);
+    planned_fence_limit.push_back(window_base(target));
+    planned_fence_cycle.push_back(fence_cycle);
+    planned_fence_target.push_back(target);
+    planned_fence_limit.push_back(limit);
+    if (trace)
+      $display("TRACE %0d command latency %0d, fences in %0d and %0d, take in %0d", cycle, latency,
+               fence_cycle - 65, fence_cycle, take_cycle);
+
+    // The command's own sweep follows the one of the fence
+    do
+      @(negedge hclk);
+    while ($realtime + hclk_period_ns < later_time - 0.01);
+    if ($realtime + hclk_period_ns > later_time + 0.01)
+      fail($sformatf("%s: second command missed its start time", what));
+    ready_low_origin = fence_cycle;
+    ready_low_first  = fence_cycle + 2;
+    ready_low_last   = fence_cycle + 65 + SWEEP_CYCLES;
+    do_start_operation(32'h1, what);
+    do_wait_status_clear(32'h1, 200, what);
+    do_end_operation();
+    ready_low_last = -1;
+    if (planned_fence_cycle.size() != 0) begin
+      fail($sformatf("%s: %0d planned fenced redirects not driven", what, planned_fence_cycle.size()));
+      planned_fence_cycle.delete();
+      planned_fence_target.delete();
+      planned_fence_limit.delete();
+    end
+  endtask
+
   task automatic do_run_bist(string what);
     logic [31:0] status;
     logic [31:0] fail_mask;
@@ -1104,7 +1262,8 @@ module op_cache_tb;
     COMMAND_RUN_BIST,
     COMMAND_WAIT_FOR_OPS,
     COMMAND_COLD_THEN_WARM,
-    COMMAND_CONSUME_STORE_ARM
+    COMMAND_CONSUME_STORE_ARM,
+    COMMAND_INVALIDATE_IN_SWEEP
   } command_kind_t;
 
   command_kind_t command_kind;
@@ -1129,21 +1288,22 @@ module op_cache_tb;
     forever begin
       wait (command_pending);
       case (command_kind)
-        COMMAND_AHB_WRITE:         do_ahb_write(command_pc[11:0], command_data, command_flag);
-        COMMAND_AHB_READ:          do_ahb_read(command_pc[11:0], command_data, command_flag);
-        COMMAND_AHB_EXPECT:        do_ahb_expect(command_pc[11:0], command_mask, command_data, command_text);
-        COMMAND_WAIT_STATUS_CLEAR: do_wait_status_clear(command_mask, int'(command_number), command_text);
-        COMMAND_WAIT_INJECT_CLEAR: do_wait_inject_clear(command_mask, int'(command_number), command_text);
-        COMMAND_WAIT_QUIET:        do_wait_quiet(int'(command_number), int'(command_second));
-        COMMAND_CHECK_DRAINED:     do_check_drained(command_text);
-        COMMAND_RUN_STREAM:        do_run_stream(command_pc, command_limit, command_flag, command_fence, command_text);
-        COMMAND_EXPECT_COUNTERS:   do_expect_counters(command_text, command_number, command_second);
-        COMMAND_INVALIDATE_ALL:    do_invalidate_all(command_text);
-        COMMAND_RUN_BIST:          do_run_bist(command_text);
-        COMMAND_WAIT_FOR_OPS:      do_wait_for_ops(command_number, int'(command_second));
-        COMMAND_COLD_THEN_WARM:    do_cold_then_warm(command_pc, int'(command_number), command_text);
-        COMMAND_CONSUME_STORE_ARM: do_consume_store_arm(command_text);
-        default:                   fail("unknown bench command");
+        COMMAND_AHB_WRITE:           do_ahb_write(command_pc[11:0], command_data, command_flag);
+        COMMAND_AHB_READ:            do_ahb_read(command_pc[11:0], command_data, command_flag);
+        COMMAND_AHB_EXPECT:          do_ahb_expect(command_pc[11:0], command_mask, command_data, command_text);
+        COMMAND_WAIT_STATUS_CLEAR:   do_wait_status_clear(command_mask, int'(command_number), command_text);
+        COMMAND_WAIT_INJECT_CLEAR:   do_wait_inject_clear(command_mask, int'(command_number), command_text);
+        COMMAND_WAIT_QUIET:          do_wait_quiet(int'(command_number), int'(command_second));
+        COMMAND_CHECK_DRAINED:       do_check_drained(command_text);
+        COMMAND_RUN_STREAM:          do_run_stream(command_pc, command_limit, command_flag, command_fence, command_text);
+        COMMAND_EXPECT_COUNTERS:     do_expect_counters(command_text, command_number, command_second);
+        COMMAND_INVALIDATE_ALL:      do_invalidate_all(command_text);
+        COMMAND_RUN_BIST:            do_run_bist(command_text);
+        COMMAND_WAIT_FOR_OPS:        do_wait_for_ops(command_number, int'(command_second));
+        COMMAND_COLD_THEN_WARM:      do_cold_then_warm(command_pc, int'(command_number), command_text);
+        COMMAND_CONSUME_STORE_ARM:   do_consume_store_arm(command_text);
+        COMMAND_INVALIDATE_IN_SWEEP: do_invalidate_in_sweep(command_pc, command_limit, command_text);
+        default:                     fail("unknown bench command");
       endcase
       command_pending = 0;
     end
@@ -1232,6 +1392,13 @@ module op_cache_tb;
   task automatic consume_store_arm(string what);
     command_text = what;
     command(COMMAND_CONSUME_STORE_ARM);
+  endtask
+
+  task automatic invalidate_in_sweep(logic [47:0] target, logic [47:0] limit, string what);
+    command_pc    = target;
+    command_limit = limit;
+    command_text  = what;
+    command(COMMAND_INVALIDATE_IN_SWEEP);
   endtask
 
   task automatic cold_then_warm(logic [47:0] start, int windows, string what);
@@ -2852,6 +3019,12 @@ module op_cache_tb;
     invalidate_all("invalidate in mid-traffic");
     wait_quiet();
     check_drained("invalidate in mid-traffic");
+
+    // Invalidate command in the first cycle of a fence's sweep, from idle
+    wait_quiet();
+    invalidate_in_sweep(region, region + 48'(32 * 8), "invalidate in the first cycle of a fence's sweep");
+    wait_quiet();
+    check_drained("invalidate in the first cycle of a fence's sweep");
 
     // Rewritten code seen after a fenced redirect into the translated mode
     fill_code(1, region, 32, 20);
