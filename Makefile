@@ -22,7 +22,7 @@ OPENROAD = /usr/bin/time -f "%e s %M KB" -o $(LOG_DIR)/$(1).time \
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place report check-floorplan ci-place clean-flow
+.PHONY: synth floorplan place report check-floorplan check-final ci-place clean-flow
 
 # ===========================================================================
 # Stages
@@ -80,6 +80,11 @@ check-floorplan: $(FLOW_BUILD)/9_place.odb
 	$(call OPENROAD,check_floorplan,scripts/check_floorplan.tcl)
 	cat $(REPORT_DIR)/check_floorplan.rpt
 
+# The same checks on the routed database, utilization reported only
+check-final: $(FLOW_BUILD)/final.odb
+	CHECK_DB=$< CHECK_STAGE=final CHECK_REPORT=check_final $(call OPENROAD,check_final,scripts/check_floorplan.tcl)
+	cat $(REPORT_DIR)/check_final.rpt
+
 # Synthesis through global placement and stitching, held to the constraints, macros and supplies
 ci-place: $(FLOW_BUILD)/8_scan_stitch.odb
 	SDC_FILE=constraints/func.sdc  $(call OPENROAD,ci_func,flow/ci_checks.tcl)
@@ -124,9 +129,13 @@ $(VIEW_DIR)/op_cache_%.lib: $(FLOW_BUILD)/final.gds flow/views.tcl
 $(REPORT_DIR)/final_summary.rpt: $(FLOW_BUILD)/final.gds flow/report_final.tcl
 	$(call OPENROAD,report_final,flow/report_final.tcl)
 
-# From a clean checkout: synthesis to GDS, views and reports, then every sign-off group.
+# From a clean checkout: synthesis to GDS, views and reports, then every sign-off group and the
+# project's own checks on the final database. Each part runs even when an earlier one fails.
 signoff: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/final.gds views report-final
-	signoff run $(SIGNOFF_CONFIG)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k check-final checks || status=1; \
+	exit $$status
 
 # ===========================================================================
 # Continuous integration

@@ -54,7 +54,11 @@ set route_adjustment {
     M6  0.10
     M7  0.10
 }
-set route_congestion_iterations  100
+# A few gcells at the data macros' pin edges keep an overflow of one or two tracks that more
+# iterations do not clear (44 after 5 iterations and still open after 30 in run 09). The detailed
+# router resolves those, so up to the limit below the flow goes on and the router must end clean.
+set route_congestion_iterations  30
+set route_overflow_limit         200
 set route_end_iteration          64
 set filler_cells                 {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 

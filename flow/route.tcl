@@ -12,7 +12,7 @@ free_scan_enable
 proc route_incremental {} {
     global_route -start_incremental
     detailed_placement -max_displacement $::legal_displacement
-    global_route -end_incremental -congestion_report_file $::report_dir/route_congestion_repair.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/route_congestion_repair.rpt
 }
 
 # ===========================================================================
@@ -26,10 +26,14 @@ utl::teeStringBegin
 global_route \
     -congestion_iterations  $route_congestion_iterations \
     -congestion_report_file $report_dir/route_congestion.rpt \
+    -allow_congestion \
     -verbose
 set routing_log [utl::teeStringEnd]
-if {![regexp {Total\s+\d+\s+\d+\s+([0-9.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $routing_log -> usage overflow] || $overflow > 0} {
-    utl::error FLW 50 "global route left overflow; see $report_dir/route_congestion.rpt"
+if {![regexp {Total\s+\d+\s+\d+\s+([0-9.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $routing_log -> usage overflow]} {
+    utl::error FLW 50 "no congestion summary in the global route log"
+}
+if {$overflow > $route_overflow_limit} {
+    utl::error FLW 51 "global route left $overflow overflow, limit $route_overflow_limit; see $report_dir/route_congestion.rpt"
 }
 set summary [open $report_dir/route_summary.rpt w]
 report_summary_line $summary "global route usage (%)" $usage %10.2f

@@ -79,8 +79,9 @@ set dont_use_cells {
 set core_utilization   0.54
 set utilization_margin 3.0
 set core_aspect        0.5
-# Empty until RTL freeze, when the outline computed from the synthesized area is written here.
-set core_size          {}
+# Outline fixed at RTL freeze: the core that 54 % utilization gave in run 09 (core 276.48 x
+# 138.24 um). With an empty list the outline is computed again from the synthesized area.
+set core_size          {276.48 138.24}
 set core_margin        {4.32 2.16}
 set track_grid         {0.432 2.16}
 

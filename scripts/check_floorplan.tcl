@@ -5,6 +5,8 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/9_place.odb"}]
+set report_name [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "check_floorplan"}]
+set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
 set failures {}
 set lines    {}
 
@@ -47,6 +49,7 @@ set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + [area_of $master]}]
     } else {
@@ -59,8 +62,15 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target      [expr {100.0 * $core_utilization}]
-record "utilization" [expr {abs($utilization - $target) <= $utilization_margin}] \
-    [format "%.2f%% of the core (cells, taps, macros), target %.0f%% +/- %.1f" $utilization $target $utilization_margin]
+# The outline is sized for the target at placement. The clock tree, repair buffers and fill add to
+# it later, so the routed figure is reported and not judged.
+if {$routed} {
+    lappend lines [format "%-6s %-26s %s" INFO "utilization" \
+        [format "%.2f%% of the core (cells, taps, macros, no fill), not judged after routing" $utilization]]
+} else {
+    record "utilization" [expr {abs($utilization - $target) <= $utilization_margin}] \
+        [format "%.2f%% of the core (cells, taps, macros), target %.0f%% +/- %.1f" $utilization $target $utilization_margin]
+}
 record "slvt share" [expr {$slvt <= 0.25 * $cells}] [format "%.2f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
 
 # ===========================================================================
@@ -472,7 +482,7 @@ record "scan coverage" [expr {[dict size $stitched] == [llength $scan_flops]}] \
 # ===========================================================================
 # Verdict
 # ===========================================================================
-set report [open $report_dir/check_floorplan.rpt w]
+set report [open $report_dir/$report_name.rpt w]
 puts $report "database $database"
 puts $report [join $lines "\n"]
 puts $report [expr {[llength $failures] == 0 ? "CHECK PASS" : "CHECK FAIL: [join $failures {, }]"}]
