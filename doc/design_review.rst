@@ -11,9 +11,9 @@ failing case, its severity, the fix now in the specification, and the bench
 run (``+test=NAME``) or flow run that covers it. DR-13 to DR-17 come from the
 review of the first set of fixes, and DR-18 to DR-22 from the review of the
 design as built (four line registers, fill priority, unit gate enables, the
-reset term on the outputs and the bypass rule). The status is the result of the named run on
-the current design. A row marked planned names a run that has not been made
-yet.
+reset term on the outputs and the bypass rule). DR-23 comes from bench runs
+of the design as built. The status is the result of the named run on the
+current design. A row marked planned names a run that has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -258,4 +258,25 @@ yet.
      - The figures are those of flow run 05 (16 chains, 15 of 621 flops and
        one of 54, 120 clock gates).
      - ``make check-floorplan``, ``make scan-shift-sim`` on run 05
+     - passes
+   * - DR-23
+     - A redirect without a fence sampled at the 65th ``clk`` edge after
+       ``rst_n`` rises flushes the fetch buffer in the sweep's last cycle and
+       opens its clock, so ``fetch_ready`` rose at the 66th edge instead of
+       the 67th (``random`` seeds 14, 18 and 24). A fenced redirect in the
+       last cycle r of a running sweep, with the fetch buffer empty, leaves
+       the lookup clock gated in r+2, so the new sweep ended in r+66 and
+       ``fetch_ready`` rose in r+68 instead of r+67.
+     - minor
+     - None needed in the design: in both cases no window is accepted before
+       the sweep has written its last set, and one cycle more or less at the
+       end of a sweep costs no throughput. The interface specification now
+       gives the exact cycles (sections 2.2, 3.1, 10.2 and 11.1).
+     - Every bench run checks ``fetch_ready`` in each cycle from ``rst_n``
+       or a fenced redirect to its rise, outside commands and BIST runs.
+       ``resets`` (redirect without a fence at the 65th edge, fenced redirect
+       in the last cycle of the sweep after ``rst_n``), ``fence`` (fenced
+       redirect in the last cycle of a sweep, with and without a redirect
+       before the new sweep's end, and a redirect before the end of a
+       fence's sweep), ``random`` (seeds 1 to 40)
      - passes

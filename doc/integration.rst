@@ -126,7 +126,8 @@ fabric. The chip applies them as follows.
   other goes on working.
 * After ``rst_n`` rises, the core domain leaves reset at the second rising
   edge of ``clk``, sweeps every tag invalid for 64 cycles, and raises
-  ``fetch_ready`` at the 67th rising edge of ``clk`` after ``rst_n`` rose.
+  ``fetch_ready`` at the 67th rising edge of ``clk`` after ``rst_n`` rose,
+  or at the 66th after a redirect (interface specification, section 2.2).
   The fetch unit waits for ``fetch_ready`` and needs no count.
 * A core-domain register access whose address phase falls in the first three
   ``hclk`` cycles after ``rst_n`` rises gets ERROR. From the sixth ``hclk``

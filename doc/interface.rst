@@ -344,12 +344,14 @@ below.
      - Cycles with ``fetch_ready`` low
    * - Core domain in reset
      - From the moment ``rst_n`` falls, without waiting for a clock edge. After
-       release it rises at the 67th rising edge of ``clk`` after ``rst_n``
-       rises, at the end of the sweep.
+       release it rises at the end of the sweep, at the 67th rising edge of
+       ``clk`` after ``rst_n`` rises, or at the 66th when a redirect without
+       a fence is sampled at the 65th.
    * - Fenced redirect in cycle r
-     - Cycles r+2 to r+65, the 64 cycles of the sweep. It rises in r+66 when
-       a window accepted in r+1 waits in the fetch buffer, and in r+67
-       otherwise.
+     - From cycle r+2 until it rises in L+2, where L is the last cycle of the
+       sweep, r+65 or r+66 (section 3.1). It rises in L+1 instead when a
+       window accepted in r+1 still waits in the fetch buffer in L-1, or when
+       a redirect without a fence is taken in L-1.
    * - Invalidate command or BIST
      - From a cycle before the end of the ``COMMAND`` write's data phase
        until the sweep or the March run has ended (section 10)
@@ -359,9 +361,13 @@ below.
      - Every cycle in which, counting a window taken in the cycle before,
        no entry would be left for a window taken in this cycle
 
-After a sweep that leaves the fetch buffer empty, ``fetch_ready`` rises one
-cycle later than after one that leaves a window in it, because the fetch
-buffer's clock gate opens one cycle before its ready flop can change.
+``fetch_ready`` rises in the cycle after a sweep's last cycle only when the
+fetch buffer's clock gate is already open in that last cycle, because the gate
+otherwise opens one cycle before the ready flop can change. The gate is open
+when a window waits in the fetch buffer in the cycle before the last, and when
+the fetch buffer is flushed in the last cycle, by a redirect without a fence
+taken in the cycle before or by a refetch raised in the last cycle. In every
+case no window is accepted before the sweep has written its last set.
 
 2.3 Timing
 ----------
@@ -422,6 +428,11 @@ r, the block does the following.
   stream is looked up. The sweep runs in cycles r+2 to r+65, and a sweep
   already running starts again from its first set. A window accepted in
   cycle r+1 waits in the fetch buffer until the sweep has ended.
+* When the fenced redirect comes in the last cycle of a running sweep, with
+  no window in the fetch buffer, no redirect in cycle r-1 or r+1 and no
+  invalidate command taken by the core domain in r+2, the lookup clock is
+  gated off in cycle r+2. The new sweep then writes its first set in r+3 and
+  ends in r+66.
 
 ``redirect_pc`` is not used, since the new stream's PC comes from
 ``fetch_pc`` of its first window. The redirect cycle by cycle is shown below.
@@ -444,7 +455,8 @@ r, the block does the following.
        kept.
    * - r+2 to r+65
      -
-     - After a fenced redirect, ``fetch_ready`` = 0 for the sweep.
+     - After a fenced redirect, ``fetch_ready`` = 0 for the sweep. It rises
+       in r+66, r+67 or r+68 (section 2.2).
    * - r+7
      -
      - Earliest first ops of the new stream, from a hit of the window
@@ -1267,7 +1279,9 @@ so a read shows these changes a few cycles late.
      - Sweep, for the invalidate command
    * - d+65 or d+66
      - ``invalidate_busy`` = 0 from d+65. ``fetch_ready`` rises in d+65 when
-       a straddling window waits in the fetch buffer, else in d+66.
+       a straddling window waits in the fetch buffer, a redirect without a
+       fence is taken in d+63 or ``refetch_valid`` is high in d+64, else in
+       d+66.
    * - d+2 to d+641
      - March C-, for the BIST, with all 12 macros enabled
    * - d+643
@@ -1275,7 +1289,8 @@ so a read shows these changes a few cycles late.
        result.
    * - d+644 or d+645
      - ``fetch_ready`` rises after a BIST, in d+644 when a straddling window
-       waits in the fetch buffer, else in d+645.
+       waits in the fetch buffer, a redirect without a fence is taken in
+       d+642 or ``refetch_valid`` is high in d+643, else in d+645.
 
 10.3 Commands that meet
 -----------------------
@@ -1311,7 +1326,8 @@ reset at the second rising edge of ``clk`` after ``rst_n`` rises.
      - During the core reset
    * - ``fetch_ready``
      - 0, and it stays 0 through the 64-cycle sweep after the reset. It
-       rises at the 67th rising edge of ``clk`` after ``rst_n`` rises.
+       rises at the 66th or 67th rising edge of ``clk`` after ``rst_n``
+       rises (section 2.2).
    * - ``op_valid``, ``op_flag``, ``refetch_valid``
      - 0
    * - ``op_data``, ``refetch_pc``
@@ -1424,9 +1440,10 @@ below, or the order is stated to be free.
    * - Redirect while the first op after a refetch is pending
      - The retry state is cleared. A later marked op is refetched.
    * - Fenced redirect during a sweep
-     - The sweep starts again from its first set in r+2, so it ends in r+65,
-       and ``fetch_ready`` stays low until then. The redirect's mode
-       applies to the new stream.
+     - The sweep starts again from its first set in r+2 and ends in r+65, or
+       in r+66 when the redirect comes in the last cycle of the running sweep
+       (section 3.1). ``fetch_ready`` stays low until then and rises as in
+       section 2.2. The redirect's mode applies to the new stream.
    * - Fenced redirect while an invalidate command drains
      - The fence's sweep starts in r+2. The command's own sweep follows it
        once the block is drained again, unless the block was already drained

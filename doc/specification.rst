@@ -571,7 +571,8 @@ loaded before use have no reset, among them the head PC, ``op_data`` and the
 decoder's data stages. After release, the sweep writes every tag word invalid
 in 64 cycles before ``fetch_ready`` can rise, since the macros' contents are
 unknown at power-up. ``fetch_ready`` rises at the 67th rising edge of ``clk``
-after ``rst_n`` rises.
+after ``rst_n`` rises, or at the 66th after a redirect, as the interface
+specification gives in section 2.2.
 
 ``hresetn`` resets the fabric domain. AHB-Lite releases it in step with
 ``hclk``, so the fabric flops take it as a synchronous reset without a

@@ -178,9 +178,10 @@ module op_cache_tb;
   logic [47:0]     pending_write_pc [$];
   logic [15:0]     pending_write_value [$];
   bit              pending_write_mode [$];
-  longint          planned_fence_cycle [$];
-  logic [47:0]     planned_fence_target [$];
-  logic [47:0]     planned_fence_limit [$];
+  longint          planned_redirect_cycle [$];
+  logic [47:0]     planned_redirect_target [$];
+  logic [47:0]     planned_redirect_limit [$];
+  bit              planned_redirect_fence [$];
 
   // rename
   int              credit_mode                 = CREDIT_IMMEDIATE;
@@ -215,7 +216,6 @@ module op_cache_tb;
   longint          redirects_with_ops          = 0;
   bit              credit_exact                = 0;
   longint          rst_n_rise_cycle            = -1000;
-  bit              reset_sweep_plain           = 0;
   longint unsigned bad_windows [$];
   longint          fetch_errors_certain        = 0;
   longint          fetch_errors_uncertain      = 0;
@@ -224,6 +224,14 @@ module op_cache_tb;
   longint          ready_low_origin            = 0;
   longint          ready_low_first             = 0;
   longint          ready_low_last              = -1;
+
+  // fetch_ready at the end of a sweep
+  bit              sweep_exact                 = 0;
+  longint          sweep_last                  = -1000;
+  longint          sweep_fence                 = -1000;
+  bit              sweep_stretched             = 0;
+  bit              sweep_window                = 0;
+  bit              ready_expected [longint];
 
   // measurement
   bit              measure_on                  = 0;
@@ -407,6 +415,69 @@ module op_cache_tb;
       fail("unknown op_flag on a valid slot");
   endfunction
 
+  // fetch_ready after a sweep
+  // It is low up to the sweep's last cycle L and rises in L+2, or in L+1 when a window waits in the
+  // fetch buffer in L-1 or a redirect without a fence in L-1 flushes it in L. A fenced redirect in L
+  // without either holds the new sweep's first set for two cycles, so that sweep ends in L+66, unless
+  // a redirect in L+1 keeps the lookup clock running.
+  function automatic void expect_ready_low(longint first, longint last);
+    for (longint c = first; c <= last; c++)
+      ready_expected[c] = 1'b0;
+  endfunction
+
+  function automatic void forget_ready_after(longint last);
+    longint stale [$];
+
+    foreach (ready_expected[c])
+      if (c > last)
+        stale.push_back(c);
+    foreach (stale[i])
+      ready_expected.delete(stale[i]);
+  endfunction
+
+  // A command or BIST holds fetch_ready low for longer, so only the low cycles stay exact
+  function automatic void forget_ready_high();
+    longint stale [$];
+
+    foreach (ready_expected[c])
+      if (ready_expected[c])
+        stale.push_back(c);
+    foreach (stale[i])
+      ready_expected.delete(stale[i]);
+  endfunction
+
+  function automatic void track_sweep_redirect(bit fence);
+    bit exact;
+    bit stretch;
+
+    sweep_window = 0;
+    if (sweep_stretched && cycle == sweep_fence + 1) begin
+      sweep_stretched = 0;
+      sweep_last      = sweep_last - 1;
+      forget_ready_after(sweep_last);
+    end
+    if (!fence)
+      return;
+
+    // A sweep of unknown timing may still run before sweep_busy_until
+    exact   = !operation_active && (sweep_exact || cycle > sweep_busy_until);
+    stretch = exact && sweep_exact && cycle == sweep_last && ready_expected.exists(cycle + 1)
+              && !ready_expected[cycle + 1];
+    forget_ready_after(cycle + 1);
+    sweep_exact     = exact;
+    sweep_fence     = cycle;
+    sweep_stretched = stretch;
+    sweep_last      = cycle + 1 + SWEEP_CYCLES + longint'(stretch);
+    expect_ready_low(cycle + 2, sweep_last);
+  endfunction
+
+  function automatic void plan_redirect(longint at, logic [47:0] target, logic [47:0] limit, bit fence);
+    planned_redirect_cycle.push_back(at);
+    planned_redirect_target.push_back(target);
+    planned_redirect_limit.push_back(limit);
+    planned_redirect_fence.push_back(fence);
+  endfunction
+
   function automatic void drive_idle_inputs();
     fetch_valid         = 1'b0;
     redirect_valid      = 1'b0;
@@ -482,9 +553,12 @@ module op_cache_tb;
 
     if (sweep_checked && cycle >= redirect_cycle + 2 && cycle <= redirect_cycle + 1 + SWEEP_CYCLES)
       fail($sformatf("window accepted %0d cycles after a fenced redirect, during its sweep", cycle - redirect_cycle));
-    // Test mode bypasses the two synchronizer cycles
-    if (cycle - reset_release_cycle < SWEEP_CYCLES + (test_mode ? 0 : 2))
-      fail($sformatf("window accepted %0d cycles after rst_n rose, before the synchronizer and the sweep",
+    if (sweep_exact && cycle <= sweep_last)
+      sweep_window = 1;
+
+    // Test mode bypasses the synchronizer, so the sweep after rst_n is not timed exactly there
+    if (test_mode && cycle - reset_release_cycle < SWEEP_CYCLES)
+      fail($sformatf("window accepted %0d cycles after rst_n rose in test mode, before the sweep",
                      cycle - reset_release_cycle));
     if (trace)
       $display("TRACE %0d accept pc %s first %0d mode %0d bad %02h cold %0d", cycle, hex48(fetch_next_pc), fetch_first,
@@ -533,6 +607,7 @@ module op_cache_tb;
     int  received;
     bit  do_redirect;
     bit  refetch_now;
+    bit  window_waiting;
 
     if (finished)
       return;
@@ -553,6 +628,8 @@ module op_cache_tb;
         $display("TRACE %0d rst_n asserted", cycle);
       in_reset   = 1;
       reset_seen = 1;
+      ready_expected.delete();
+      sweep_exact = 0;
       model.end_stream();
       model.lines_invalidated();
       clear_stream_records();
@@ -579,6 +656,15 @@ module op_cache_tb;
       reset_release_cycle = cycle;
       sweep_busy_until    = cycle + 4 + SWEEP_CYCLES;
       sweep_checked       = 0;
+
+      // The core domain leaves reset at the second edge after rst_n rises and sweeps from there
+      sweep_exact     = !test_mode;
+      sweep_last      = rst_n_rise_cycle + 1 + SWEEP_CYCLES;
+      sweep_fence     = -1000;
+      sweep_stretched = 0;
+      sweep_window    = 0;
+      if (!test_mode)
+        expect_ready_low(cycle, sweep_last);
     end
     reset_low_cycles = 0;
     if (!reset_seen)
@@ -586,11 +672,19 @@ module op_cache_tb;
 
     // outputs of this cycle
     check_outputs_known();
-    if (!test_mode && cycle - rst_n_rise_cycle <= 66 && fetch_ready !== 1'b0)
-      fail($sformatf("fetch_ready high %0d cycles after rst_n rose, before the 67th clk edge",
-                     cycle - rst_n_rise_cycle));
-    if (!test_mode && cycle - rst_n_rise_cycle == 67 && reset_sweep_plain && fetch_ready !== 1'b1)
-      fail("fetch_ready low at the 67th clk edge after rst_n rose");
+    if (ready_expected.exists(cycle)) begin
+      if (fetch_ready !== ready_expected[cycle] && sweep_fence > rst_n_rise_cycle)
+        fail($sformatf("fetch_ready %b %0d cycles after the fenced redirect, expected %b", fetch_ready,
+                       cycle - sweep_fence, ready_expected[cycle]));
+      else if (fetch_ready !== ready_expected[cycle])
+        fail($sformatf("fetch_ready %b %0d cycles after rst_n rose, expected %b", fetch_ready,
+                       cycle - rst_n_rise_cycle, ready_expected[cycle]));
+      ready_expected.delete(cycle);
+    end
+    if (operation_active && sweep_exact) begin
+      sweep_exact = 0;
+      forget_ready_high();
+    end
     if (!(op_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111}))
       fail($sformatf("op_valid %04b not contiguous from slot 0", op_valid));
     if (cycle == redirect_cycle + 1 && (op_valid != 4'h0 || refetch_valid))
@@ -626,20 +720,21 @@ module op_cache_tb;
     if (refetch_cycle == cycle - 1 && op_valid != 4'h0)
       fail($sformatf("op_valid %04b in the cycle after refetch_valid", op_valid));
 
-    // Fenced redirects planned for exact cycles
-    if (planned_fence_cycle.size() > 0 && cycle >= planned_fence_cycle[0]) begin
-      if (cycle > planned_fence_cycle[0] || request_redirect)
-        fail($sformatf("fenced redirect planned for cycle %0d not driven in it", planned_fence_cycle[0]));
-      void'(planned_fence_cycle.pop_front());
-      request_target     = planned_fence_target.pop_front();
-      request_limit      = planned_fence_limit.pop_front();
-      request_fence      = 1;
+    // Redirects planned for exact cycles
+    if (planned_redirect_cycle.size() > 0 && cycle >= planned_redirect_cycle[0]) begin
+      if (cycle > planned_redirect_cycle[0] || request_redirect)
+        fail($sformatf("redirect planned for cycle %0d not driven in it", planned_redirect_cycle[0]));
+      void'(planned_redirect_cycle.pop_front());
+      request_target     = planned_redirect_target.pop_front();
+      request_limit      = planned_redirect_limit.pop_front();
+      request_fence      = planned_redirect_fence.pop_front();
       request_translated = 0;
       request_redirect   = 1;
     end
 
     // branch unit decision
-    refetch_now = (refetch_valid === 1'b1);
+    window_waiting = sweep_window;
+    refetch_now    = (refetch_valid === 1'b1);
     do_redirect = request_redirect || (refetch_now && redirect_on_refetch);
     if (refetch_now)
       check_refetch();
@@ -661,8 +756,8 @@ module op_cache_tb;
       redirect_pc         = redirect_pc_random ? 48'({traffic_rng.word(), traffic_rng.word()}) : request_target;
       redirect_cycle      = cycle;
       redirects_with_ops += (op_valid != 4'h0);
-      if (request_fence)
-        reset_sweep_plain = 0;
+      if (test_mode || cycle - rst_n_rise_cycle > 1)
+        track_sweep_redirect(request_fence);
       sweep_checked       = request_fence && !operation_active && cycle > sweep_busy_until;
       if (request_fence)
         sweep_busy_until = cycle + 2 + SWEEP_CYCLES;
@@ -692,6 +787,12 @@ module op_cache_tb;
       end
     end
 
+    // fetch_ready after the sweep's last cycle
+    if (sweep_exact && cycle == sweep_last - 1) begin
+      ready_expected[cycle + 2] = window_waiting || (do_redirect && !redirect_fence);
+      ready_expected[cycle + 3] = 1;
+    end
+
     // A window presented in the cycle of a redirect is dropped, so it is not recorded
     drive_fetch(!do_redirect);
     if (do_redirect)
@@ -712,9 +813,8 @@ module op_cache_tb;
     reset_pulse = 1;
 
   always @(posedge rst_n) begin
-    rst_n_rise_cycle  = cycle;
-    rst_n_rise_time   = $realtime;
-    reset_sweep_plain = 1;
+    rst_n_rise_cycle = cycle;
+    rst_n_rise_time  = $realtime;
   end
 
   // No transfer is offered at the first clk edge after rst_n falls
@@ -1034,8 +1134,7 @@ module op_cache_tb;
   task automatic do_start_operation(logic [31:0] command_bits, string what);
     if (trace)
       $display("TRACE %0d command %0h", cycle, command_bits);
-    operation_active  = 1;
-    reset_sweep_plain = 0;
+    operation_active = 1;
     do_ahb_write(REG_COMMAND, command_bits);
     @(negedge clk);
     if (fetch_ready !== 1'b0)
@@ -1156,12 +1255,8 @@ module op_cache_tb;
       return;
     end
     fence_cycle = take_cycle - 2;
-    planned_fence_cycle.push_back(fence_cycle - 65);
-    planned_fence_target.push_back(target);
-    planned_fence_limit.push_back(window_base(target));
-    planned_fence_cycle.push_back(fence_cycle);
-    planned_fence_target.push_back(target);
-    planned_fence_limit.push_back(limit);
+    plan_redirect(fence_cycle - 65, target, window_base(target), 1);
+    plan_redirect(fence_cycle, target, limit, 1);
     if (trace)
       $display("TRACE %0d command latency %0d, fences in %0d and %0d, take in %0d", cycle, latency,
                fence_cycle - 65, fence_cycle, take_cycle);
@@ -1179,12 +1274,60 @@ module op_cache_tb;
     do_wait_status_clear(32'h1, 200, what);
     do_end_operation();
     ready_low_last = -1;
-    if (planned_fence_cycle.size() != 0) begin
-      fail($sformatf("%s: %0d planned fenced redirects not driven", what, planned_fence_cycle.size()));
-      planned_fence_cycle.delete();
-      planned_fence_target.delete();
-      planned_fence_limit.delete();
+    if (planned_redirect_cycle.size() != 0) begin
+      fail($sformatf("%s: %0d planned fenced redirects not driven", what, planned_redirect_cycle.size()));
+      planned_redirect_cycle.delete();
+      planned_redirect_target.delete();
+      planned_redirect_limit.delete();
+      planned_redirect_fence.delete();
     end
+  endtask
+
+  // Redirects on exact cycles at the end of a sweep
+  // The sweep is the one after rst_n, or one after a fenced redirect with no window behind it. A fenced
+  // redirect in its last cycle, or a redirect without a fence in the cycle before, moves the cycle in
+  // which fetch_ready rises.
+  task automatic do_sweep_end(bit after_reset, bit fence_at_end, bit flush_at_end, logic [47:0] target,
+                              logic [47:0] limit, string what);
+    longint origin;
+    longint last;
+    longint rise;
+    string  from;
+
+    @(negedge clk);
+    if (after_reset) begin
+      origin = rst_n_rise_cycle;
+      last   = rst_n_rise_cycle + 1 + SWEEP_CYCLES;
+      from   = "rst_n rose";
+      if (rst_n !== 1'b1 || cycle > last - 5) begin
+        fail($sformatf("%s: not called early in the sweep after rst_n", what));
+        return;
+      end
+    end else begin
+      origin = cycle + 10;
+      last   = origin + 1 + SWEEP_CYCLES;
+      from   = "the fenced redirect";
+      plan_redirect(origin, target, window_base(target), 1);
+    end
+    if (fence_at_end) begin
+      plan_redirect(last, target, flush_at_end ? window_base(target) : limit, 1);
+      origin = last;
+      last   = last + 2 + SWEEP_CYCLES;
+      from   = "the fenced redirect in the last cycle of the sweep";
+    end
+    if (flush_at_end)
+      plan_redirect(last - 1, target, limit, 0);
+    rise = flush_at_end ? last + 1 : last + 2;
+
+    while (planned_redirect_cycle.size() > 0)
+      @(negedge clk);
+    while (fetch_ready !== 1'b1 && cycle < rise + 10)
+      @(negedge clk);
+    if (cycle != rise)
+      fail($sformatf("%s: fetch_ready rose %0d cycles after %s, expected %0d", what, cycle - origin, from,
+                     rise - origin));
+    do_wait_quiet();
+    do_check_drained(what);
   endtask
 
   task automatic do_run_bist(string what);
@@ -1263,7 +1406,8 @@ module op_cache_tb;
     COMMAND_WAIT_FOR_OPS,
     COMMAND_COLD_THEN_WARM,
     COMMAND_CONSUME_STORE_ARM,
-    COMMAND_INVALIDATE_IN_SWEEP
+    COMMAND_INVALIDATE_IN_SWEEP,
+    COMMAND_SWEEP_END
   } command_kind_t;
 
   command_kind_t command_kind;
@@ -1303,6 +1447,8 @@ module op_cache_tb;
         COMMAND_COLD_THEN_WARM:      do_cold_then_warm(command_pc, int'(command_number), command_text);
         COMMAND_CONSUME_STORE_ARM:   do_consume_store_arm(command_text);
         COMMAND_INVALIDATE_IN_SWEEP: do_invalidate_in_sweep(command_pc, command_limit, command_text);
+        COMMAND_SWEEP_END:           do_sweep_end(command_flag, command_fence, command_number != 0, command_pc,
+                                                  command_limit, command_text);
         default:                     fail("unknown bench command");
       endcase
       command_pending = 0;
@@ -1399,6 +1545,17 @@ module op_cache_tb;
     command_limit = limit;
     command_text  = what;
     command(COMMAND_INVALIDATE_IN_SWEEP);
+  endtask
+
+  task automatic sweep_end(bit after_reset, bit fence_at_end, bit flush_at_end, logic [47:0] target,
+                           logic [47:0] limit, string what);
+    command_flag   = after_reset;
+    command_fence  = fence_at_end;
+    command_number = flush_at_end;
+    command_pc     = target;
+    command_limit  = limit;
+    command_text   = what;
+    command(COMMAND_SWEEP_END);
   endtask
 
   task automatic cold_then_warm(logic [47:0] start, int windows, string what);
@@ -2645,6 +2802,20 @@ module op_cache_tb;
     rst_n = 1'b1;
     cycles(SWEEP_CYCLES + 10);
 
+    // Redirects at the end of the sweep after rst_n
+    wait_quiet();
+    for (int fence = 0; fence < 2; fence++) begin
+      cycles(20);
+      #(period_ns * 0.6);
+      rst_n = 1'b0;
+      cycles(3);
+      #(period_ns / 4.0);
+      rst_n = 1'b1;
+      sweep_end(1, fence != 0, fence == 0, region + 48'(32 * 150), region + 48'(32 * 170),
+                fence != 0 ? "fenced redirect in the last cycle of the sweep after rst_n"
+                           : "redirect before the end of the sweep after rst_n");
+    end
+
     // rst_n in test mode, which bypasses the reset synchronizer
     test_mode = 1'b1;
     redirect(region + 48'(32 * 150), 0, 0, region + 48'(32 * 250));
@@ -3025,6 +3196,13 @@ module op_cache_tb;
     invalidate_in_sweep(region, region + 48'(32 * 8), "invalidate in the first cycle of a fence's sweep");
     wait_quiet();
     check_drained("invalidate in the first cycle of a fence's sweep");
+
+    // Redirects at the end of a sweep: a fence in its last cycle, the same with a redirect in the
+    // cycle before the restarted sweep ends, and a redirect in the cycle before a fence's sweep ends
+    wait_quiet();
+    sweep_end(0, 1, 0, region, region + 48'(32 * 8), "fenced redirect in the last cycle of a sweep");
+    sweep_end(0, 1, 1, region, region + 48'(32 * 8), "redirect before the end of a restarted sweep");
+    sweep_end(0, 0, 1, region, region + 48'(32 * 8), "redirect before the end of a fence's sweep");
 
     // Rewritten code seen after a fenced redirect into the translated mode
     fill_code(1, region, 32, 20);
