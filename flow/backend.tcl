@@ -21,6 +21,7 @@ set macro_clock_buffer   BUFx8_ASAP7_75t_L
 set macro_buffer_delay   20
 set clock_wire_delay     0.2
 set macro_clock_passes   3
+set macro_feed_distance  40
 
 # ===========================================================================
 # Repair
@@ -55,9 +56,10 @@ set route_adjustment {
     M7  0.10
 }
 # A few gcells at the data macros' pin edges keep an overflow of one or two tracks that more
-# iterations do not clear (44 after 5 iterations and still open after 30 in run 09). The detailed
-# router resolves those, so up to the limit below the flow goes on and the router must end clean.
-set route_congestion_iterations  30
+# iterations do not clear: 44 after 5 iterations, 125 after 30, with 11 % more wire (run 10). The
+# detailed router resolves those, so up to the limit below the flow goes on and the router must end
+# clean.
+set route_congestion_iterations  5
 set route_overflow_limit         200
 set route_end_iteration          64
 set filler_cells                 {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -131,9 +131,12 @@ proc net_driver {net} {
     return ""
 }
 
-# The net whose driver's arrival, plus buffer, wire and a measured correction, is nearest the target
+# The net whose driver's arrival, plus buffer, wire and a measured correction, is nearest the target.
+# Only drivers within the feed distance are taken, or the nearest driver when none is that close: a
+# long clock wire that the placement estimate takes as fast came out 200 ps slower once routed.
 proc feeding_net {nets pin_x pin_y target correction} {
     set best ""
+    set nearest ""
     foreach entry $nets {
         set net [lindex $entry 0]
         set driver [net_driver $net]
@@ -143,12 +146,21 @@ proc feeding_net {nets pin_x pin_y target correction} {
         lassign [center $driver] x y
         set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
         set estimate [expr {$arrival + $::macro_buffer_delay + $::clock_wire_delay * $distance + $correction}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+            set nearest_estimate $estimate
+        }
+        if {$distance > $::macro_feed_distance} continue
         set cost [expr {abs($estimate - $target)}]
         if {$best eq "" || $cost < $best_cost} {
             set best $net
             set best_cost $cost
             set best_estimate $estimate
         }
+    }
+    if {$best eq ""} {
+        return [list $nearest $nearest_estimate]
     }
     return [list $best $best_estimate]
 }
