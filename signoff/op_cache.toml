@@ -125,3 +125,44 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# SRAM power for IR, as the statement of work gives it for a macro enabled every cycle (64x256 2.5 mW,
+# 64x64 1.2 mW), scaled by the enable rates that scripts/power_ratios measured in the full-load window:
+# 0.125 for each data macro and 0.5 for each tag macro.
+macro_mw.fakeram7_64x256   = 0.31
+macro_mw.fakeregfile_64x64 = 0.60
+
+# Bumps at a 50 um pitch for each rail, three feed points on the M9 strap under each bump's pad.
+# Written by scripts/bump_sources.tcl from the power grid database; the grid is fixed by flow/settings.tcl.
+sources.VDD = [
+    ["M9", 22.820, 14.280], ["M9", 22.820, 21.280], ["M9", 22.820, 28.280],
+    ["M9", 22.820, 64.280], ["M9", 22.820, 71.280], ["M9", 22.820, 78.280],
+    ["M9", 22.820, 114.280], ["M9", 22.820, 121.280], ["M9", 22.820, 128.280],
+    ["M9", 72.820, 14.280], ["M9", 72.820, 21.280], ["M9", 72.820, 28.280],
+    ["M9", 72.820, 64.280], ["M9", 72.820, 71.280], ["M9", 72.820, 78.280],
+    ["M9", 72.820, 114.280], ["M9", 72.820, 121.280], ["M9", 72.820, 128.280],
+    ["M9", 122.820, 14.280], ["M9", 122.820, 21.280], ["M9", 122.820, 28.280],
+    ["M9", 122.820, 64.280], ["M9", 122.820, 71.280], ["M9", 122.820, 78.280],
+    ["M9", 122.820, 114.280], ["M9", 122.820, 121.280], ["M9", 122.820, 128.280],
+    ["M9", 172.820, 14.280], ["M9", 172.820, 21.280], ["M9", 172.820, 28.280],
+    ["M9", 172.820, 64.280], ["M9", 172.820, 71.280], ["M9", 172.820, 78.280],
+    ["M9", 172.820, 114.280], ["M9", 172.820, 121.280], ["M9", 172.820, 128.280],
+    ["M9", 222.820, 14.280], ["M9", 222.820, 21.280], ["M9", 222.820, 28.280],
+    ["M9", 222.820, 64.280], ["M9", 222.820, 71.280], ["M9", 222.820, 78.280],
+    ["M9", 222.820, 114.280], ["M9", 222.820, 121.280], ["M9", 222.820, 128.280],
+    ["M9", 272.820, 14.280], ["M9", 272.820, 21.280], ["M9", 272.820, 28.280],
+    ["M9", 272.820, 64.280], ["M9", 272.820, 71.280], ["M9", 272.820, 78.280],
+    ["M9", 272.820, 114.280], ["M9", 272.820, 121.280], ["M9", 272.820, 128.280],
+]
+sources.VSS = [
+    ["M9", 35.320, 39.280], ["M9", 35.320, 46.280], ["M9", 35.320, 53.280],
+    ["M9", 35.320, 89.280], ["M9", 35.320, 96.280], ["M9", 35.320, 103.280],
+    ["M9", 85.320, 39.280], ["M9", 85.320, 46.280], ["M9", 85.320, 53.280],
+    ["M9", 85.320, 89.280], ["M9", 85.320, 96.280], ["M9", 85.320, 103.280],
+    ["M9", 135.320, 39.280], ["M9", 135.320, 46.280], ["M9", 135.320, 53.280],
+    ["M9", 135.320, 89.280], ["M9", 135.320, 96.280], ["M9", 135.320, 103.280],
+    ["M9", 185.320, 39.280], ["M9", 185.320, 46.280], ["M9", 185.320, 53.280],
+    ["M9", 185.320, 89.280], ["M9", 185.320, 96.280], ["M9", 185.320, 103.280],
+    ["M9", 235.320, 39.280], ["M9", 235.320, 46.280], ["M9", 235.320, 53.280],
+    ["M9", 235.320, 89.280], ["M9", 235.320, 96.280], ["M9", 235.320, 103.280],
+]
