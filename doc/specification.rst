@@ -705,8 +705,10 @@ synchronizer flops is a scan flop.
 
 The outline is a 2:1 rectangle with its long edge south. At RTL freeze it is
 sized so that standard cells, taps and macros after placement fill 54% of the
-core. The flow derives the outline from the synthesized area. The plan's
-estimate and the first flow run are compared below.
+core. The flow derived the outline from the synthesized area until the RTL
+freeze, when it was fixed at the core of run 09 (276.48 x 138.24 um) in
+``flow/settings.tcl``. The plan's estimate and the first flow run are compared
+below.
 
 .. list-table::
    :header-rows: 1

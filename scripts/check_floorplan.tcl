@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/9_place.odb"}]
 set report_name [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "check_floorplan"}]
 set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+set unit_gate_count 6
 set failures {}
 set lines    {}
 
@@ -419,6 +420,37 @@ record "scan enable" [expr {$wrong_enable == 0 && $gate_enable_wrong == 0}] \
     "$wrong_enable scan flops and $gate_enable_wrong of $gates clock gates not on $scan_enable_port"
 record "clock gated share" [expr {$gated >= 0.95 * $registers}] \
     [format "%.2f%% of registers behind a clock gate" [expr {100.0 * $gated / $registers}]]
+
+# Two levels of gates on clk: a unit gate fed from the port's tree, bank gates below a unit gate.
+# The fabric-domain flops on hclk have bank gates only. Each unit gate's distance from the clk pin
+# is reported after the clock tree, not judged.
+set unit_gates {}
+set bank_gates 0
+set deeper {}
+set unit_distance 0.0
+set clock_pin [[$block findBTerm clk] getBBox]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set level [expr {[gate_count $clock_net] + 1}]
+    set port [source_port $clock_net]
+    if {$level == 1 && $port eq "clk"} {
+        lappend unit_gates [$inst getName]
+        lassign [$inst getLocation] x y
+        set distance [microns [expr {abs($x - [$clock_pin xMin]) + abs($y - [$clock_pin yMin])}]]
+        set unit_distance [expr {max($unit_distance, $distance)}]
+    } elseif {$level == 2 || ($level == 1 && $port eq "hclk")} {
+        incr bank_gates
+    } else {
+        lappend deeper [$inst getName]
+    }
+}
+record "clock gate levels" [expr {[llength $unit_gates] == $unit_gate_count && [llength $deeper] == 0}] \
+    "[llength $unit_gates] unit gates on clk (expected $unit_gate_count), $bank_gates bank gates, [llength $deeper] deeper or elsewhere"
+if {$routed} {
+    lappend lines [format "%-6s %-26s %s" INFO "unit gate placement" \
+        [format "farthest unit gate %.1f um from the clk pin, not judged" $unit_distance]]
+}
 
 # Each chain is walked from its scan_in to its scan_out through the SI pins.
 set stitched {}
