@@ -5,15 +5,16 @@ op_cache design review
 1 Results
 =========
 
-The architecture and each later change to it were reviewed by working
-concrete cases through them. The faults found are listed below, each with its
-failing case, its severity, the fix now in the specification, and the bench
-run (``+test=NAME``) or flow run that covers it. DR-13 to DR-17 come from the
+The architecture and each later change to it were reviewed by working concrete
+cases through them. The faults found are listed below, each with its failing
+case, its severity, the fix now in the specification, and the bench run
+(``+test=NAME``) or flow run that covers it. DR-13 to DR-17 come from the
 review of the first set of fixes, and DR-18 to DR-22 from the review of the
 design as built (four line registers, fill priority, unit gate enables, the
-reset term on the outputs and the bypass rule). DR-23 comes from bench runs
-of the design as built. The status is the result of the named run on the
-current design. A row marked planned names a run that has not been made yet.
+reset term on the outputs and the bypass rule). DR-23 comes from bench runs of
+the design as built, and DR-24 from the power run on its netlist. The status
+is the result of the named run on the current design. A row marked planned
+names a run that has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +281,16 @@ current design. A row marked planned names a run that has not been made yet.
        before the new sweep's end, and a redirect before the end of a
        fence's sweep), ``random`` (seeds 1 to 40)
      - passes
+   * - DR-24
+     - In the hit stream the decoder falls from 1.03 mW to 0.01 mW, but the
+       fetch buffer, op store and queue do the same work as under full load,
+       and they hold most of the standard-cell power. On the placed netlist
+       of run 09 (TT, no parasitics, ideal clocks) the hit stream took
+       0.663 of full-load power against the specification's 0.50.
+     - serious
+     - Open. The ratio rests on the op store and queue, not on the decoder,
+       so no change of enables meets it. A fix needs an architecture change
+       (fewer bits moved per hit op, or no fetch data captured for windows
+       that hit) and its own review.
+     - ``make power-ratios`` on the final netlist
+     - fails

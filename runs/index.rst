@@ -100,6 +100,26 @@ that decided something.
      - not run
      - as run 06
      - not recorded
+   * - 09
+     - 8456ffe (flow of dd100d1)
+     - clock tree; global route stopped after 35 iterations
+     - 15.0 placed; 20.5 after the tree; -91.4 on global-route estimates after 5 iterations
+     - 0.0 after the tree; -46,494 on global-route estimates
+     - 19.4 placed; 9.9 after the tree; -67.0 on global-route estimates
+     - 789 (placement estimate); 44 after 5 iterations
+     - not run
+     - 51,695 placed; 4,776 hold buffers added
+     - 55.03 % placed
+   * - 10
+     - as run 09 (flow of 7131f5f)
+     - global route of run 09's tree, 30 iterations, stopped
+     - -2,821.8 on global-route estimates
+     - -340,445
+     - -191.7 on global-route estimates
+     - 125
+     - not run
+     - as run 09
+     - as run 09
 
 Records:
 
@@ -107,3 +127,4 @@ Records:
 - ``02_placed_timing.rst``: runs 02 to 05.
 - ``06_clock_tree.rst``: runs 06 and 08.
 - ``07_global_route.rst``: run 07.
+- ``09_macro_clock_feeds.rst``: runs 09 and 10.
