@@ -291,30 +291,35 @@ repository's Makefile from a clean checkout.
      - Status
    * - GDS
      - Final layout
-     - not yet produced
+     - ``build/flow/final.gds``
    * - LEF
      - Abstract with pins, obstructions and supply pins
-     - not yet produced
+     - ``build/flow/views/op_cache.lef``
    * - Liberty
-     - Timing model of the block at the slow and fast corners
-     - not yet produced
+     - Timing model of the block at the slow and fast corners, each written
+       in a session with only its corner loaded
+     - ``build/flow/views/op_cache_slow.lib``, ``op_cache_fast.lib``
    * - Netlist
      - Final Verilog netlist
-     - not yet produced
+     - ``build/flow/views/op_cache.v``
    * - SPEF
-     - Extracted parasitics of the final layout
-     - not yet produced
+     - Extracted parasitics of the final layout, one file a corner
+     - ``build/flow/views/op_cache_slow.spef``, ``op_cache_fast.spef``
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes
-     - not yet produced
+     - Constraints of the ``func`` mode as the views were timed; the
+       ``shift`` mode is ``constraints/shift.sdc``
+     - ``build/flow/views/op_cache.sdc``
    * - Pin order
      - Pin order of both edges (section 1)
-     - not yet produced
+     - ``flow/pin_order.txt``
    * - Power figures
      - Idle, hit-stream and full-load power
-     - not yet produced
+     - ``build/checks/power_ratios/power_ratios.rpt``
    * - BIST simulation
      - March C- on the final netlist
-     - not yet produced
+     - ``make bist-netlist-sim``
+
+Every view is built by ``make signoff`` (or ``make final views
+report-final checks``). Run 11 was the first to build them all.
 
 The block has not been signed off yet.

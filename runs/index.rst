@@ -120,6 +120,16 @@ that decided something.
      - not run
      - as run 09
      - as run 09
+   * - 11
+     - 8456ffe (flow of 339805c, clean clone, ``make signoff``)
+     - detailed route running
+     - 20.5 after the tree; -14.2 on global-route estimates after repair
+     - 0.0 after the tree; -21.6 on global-route estimates
+     - 9.4 after the tree; 7.7 on global-route estimates
+     - 13
+     - not yet
+     - 4,569 hold buffers at the tree
+     - not recorded
 
 Records:
 
@@ -128,3 +138,4 @@ Records:
 - ``06_clock_tree.rst``: runs 06 and 08.
 - ``07_global_route.rst``: run 07.
 - ``09_macro_clock_feeds.rst``: runs 09 and 10.
+- ``11_first_signoff.rst``: run 11.

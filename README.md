@@ -11,44 +11,76 @@ marked op when it becomes the oldest. An AHB-Lite port holds the enables, error
 counters, parity injection and a March C- BIST over all 12 SRAM macros. The
 block is implemented flat in ASAP7 at 850 MHz.
 
-![Placed layout, run 05](runs/images/place.png)
+![Placed layout, run 09](runs/images/place.png)
 
-The design is **not signed off**. It is placed with timing met before the
-clock tree. The clock tree, routing, GDS, power and IR are open, and no whole
-`signoff` run has been made yet.
+The design is **not signed off**. Run 11, `make signoff` on a clean clone,
+has passed the clock tree and global routing and was in detailed routing when
+this was written. No whole `signoff` run has reached a verdict yet, so
+`signoff/pending` has no rows.
 
 ## Targets and results
 
-Each result names the run that measured it. Flow runs are recorded in `runs/`;
-bench figures come from `signoff run signoff/op_cache.toml --only bench`.
+Each result names the run that measured it. Flow runs are recorded in `runs/`.
+Run 11 is `make signoff` on a clean clone of commit 339805c (RTL of 8456ffe),
+8 threads, with the sign-off configuration and checks of 7f4619e. Power
+figures come from `scripts/power_ratios` on the placed netlist of run 09
+(TT, no parasitics, ideal clocks), so they are estimates until the routed
+netlist is measured.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | +14.8 ps placed with ideal clocks; -83.6 ps after the clock tree | runs 05, 08 |
-| Hold at FF | 8 ps uncertainty | +19.4 ps placed with ideal clocks; +3.8 ps after the clock tree | runs 05, 08 |
-| Routing | no overflow, signals on M1 to M7 | global route with no overflow (28.2 % usage); detailed route unfinished | run 08 |
+| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | +15.0 ps placed (ideal clocks); +20.5 ps after the clock tree; -14.2 ps on global-route estimates before detailed routing | runs 09, 11 |
+| Hold at FF | 8 ps uncertainty | +19.4 ps placed; +9.4 ps after the clock tree; +7.7 ps on global-route estimates | runs 09, 11 |
+| Routing | no overflow, signals on M1 to M7 | global route: 13 overflow left to the detailed router (28.6 % usage); detailed route running | run 11 |
 | Hit throughput | 4 ops a cycle | 4.000 ops a cycle | bench `hits` |
 | Hit latency | at most 6 cycles | 6 cycles | bench `hits` |
-| Size | 45,000 to 55,000 cells | 45,879 synthesized; 51,491 placed, taps included | run 05 |
-| Utilization | 54 % | 54.98 % placed | run 05 |
-| Outline | 2:1, long edge south | core 276.48 x 138.24 um, die 285.12 x 142.56 um | run 05 |
-| SLVT share | at most 25 % | 0 % (RVT 95.6 %, LVT 4.4 %) | run 05 |
-| Scan | full scan | 9,369 scan flops on 16 chains (15 of 621 on `clk`, 54 on `hclk`); the two reset synchronizer flops left out; shift simulation passes on every chain | run 05, `make scan-shift-sim` |
-| Clock-gated flops | at least 95 % | 99.57 % behind a clock gate; 6 unit gates and 114 bank gates | run 05, `make check-floorplan` |
-| Data-macro enables | hitting way's two only, none idle | RTL assertions held in every bench run; enable counts per workload not measured | bench |
-| Idle and hit-stream power | at most 15 % and 50 % of full load | not measured | none |
+| Size | 45,000 to 55,000 cells | 45,949 synthesized; 51,695 placed with taps; 4,569 hold buffers added at the clock tree | runs 09, 11 |
+| Utilization | 54 % at RTL freeze | 55.03 % placed | run 09 |
+| Outline | 2:1, long edge south | core 276.48 x 138.24 um, die 285.12 x 142.56 um | run 09 |
+| SLVT share | at most 25 % | 0 % (RVT 95.7 %, LVT 4.3 %) placed | run 09 |
+| Scan | full scan, 16 chains | 9,369 scan flops: 15 chains of 621 on `clk`, 54 on `hclk`; the two reset synchronizer flops left out | run 09, `make check-floorplan` |
+| Clock gating | at least 95 %, unit and bank gates | 99.57 % behind a gate; 6 unit gates and 114 bank gates, two levels | run 09, `make check-floorplan` |
+| Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle of the full-load (4,500) and hit (271) windows; none in 600 idle cycles | `scripts/power_ratios`, run 09 placed netlist |
+| Idle power | at most 15 % of full load | 5.1 % (0.425 of 8.357 mW), estimate | `scripts/power_ratios`, run 09 placed netlist |
+| Hit-stream power | at most 50 % of full load | 66.3 % (5.541 of 8.357 mW), estimate; misses (DR-24) | `scripts/power_ratios`, run 09 placed netlist |
 | Static IR drop | 2.4 % at full-load power | not measured | none |
-| Memory BIST on the netlist | passes | passes on the placed netlist; fail bits seen with a stuck model bit | `make bist-netlist-sim` |
+| Memory BIST on the netlist | passes | passes on the placed netlist of run 05; fail bits seen with a stuck model bit | `make bist-netlist-sim` |
 | No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | `make reset-xcheck` |
-| Bench on the netlists | passes from random and all-ones starts | passes on the synthesized and the placed netlist (22 items); equivalence of the two proved; crossings and structure pass | `signoff --only gatesim,size,equiv,crossings,structure` with the placed database standing in for the final one |
-| Bench coverage | 90 % of lines and branches | 100 % lines, 99.8 % branches | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 17 of 20 (default draw) | signoff `mutants` |
-| Sign-off | SIGNOFF PASS | not reached | none |
+| Bench | every run passes | 11 runs pass (1.9 s); random seeds 1 to 40 pass | signoff `bench` |
+| Bench coverage | 90 % of lines and branches | 100 % of lines and of branches | signoff `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (default draw); 28 of 30 and 16 of 20 (seed 2) | signoff `mutants` |
+| Sign-off | SIGNOFF PASS | no whole run has reached a verdict | none |
 
-`QUEUE_DEPTH` is 24. The synthesized block has 45,879 cells at that depth and
-51,491 after placement with taps. A synthesis of the queue unit alone (Yosys, RVT SS, outside the flow) gives
-5,507, 6,490 and 7,305 cells at depths 16, 24 and 32, so 24 stays nearest the planned
-50,000 once placement and the clock tree are counted.
+## RTL freeze
+
+The RTL is frozen at commit 8456ffe (the RTL of run 11). Later RTL changes need
+a reason from a report, a review or a failing test. `QUEUE_DEPTH` is 24. The
+outline is the one that 54 % utilization gave in run 09 and is now fixed in
+`flow/settings.tcl`: a 2:1 rectangle with its long edge south.
+
+The outline is given below.
+
+| Item | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 285.12 | 142.56 | 40,646.7 |
+| Core | 276.48 | 138.24 | 38,220.6 |
+
+Synthesis gives the cells below by unit (run 09, Yosys, RVT and LVT at SS;
+areas include the macros of their unit).
+
+| Unit | Cells | Area (um2) |
+|---|---|---|
+| Op store (8 data macros, line registers, aligner, fill buffer) | 24,966 | 15,674.8 |
+| Queue and error control | 7,183 | 1,193.5 |
+| Decoder | 5,526 | 665.2 |
+| Fetch buffer | 4,396 | 756.7 |
+| Tag lookup (4 tag macros) | 2,585 | 1,217.1 |
+| Register port | 1,063 | 143.1 |
+| BIST controller | 163 | 20.7 |
+| Unit clock gates, reset synchronizer and top-level logic | 67 | 7.1 |
+| Total | 45,949 | 19,679.1 |
+
+Placement (run 09) has 51,695 cells with taps at 55.03 % utilization.
 
 The block has one port more than the plan: `redirect_translated`, which keeps
 lines filled under one translation mode from hitting under the other (see
@@ -66,9 +98,10 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
 | `make ci` | the test command: lock, design, bench, coverage and mutants by `signoff`, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the stitched database, the floorplan check and the reset X check |
 | `make place` | synthesis, floorplan, macros, pins, scan swap, power grid, global placement, scan stitching and detailed placement |
 | `make report` | placed timing, congestion and the layout picture under `build/flow/reports` |
-| `make checks` | reset X check, scan shift simulation and BIST simulation on the netlist |
-| `make cts route final views` | clock tree, routing, GDS and hand-off views |
-| `make signoff` | everything from a clean checkout to GDS, then every `signoff` group |
+| `make checks` | reset X check, scan shift simulation, BIST simulation and power ratios with data-macro enables on the netlist (the final one once it exists) |
+| `make cts route final views report-final` | clock tree, routing, GDS, hand-off views (LEF, Liberty per corner, netlist, SDC), and timing, clock, power and picture reports |
+| `make check-final` | the floorplan, layer, scan and clock-gate checks on the routed database |
+| `make signoff` | everything from a clean checkout to GDS, then every `signoff` group, `make check-final` and `make checks` |
 
 `build/` holds every generated file and is never committed. A clean clone ran
 `make ci` to the end in about 25 minutes on 15 cores.
@@ -90,10 +123,17 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
 
 ## Known weaknesses
 
-- Timing after the clock tree is open (run 08): -83.6 ps of setup, limited
-  by bank-gate enables, and -463 ps setup and -268 ps hold on global-route
-  estimates, not yet explained. Run 06's larger loss came from registers
-  that run 03's placement had left untimed.
+- The hit-stream power misses its limit by design (DR-24): the op store,
+  queue and fetch buffer do the same work on hits as under full load, and the
+  decoder is only about an eighth of full-load standard-cell power. A fix
+  needs an architecture change and its review.
+- `flow/cts.tcl` places the six unit clock gates under the `clk` pin, but
+  `clock_tree_synthesis` moved them to their units (up to 318 um away in
+  run 09). They stay first in the tree below the root buffers, so the two-level
+  structure holds; their physical place is reported by `make check-final` and
+  not judged. Fixing them before the tree is planned for the next run.
+- Global routing leaves a small overflow at the data macros' pin edges
+  (13 gcells in run 11), which the detailed router is left to resolve.
 - The queue and register-port unit clock gates are tied open, because those
   units sample pins and synchronizers every cycle. OpenSTA passes no edge
   through a gate whose enable is held at 1, so the flow times those two gates
@@ -103,3 +143,9 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
   tested only by the BIST netlist simulation's stuck-bit models.
 - Counter saturation at 65,535 events is excluded from coverage, with its
   reason in `signoff/op_cache.toml`.
+- Two mutants of the default draw survive: the BIST compare of a tag macro
+  stuck at 0 (the bench cannot plant a faulty macro) and the hit-queue term
+  of the lookup unit's busy signal stuck at 0 (no state with hits queued and
+  every other wake term idle was found; argued from the RTL, not proved).
+- In the idle case the lookup unit's gate stays open (DR-20), so idle power
+  rests on the bank gates alone.
