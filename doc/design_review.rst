@@ -107,9 +107,10 @@ names a run that has not been made yet.
      - serious
      - No data read is issued in a fill cycle, so a fill never meets a
        read.
-     - RTL enable assertions in every bench run. Power runs count the
-       enables.
-     - passes in the bench, power runs planned
+     - RTL enable assertions in every bench run. ``scripts/power_ratios``
+       counts the enables on the netlist in every cycle of the full-load,
+       hit and idle windows.
+     - passes (run 09 placed netlist)
    * - DR-10
      - Two macro rows need 93.6 um, above the 88 um of the northern two
        thirds, and tag macros at the channel mouths blocked the west-to-east
@@ -123,9 +124,12 @@ names a run that has not been made yet.
      - IR counted every macro as enabled every cycle (24.8 mW), about 19 mW
        above what the full-load miss stream enables.
      - moderate
-     - Each macro's power is scaled by its enable rate in the full-load run.
-     - IR flow run with rates from ``workload``
-     - planned
+     - Each macro's power is scaled by its enable rate in the full-load run
+       (0.125 for a data macro, 0.5 for a tag macro, measured by
+       ``scripts/power_ratios``), in ``[power] macro_mw`` of the sign-off
+       configuration.
+     - ``signoff`` ``ir`` with bump sources
+     - not yet run
    * - DR-12
      - The queue moves the count by only about 2,800 cells over its range,
        and no per-unit estimate showed where else to act.
@@ -237,8 +241,9 @@ names a run that has not been made yet.
      - Open. Each unit enable is to clear while every stage of the unit is
        held by a full queue with no credits, from registered queue and
        credit state, if the idle power run shows the limit missed.
-     - idle power run on the ``workload`` activity
-     - planned
+     - idle power run on the ``workload`` activity (``make power-ratios``)
+     - 5.1 % of full load on run 09's placed netlist, an estimate without
+       parasitics, so the gates stay as they are
    * - DR-21
      - ``rst_n`` falls in mid-cycle with a flagged op on the pins.
        ``op_valid[0]`` fell at once but ``op_flag[0]`` stayed 1 until the
