@@ -33,8 +33,23 @@ hold before detailed routing.
    worst slack min 7.71
    tns max -21.60
 
-Detailed routing started at 16:00 and had about 34,000 violations at 80 %
-of its first pass after 50 minutes. The rest of the run (detailed routing,
-GDS, views, the ``signoff`` run and the project's checks on the final
-database) is recorded here when it ends.
+Detailed routing started at 16:00. Its first pass took 70 minutes on 8
+threads and ended with 52,167 violations, at a peak of 26.6 GB. For part of
+that pass a clean-clone CI run shared the machine at a lower priority.
 
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 52167.
+   [INFO DRT-0267] cpu time = 08:54:47, elapsed time = 01:09:35, memory = 24575.03 (MB), peak = 26611.94 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+Run 08 had about 28,500 violations at 90 % of the same pass. At this rate
+the router needs several more passes of about an hour each, so the GDS,
+views, ``signoff`` verdict and the project's checks on the final database
+were not reached in this session. The global-route database
+(``11_global_route.odb``) is kept in the clone's build folder, and the
+router's violation report, by type and place, is the first thing to read
+once the pass count is known.
+
+Not run in run 11: the rest of detailed routing, antennas, fill, GDS, views,
+the final reports, ``signoff`` and the project's checks on the final database.

@@ -122,7 +122,7 @@ that decided something.
      - as run 09
    * - 11
      - 8456ffe (flow of 339805c, clean clone, ``make signoff``)
-     - detailed route running
+     - detailed route, 52,167 violations after its first pass (running)
      - 20.5 after the tree; -14.2 on global-route estimates after repair
      - 0.0 after the tree; -21.6 on global-route estimates
      - 9.4 after the tree; 7.7 on global-route estimates

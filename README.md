@@ -14,8 +14,9 @@ block is implemented flat in ASAP7 at 850 MHz.
 ![Placed layout, run 09](runs/images/place.png)
 
 The design is **not signed off**. Run 11, `make signoff` on a clean clone,
-has passed the clock tree and global routing and was in detailed routing when
-this was written. No whole `signoff` run has reached a verdict yet, so
+has passed the clock tree and global routing. Its detailed routing ended the
+first pass with 52,167 violations after 70 minutes and was still running
+when this was written. No whole `signoff` run has reached a verdict yet, so
 `signoff/pending` has no rows.
 
 ## Targets and results
@@ -31,7 +32,7 @@ netlist is measured.
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | +15.0 ps placed (ideal clocks); +20.5 ps after the clock tree; -14.2 ps on global-route estimates before detailed routing | runs 09, 11 |
 | Hold at FF | 8 ps uncertainty | +19.4 ps placed; +9.4 ps after the clock tree; +7.7 ps on global-route estimates | runs 09, 11 |
-| Routing | no overflow, signals on M1 to M7 | global route: 13 overflow left to the detailed router (28.6 % usage); detailed route running | run 11 |
+| Routing | no overflow, signals on M1 to M7 | global route: 13 overflow left to the detailed router (28.6 % usage); detailed route: 52,167 violations after the first pass, not finished | run 11 |
 | Hit throughput | 4 ops a cycle | 4.000 ops a cycle | bench `hits` |
 | Hit latency | at most 6 cycles | 6 cycles | bench `hits` |
 | Size | 45,000 to 55,000 cells | 45,949 synthesized; 51,695 placed with taps; 4,569 hold buffers added at the clock tree | runs 09, 11 |
