@@ -25,8 +25,10 @@ proc center {iterm} {
 # ===========================================================================
 # Unit gates at the root
 # ===========================================================================
-# The gates on the clk net itself are the unit gates. They go in a row just inside the core below
-# the clk pin, so that each unit's tree starts at the root; bank gates stay by their banks.
+# The gates on the clk net itself are the unit gates. They start in a row just inside the core below
+# the clk pin, and the tree builder then moves each towards its unit, one level below the root
+# buffers. Fixed under the pin they cost their enables the whole tree's latency (run 12: -6 ps on
+# the lookup gate's enable after repair, against +20.5 ps when moved), so they are left free.
 set clock_bterm [$block findBTerm clk]
 set pin_box     [$clock_bterm getBBox]
 set pin_x       [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]

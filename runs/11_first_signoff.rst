@@ -53,3 +53,39 @@ once the pass count is known.
 
 Not run in run 11: the rest of detailed routing, antennas, fill, GDS, views,
 the final reports, ``signoff`` and the project's checks on the final database.
+
+Run 12: unit gates fixed at the root
+====================================
+
+The floorplan check of run 09's tree showed the six unit gates up to 318 um
+from the ``clk`` pin, where ``clock_tree_synthesis`` had moved them after the
+clock-tree script placed them under the pin. Run 12 repeated run 09's clock
+tree with the unit gates set ``FIRM`` after that placement, so that the tree
+builder could not move them.
+
+.. list-table:: Clock tree of run 09's placement, unit gates free and fixed
+   :header-rows: 1
+
+   * - Unit gates
+     - Setup skew, ``redirect`` flop to ``lookup_gate`` (ps)
+     - WNS setup before repair (ps)
+     - WNS setup after repair (ps)
+     - Worst endpoint after repair
+   * - Moved by the tree builder (run 09)
+     - 453.2
+     - -230.8
+     - +20.5
+     - none below 0
+   * - Fixed under the ``clk`` pin (run 12)
+     - 725.4
+     - -250.4
+     - -6.0
+     - ``lookup_gate.gate/ENA``
+
+A gate at the root sees the clock about 700 ps before the flops that drive
+its enable, which is the late-enable risk of the plan. The unit gates are
+therefore left to the tree builder. Each stays the first gate on its unit's
+branch, fed from the root buffers, which is where the specification puts
+it, and the floorplan check judges that level and reports the distance from
+the pin. Run 12 was
+stopped during hold repair.

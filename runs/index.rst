@@ -130,6 +130,16 @@ that decided something.
      - not yet
      - 4,569 hold buffers at the tree
      - not recorded
+   * - 12
+     - as run 09 (unit gates fixed under the ``clk`` pin)
+     - clock tree, stopped in hold repair
+     - -250.4 after the tree; -6.0 after repair
+     - not recorded
+     - -119.2 after the tree
+     - not run
+     - not run
+     - as run 09
+     - as run 09
 
 Records:
 
@@ -138,4 +148,4 @@ Records:
 - ``06_clock_tree.rst``: runs 06 and 08.
 - ``07_global_route.rst``: run 07.
 - ``09_macro_clock_feeds.rst``: runs 09 and 10.
-- ``11_first_signoff.rst``: run 11.
+- ``11_first_signoff.rst``: runs 11 and 12.

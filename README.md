@@ -128,11 +128,11 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
   queue and fetch buffer do the same work on hits as under full load, and the
   decoder is only about an eighth of full-load standard-cell power. A fix
   needs an architecture change and its review.
-- `flow/cts.tcl` places the six unit clock gates under the `clk` pin, but
-  `clock_tree_synthesis` moved them to their units (up to 318 um away in
-  run 09). They stay first in the tree below the root buffers, so the two-level
-  structure holds; their physical place is reported by `make check-final` and
-  not judged. Fixing them before the tree is planned for the next run.
+- The six unit clock gates are the first gate on each unit's branch, as the
+  specification asks, but `clock_tree_synthesis` moves them from under the
+  `clk` pin to their units (up to 318 um away in run 09). Fixed under the pin
+  they left -6.0 ps on the lookup gate's enable after repair (run 12), so they
+  are left free; `make check-final` reports their distance and does not judge it.
 - Global routing leaves a small overflow at the data macros' pin edges
   (13 gcells in run 11), which the detailed router is left to resolve.
 - The queue and register-port unit clock gates are tied open, because those
