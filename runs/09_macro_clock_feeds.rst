@@ -1,6 +1,6 @@
-===========================================
+============================================
 Runs 09 and 10: global route and SRAM clocks
-===========================================
+============================================
 
 Run 09 built the block from a clean build folder at commit ``dd100d1`` (RTL
 of ``8456ffe``) with ``make final``, 8 threads. Synthesis gave 45,902 cells,

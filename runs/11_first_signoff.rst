@@ -1,6 +1,6 @@
-======================================
+===========================================
 Run 11: first full pass to GDS and sign-off
-======================================
+===========================================
 
 Run 11 is ``make signoff`` on a clean clone of commit ``339805c`` (RTL of
 ``8456ffe``), 8 threads, with the sign-off configuration and the project's
