@@ -43,7 +43,12 @@ that pass a clean-clone CI run shared the machine at a lower priority.
    [INFO DRT-0267] cpu time = 08:54:47, elapsed time = 01:09:35, memory = 24575.03 (MB), peak = 26611.94 (MB)
    [INFO DRT-0195] Start 1st optimization iteration.
 
-Run 08 had about 28,500 violations at 90 % of the same pass. At this rate
+The same first pass, run again alone on the machine from
+``11_global_route.odb`` with 14 threads, took 45 minutes and ended with
+52,185 violations, so the count is the router's own and the shared machine
+cost about a third of the pass time. Its second pass needed about 6 minutes
+for each tenth of the block and was stopped, so no violation report by type
+was written. Run 08 had about 28,500 violations at 90 % of the same pass. At this rate
 the router needs several more passes of about an hour each, so the GDS,
 views, ``signoff`` verdict and the project's checks on the final database
 were not reached in this session. The global-route database
