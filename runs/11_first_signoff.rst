@@ -45,8 +45,8 @@ that pass a clean-clone CI run shared the machine at a lower priority.
 
 The same first pass, run again alone on the machine from
 ``11_global_route.odb`` with 14 threads, took 45 minutes and ended with
-52,185 violations, so the count is the router's own and the shared machine
-cost about a third of the pass time. Its second pass needed about 6 minutes
+52,185 violations. The count is therefore the router's own, and the pass
+time fell from 70 to 45 minutes with 14 threads and nothing else running. Its second pass needed about 6 minutes
 for each tenth of the block and was stopped, so no violation report by type
 was written. Run 08 had about 28,500 violations at 90 % of the same pass. At this rate
 the router needs several more passes of about an hour each, so the GDS,
