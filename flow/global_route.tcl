@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# route.tcl  Global and detailed routing, antennas and fill
+# global_route.tcl  Global routing and repair on its parasitics
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -65,44 +65,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 save_stage 11_global_route
-
-# ===========================================================================
-# Detailed route
-# ===========================================================================
-# The router keeps to the layers that set_routing_layers gave above, M7 at most for signals.
-detailed_route \
-    -output_drc        $report_dir/route_drc.rpt \
-    -droute_end_iter   $route_end_iteration \
-    -verbose           1
-
-set violations 0
-if {[file exists $report_dir/route_drc.rpt]} {
-    set channel [open $report_dir/route_drc.rpt r]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-report_summary_line $summary "detailed route violations" $violations %10d
-write_db $build_dir/12_detail_route.odb
-
-# ===========================================================================
-# Antennas
-# ===========================================================================
-# The kit's technology LEF has no antenna rules, so the check can only confirm that nothing is flagged.
-utl::teeStringBegin
-check_antennas -report_file $report_dir/route_antennas.rpt
-set antenna_log [utl::teeStringEnd]
-set antenna_nets 0
-regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
-report_summary_line $summary "antenna violations (nets)" $antenna_nets %10d
-
-# ===========================================================================
-# Fill
-# ===========================================================================
-# Plain fillers only: they carry no metal but the rails, so they cannot touch a routed wire.
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-
 close $summary
-save_stage 12_route
-write_def $build_dir/12_route.def
