@@ -22,6 +22,11 @@ set macro_buffer_delay   20
 set clock_wire_delay     0.2
 set macro_clock_passes   3
 set macro_feed_distance  40
+# Each SRAM clock aims this far ahead of its registers' median arrival. The macros' inputs need
+# 50 ps of hold at every corner: an SRAM clocked at the median took up to five hold buffers an
+# input, 1,700 of them in the west data channel (run 11), where those clocked 100 to 120 ps ahead
+# took none and still met setup.
+set macro_clock_lead     100
 
 # ===========================================================================
 # Repair
