@@ -24,7 +24,7 @@ set macro_clock_passes   3
 set macro_feed_distance  40
 # Each SRAM clock aims this far ahead of its registers' median arrival. The macros' inputs need
 # 50 ps of hold at every corner: an SRAM clocked at the median took up to five hold buffers an
-# input, 1,700 of them in the west data channel (run 11), where those clocked 100 to 120 ps ahead
+# input, 1,691 of them in the west data channel (run 11), where those clocked 100 to 120 ps ahead
 # took none and still met setup.
 set macro_clock_lead     100
 
@@ -34,7 +34,7 @@ set macro_clock_lead     100
 set hold_margin          10
 # Hold repair may use the kit's delay cells, which the *xp* pattern of the cells not used bars
 # elsewhere. With BUFx2 alone, the SRAM inputs' 50 ps of hold took up to five buffers each: 6,097
-# hold buffers in run 11, 1,700 of them in the west data channel.
+# hold buffers in run 11, 1,691 of them in the west data channel.
 set hold_delay_cells     HB*xp67_ASAP7_75t_*
 set cts_max_utilization  75
 # Legalization may move a cell this far (um, x and y). Repair buffers land on their wire's path,
