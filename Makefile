@@ -101,6 +101,9 @@ BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl
 VIEW_DIR       := $(FLOW_BUILD)/views
 VIEW_CORNERS   := slow fast
 SIGNOFF_CONFIG ?= signoff/op_cache.toml
+SIGNOFF_JOBS   ?= $(THREADS)
+# --record writes the run's main figures to runs/signoff.csv, to be committed with the run record.
+SIGNOFF_ARGS   ?=
 
 .PHONY: cts route final views report-final signoff
 
@@ -136,7 +139,7 @@ $(REPORT_DIR)/final_summary.rpt: $(FLOW_BUILD)/final.gds flow/report_final.tcl
 # project's own checks on the final database. Each part runs even when an earlier one fails.
 signoff: $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/final.gds views report-final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-final checks || status=1; \
 	exit $$status
 

@@ -102,7 +102,7 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
 | `make checks` | reset X check, scan shift simulation, BIST simulation and power ratios with data-macro enables on the netlist (the final one once it exists) |
 | `make cts route final views report-final` | clock tree, routing, GDS, hand-off views (LEF, Liberty per corner, netlist, SDC), and timing, clock, power and picture reports |
 | `make check-final` | the floorplan, layer, scan and clock-gate checks on the routed database |
-| `make signoff` | everything from a clean checkout to GDS, then every `signoff` group, `make check-final` and `make checks` |
+| `make signoff` | everything from a clean checkout to GDS, then every `signoff` group, `make check-final` and `make checks`; `THREADS` sets the flow's threads (8), `SIGNOFF_JOBS` the cores of `signoff`, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 
 `build/` holds every generated file and is never committed. A clean clone ran
 `make ci` to the end in about 25 minutes on 15 cores.
