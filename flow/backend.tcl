@@ -22,20 +22,11 @@ set macro_buffer_delay   20
 set clock_wire_delay     0.2
 set macro_clock_passes   3
 set macro_feed_distance  40
-# Each SRAM clock aims this far ahead of its registers' median arrival. The macros' inputs need
-# 50 ps of hold at every corner: an SRAM clocked at the median took up to five hold buffers an
-# input, 1,691 of them in the west data channel (run 11), where those clocked 100 to 120 ps ahead
-# took none and still met setup.
-set macro_clock_lead     100
 
 # ===========================================================================
 # Repair
 # ===========================================================================
 set hold_margin          10
-# Hold repair may use the kit's delay cells, which the *xp* pattern of the cells not used bars
-# elsewhere. With BUFx2 alone, the SRAM inputs' 50 ps of hold took up to five buffers each: 6,097
-# hold buffers in run 11, 1,691 of them in the west data channel.
-set hold_delay_cells     HB*xp67_ASAP7_75t_*
 set cts_max_utilization  75
 # Legalization may move a cell this far (um, x and y). Repair buffers land on their wire's path,
 # and one that lands over the middle of a macro is further than the default 27 um from a free site.
@@ -127,7 +118,6 @@ proc free_scan_enable {} {
 # of their own. With SE at 1 OpenSTA passes no edge through the clock gates, so the free pass
 # stands in for the gated registers in shift mode.
 proc repair_hold_all_modes {} {
-    unset_dont_use [get_lib_cells */$::hold_delay_cells]
     repair_timing -hold -hold_margin $::hold_margin -max_utilization $::cts_max_utilization -verbose
     foreach value {0 1} {
         foreach port {test_mode scan_en} {
@@ -136,7 +126,6 @@ proc repair_hold_all_modes {} {
         repair_timing -hold -hold_margin $::hold_margin -max_utilization $::cts_max_utilization -verbose
     }
     free_scan_enable
-    set_dont_use [get_lib_cells */$::hold_delay_cells]
 }
 
 proc report_summary_line {channel label value {format %10.1f}} {

@@ -84,8 +84,7 @@ clock_tree_synthesis \
 # SRAM clocks on the register tree
 # ===========================================================================
 # Each macro gets a clock buffer beside its clock pin, fed from the net of its former gate's
-# register tree whose arrival, plus buffer and wire, comes closest to the registers' median less
-# the macro clock lead.
+# register tree whose arrival, plus buffer and wire, comes closest to the registers' median.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
@@ -192,8 +191,7 @@ dict for {key iterms} $macro_pins {
             }
         }
         set arrivals [lsort -real $arrivals]
-        set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-        dict set root_nets $root_name [list $nets [expr {$median - $macro_clock_lead}]]
+        dict set root_nets $root_name [list $nets [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
     }
     lassign [dict get $root_nets $root_name] nets target
 
@@ -246,8 +244,8 @@ foreach entry $macro_buffers {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $feed
-    utl::info FLW 44 [format "%s fed from %s, %.0f ps against a target of %.0f ps (register median less %.0f)" \
-        [[$iterm getInst] getName] [$feed getName] $measured $target $macro_clock_lead]
+    utl::info FLW 44 [format "%s fed from %s, %.0f ps against a register median of %.0f ps" \
+        [[$iterm getInst] getName] [$feed getName] $measured $target]
     incr index
 }
 
