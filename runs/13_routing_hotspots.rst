@@ -55,3 +55,43 @@ their inputs needed none.
 
 At about 75 minutes a pass the router could not end within the session, and
 it was stopped in its third pass.
+
+Run 14: SRAM clocks ahead of their registers, delay cells for hold
+==================================================================
+
+Run 14 took run 11's placement (same flow up to placement, copied into a
+second clean clone) through the clock tree and global route with two
+changes, both aimed at the west channel's hold buffers:
+
+- Each SRAM clock aimed 100 ps ahead of its registers' median arrival, as
+  the east pair already was (commit ``702d045``).
+- Hold repair could use the kit's delay cells ``HB*xp67``, which the
+  ``*xp*`` pattern of the cells not used bars elsewhere (commit ``b215ca4``).
+
+The clock tree ran on 4 threads in 1,534 s. No tree net within the 40 um
+feed distance of the west pair arrived earlier than before, so their clocks
+moved little (564, 519, 473 and 506 ps against 565, 519, 559 and 538 ps),
+and the tag register files stayed at 531 to 666 ps. The delay cells did
+cut the hold buffers: hold repair found 3,635 endpoints (3,777 in run 11)
+and inserted 1,862 buffers, against 4,569 in run 11, for +20.5 ps of
+setup and +8.8 ps of hold.
+
+Global routing then stopped the stage: 594 overflow after 5 congestion
+iterations, against 13 in run 11 from the same placement.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4              806798        270533           33.53%             6 /  0 / 178
+   M6              859730        253855           29.53%             6 /  0 / 352
+   Total          5187692       1417595           27.33%            18 / 12 / 594
+   [ERROR FLW-0051] global route left 594 overflow, limit 200
+
+The overflow is horizontal, on M4 and M6 over and beside the data macros
+next to both channels (415 gcells; most in the 20 um squares at x = 160 to
+200 um and x = 100 to 120 um, y = 40 to 120 um), on nets that carry the
+macros' read data across to the other pair. Why the same placement with
+fewer hold buffers overflowed 45 times more was not found in this session.
+Both changes were backed out (commit ``1096425``), so the flow is again
+run 11's up to global routing, and run 11's ``11_global_route.odb`` stands
+for the full pass below.
