@@ -119,8 +119,11 @@ $(FLOW_BUILD)/10_cts.odb: $(FLOW_BUILD)/9_place.odb flow/cts.tcl $(BACKEND_COMMO
 $(FLOW_BUILD)/11_global_route.odb: $(FLOW_BUILD)/10_cts.odb flow/global_route.tcl
 	$(call OPENROAD,11_global_route,flow/global_route.tcl)
 
-$(FLOW_BUILD)/12_route.odb: $(FLOW_BUILD)/11_global_route.odb flow/detail_route.tcl
-	$(call OPENROAD,12_route,flow/detail_route.tcl)
+$(FLOW_BUILD)/12_detail_route.odb: $(FLOW_BUILD)/11_global_route.odb flow/detail_route.tcl
+	$(call OPENROAD,12_detail_route,flow/detail_route.tcl)
+
+$(FLOW_BUILD)/12_route.odb: $(FLOW_BUILD)/12_detail_route.odb flow/fill.tcl
+	$(call OPENROAD,12_route,flow/fill.tcl)
 
 # final.odb, final.def and final.v come with the GDS.
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/12_route.odb flow/final.tcl

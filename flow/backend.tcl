@@ -65,7 +65,10 @@ set route_overflow_limit         200
 # in run 13, so the full pass stops after the first pass and hands its violations to sign-off
 # as misses. ROUTE_END_ITERATION overrides it (the router's own limit is 64).
 set route_end_iteration  [expr {[info exists ::env(ROUTE_END_ITERATION)] ? $::env(ROUTE_END_ITERATION) : 0}]
-set filler_cells                 {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_cells {}
+foreach flavor $vt_flavors {
+    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 
 # ===========================================================================
 # Final and views

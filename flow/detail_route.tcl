@@ -28,27 +28,5 @@ if {[file exists $report_dir/route_drc.rpt]} {
     close $channel
 }
 report_summary_line $summary "detailed route violations" $violations %10d
-write_db $build_dir/12_detail_route.odb
-
-# ===========================================================================
-# Antennas
-# ===========================================================================
-# The kit's technology LEF has no antenna rules, so the check can only confirm that nothing is flagged.
-utl::teeStringBegin
-check_antennas -report_file $report_dir/route_antennas.rpt
-set antenna_log [utl::teeStringEnd]
-set antenna_nets 0
-regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
-report_summary_line $summary "antenna violations (nets)" $antenna_nets %10d
-
-# ===========================================================================
-# Fill
-# ===========================================================================
-# Plain fillers only: they carry no metal but the rails, so they cannot touch a routed wire.
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-
 close $summary
-save_stage 12_route
-write_def $build_dir/12_route.def
+save_stage 12_detail_route
