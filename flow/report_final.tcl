@@ -92,15 +92,8 @@ report_summary_line $summary "clock gates to their sinks, median (um)" [lindex $
 # ===========================================================================
 # Routing
 # ===========================================================================
-set wire_length 0.0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set wire_length [expr {$wire_length + [microns [$wire getLength]]}]
-    }
-}
-report_summary_line $summary "signal wire length (um)" $wire_length %12.0f
+# The router prints the signal wire length in its log (logs/12_detail_route.log); a dbWire's length
+# does not reach Tcl as a number.
 if {[file exists $report_dir/route_summary.rpt]} {
     set channel [open $report_dir/route_summary.rpt r]
     puts -nonewline $summary [read $channel]
