@@ -1,6 +1,6 @@
-===================================================
-Runs 13 and 14: where detailed routing gets stuck
-===================================================
+=====================================================================
+Runs 13 to 15: where detailed routing gets stuck, and the first GDS
+=====================================================================
 
 Run 13: run 11's detailed routing continued
 ===========================================
@@ -95,3 +95,56 @@ fewer hold buffers overflowed 45 times more was not found in this session.
 Both changes were backed out (commit ``1096425``), so the flow is again
 run 11's up to global routing, and run 11's ``11_global_route.odb`` stands
 for the full pass below.
+
+Run 15: one routing pass to GDS and sign-off
+============================================
+
+Run 15 is ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in run 11's
+clean clone, pulled to each flow commit below as it landed. Its databases up
+to ``11_global_route.odb`` are run 11's (flow of ``339805c``; the flow files
+up to global routing changed since only in comments and in the routing
+stage's split, which repeats the same commands). Detailed routing ran its
+first pass only (``ROUTE_END_ITERATION`` = 0, commit ``0201418``):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 52185.
+   [INFO DRT-0267] cpu time = 09:29:37, elapsed time = 00:47:46, memory = 24044.58 (MB), peak = 27251.36 (MB)
+   Total wire length = 857128 um.
+
+The router counts 52,185 violations; its report
+(``reports/route_drc.rpt``) lists 41,651, the figure in
+``reports/route_summary.rpt``. The fill stage first stopped on
+``DPL-0050`` (no filler for the LVT implant), since the filler list held
+only RVT fillers; with fillers of both threshold voltages (commit
+``823fc0c``) it placed 470,154 fillers from the saved detailed-route
+database. The final report first stopped on the wire-length sum and ran
+again without it (commit ``abce7e0``).
+
+Timing of the routed block, extracted with the kit's rules and read for each
+corner (``reports/final_summary.rpt``):
+
+.. list-table:: Run 15, routed, first routing pass only
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - slow
+     - -68.7
+     - -28,691.8
+     - +13.8
+     - 0.0
+   * - fast
+     - +322.2
+     - 0.0
+     - -14.0
+     - -55.0
+
+The clock reaches the registers and macros at 498 to 656 ps at the slow
+corner (mean 575, spread 158 ps) and 292 to 398 ps at the fast one. The
+worst setup path runs from the aligner to the queue with 188 and 172 ps in
+two long wires. ``reports/final_electrical.rpt`` lists max-slew misses up to
+89 ps over the 320 ps limit on such wires.

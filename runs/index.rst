@@ -141,6 +141,37 @@ that decided something.
      - as run 09
      - as run 09
 
+   * - 13
+     - as run 11 (router continued, 12 threads)
+     - detailed route, stopped in its third pass
+     - as run 11
+     - as run 11
+     - as run 11
+     - 13
+     - 52,185 after pass 1; 21,144 after pass 2
+     - as run 11
+     - as run 11
+   * - 14
+     - as run 11 (SRAM clock lead, delay cells for hold)
+     - global route, stopped at 594 overflow
+     - 20.5 after the tree
+     - 0.0 after the tree
+     - 8.8 after the tree
+     - 594
+     - not run
+     - 1,862 hold buffers at the tree
+     - as run 09
+   * - 15
+     - 8456ffe (run 11's databases to global route; flow of abce7e0)
+     - GDS and ``signoff``, first routing pass only
+     - -68.7 routed, extracted
+     - -28,691.8 routed
+     - -14.0 routed (FF); +13.8 (SS)
+     - 13
+     - 52,185 (router); 41,651 in its report
+     - 60,420 instances and 470,154 fillers
+     - 57.46 % (cells, taps, macros)
+
 Records:
 
 - ``01_first_placement.rst``: run 01.
@@ -149,3 +180,4 @@ Records:
 - ``07_global_route.rst``: run 07.
 - ``09_macro_clock_feeds.rst``: runs 09 and 10.
 - ``11_first_signoff.rst``: runs 11 and 12.
+- ``13_routing_hotspots.rst``: runs 13 to 15.

@@ -11,13 +11,14 @@ marked op when it becomes the oldest. An AHB-Lite port holds the enables, error
 counters, parity injection and a March C- BIST over all 12 SRAM macros. The
 block is implemented flat in ASAP7 at 850 MHz.
 
-![Placed layout, run 09](runs/images/place.png)
+The design is **not signed off**. Run 15, `make signoff` in a clean clone
+(run 11's databases up to global routing), took the block to GDS with one
+detailed-routing pass, which leaves 52,185 router violations, densest at
+the lower ends of the two data-macro channels and inside them, and ran every
+`signoff` group in both modes. Its misses stand in `signoff/pending`, and the records are in
+`runs/13_routing_hotspots.rst`.
 
-The design is **not signed off**. Run 11, `make signoff` on a clean clone,
-has passed the clock tree and global routing. Its detailed routing ended the
-first pass with 52,167 violations after 70 minutes and was still running
-when this was written. No whole `signoff` run has reached a verdict yet, so
-`signoff/pending` has no rows.
+![Routed layout, run 15](runs/images/final.png)
 
 ## Targets and results
 
