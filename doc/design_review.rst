@@ -129,7 +129,11 @@ names a run that has not been made yet.
        ``scripts/power_ratios``), in ``[power] macro_mw`` of the sign-off
        configuration.
      - ``signoff`` ``ir`` with bump sources
-     - not yet run
+     - run 15 (first routing pass only): worst drop 3.79 % on VDD and 7.43 %
+       on VSS against 2.4 %, so the limit is missed. The bump grid of
+       ``scripts/bump_sources.tcl`` gives VDD 54 source points on M9 and
+       VSS 30, and the worst VSS source carries 15.4 mA against 3.85 mA on
+       VDD; the bump pattern and the strap pitch are to be revisited
    * - DR-12
      - The queue moves the count by only about 2,800 cells over its range,
        and no per-unit estimate showed where else to act.

@@ -148,3 +148,49 @@ corner (mean 575, spread 158 ps) and 292 to 398 ps at the fast one. The
 worst setup path runs from the aligner to the queue with 188 and 172 ps in
 two long wires. ``reports/final_electrical.rpt`` lists max-slew misses up to
 89 ps over the 320 ps limit on such wires.
+
+``signoff run signoff/op_cache.toml -j 14 --record`` then ran every group in
+both modes at the slow, typical and fast corners with extracted parasitics,
+in 2,140 s. There was no ``signoff/pending`` yet, so the verdict is FAIL:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 788 s
+   FAIL  electrical   7 of 13 items passed, 828 s
+   FAIL  slack        36 of 45 items passed, 847 s
+   FAIL  ir           0 of 2 items passed, 1301 s
+   FAIL  drc          3 of 21 items passed, 1559 s
+   FAIL  rtl          4 of 6 items passed, 1932 s
+   FAIL  routing      4 of 44 items passed, 2089 s
+   FAIL  clocks       13 of 16 items passed, 2139 s
+   SIGNOFF FAIL op_cache (not signed off): 19 passed; failed: rtl, routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Passing: design, bench, coverage, mutants, gatesim, size, equiv, structure,
+crossings, placement, macros, grid, power, parasitics, corners, constrained,
+exceptions, sdc and goals. ``lock`` was not applicable in the clone, which
+has no lock folder beside it. Each failing item has a row in
+``signoff/pending`` with its figure; the main ones:
+
+- slack: setup -68.7 ps at SS (1,292 endpoints); hold -14.0 ps at FF in
+  ``func``, -36.0 ps from ``scan_in[11]`` in ``shift``; removal -28 ps from
+  ``rst_n`` to the reset synchronizer in ``shift``.
+- routing and lvs: 7,703 shorts between nets (routing) and 1,420 in the
+  layout's connectivity (lvs), from the single routing pass.
+- drc: 18 rules fail in the 87 windows drawn, at the channel mouths.
+- ir: 7.43 % on VSS and 3.79 % on VDD against 2.4 %, with 30 VSS and 54 VDD
+  bump source points.
+- clocks: port skew 58.97 ps against 58.83 ps at SS; clock slew 86.4 ps
+  against 60 ps at TT on 12 pins.
+- electrical: 228 pins over the slew limit at SS.
+- rtl: 2,265 of 9,407 registers not shown equal to the RTL, and 8 tag-macro
+  data inputs; not yet explained.
+
+``runs/signoff.csv`` holds the 22 figures that this run recorded.
+
+The project's checks ran on the final database and netlist beside the
+sign-off run: ``make check-final`` passed every item (outline, macros,
+pins, layers, 9,369 scan flops on 16 chains, 99.57 % gated, two gate
+levels), ``make reset-xcheck`` passed, ``make scan-shift-sim`` passed
+on the 16 chains of ``final.v``, and ``make bist-netlist-sim`` passed its
+three cases. ``scripts/power_ratios`` with ``--spef`` failed: each netlist
+dump records ``clk`` once, so the full-load window held 0 cycles.

@@ -31,9 +31,9 @@ netlist is measured.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | +15.0 ps placed (ideal clocks); +20.5 ps after the clock tree; -14.2 ps on global-route estimates before detailed routing | runs 09, 11 |
-| Hold at FF | 8 ps uncertainty | +19.4 ps placed; +9.4 ps after the clock tree; +7.7 ps on global-route estimates | runs 09, 11 |
-| Routing | no overflow, signals on M1 to M7 | global route: 13 overflow left to the detailed router (28.6 % usage); detailed route: 52,167 violations after the first pass, not finished | run 11 |
+| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | +15.0 ps placed (ideal clocks); +20.5 ps after the clock tree; -14.2 ps on global-route estimates; -68.7 ps routed and extracted after one routing pass (1,292 of 21,278 endpoints miss, TNS -28.7 ns) | runs 09, 11, 15 (`signoff` slack) |
+| Hold at FF | 8 ps uncertainty | +19.4 ps placed; +9.4 ps after the clock tree; +7.7 ps on global-route estimates; -14.0 ps routed (22 endpoints, func), -36.0 ps in shift (27 endpoints from scan_in) | runs 09, 11, 15 (`signoff` slack) |
+| Routing | no overflow, signals on M1 to M7 | global route: 13 overflow left to the detailed router (28.6 % usage); detailed route: 52,185 violations after its first pass (21,144 after a second, run 13); 1,420 shorts in `signoff` lvs | runs 11, 13, 15 |
 | Hit throughput | 4 ops a cycle | 4.000 ops a cycle | bench `hits` |
 | Hit latency | at most 6 cycles | 6 cycles | bench `hits` |
 | Size | 45,000 to 55,000 cells | 45,949 synthesized; 51,695 placed with taps; 4,569 hold buffers added at the clock tree | runs 09, 11 |
@@ -45,13 +45,13 @@ netlist is measured.
 | Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle of the full-load (4,500) and hit (271) windows; none in 600 idle cycles | `scripts/power_ratios`, run 09 placed netlist |
 | Idle power | at most 15 % of full load | 5.1 % (0.425 of 8.357 mW), estimate | `scripts/power_ratios`, run 09 placed netlist |
 | Hit-stream power | at most 50 % of full load | 66.3 % (5.541 of 8.357 mW), estimate; misses (DR-24) | `scripts/power_ratios`, run 09 placed netlist |
-| Static IR drop | 2.4 % at full-load power | not measured | none |
-| Memory BIST on the netlist | passes | passes on the placed netlist of run 05; fail bits seen with a stuck model bit | `make bist-netlist-sim` |
+| Static IR drop | 2.4 % at full-load power | 3.79 % on VDD, 7.43 % on VSS (54 and 30 bump source points); misses | run 15 (`signoff` ir) |
+| Memory BIST on the netlist | passes | passes on run 15's final netlist; fail bits seen with a stuck model bit | `make bist-netlist-sim` |
 | No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | `make reset-xcheck` |
 | Bench | every run passes | 11 runs pass (1.9 s); random seeds 1 to 40 pass | signoff `bench` |
 | Bench coverage | 90 % of lines and branches | 100 % of lines and of branches | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (default draw); 28 of 30 and 16 of 20 (seed 2) | signoff `mutants` |
-| Sign-off | SIGNOFF PASS | no whole run has reached a verdict | none |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; rtl, routing, ir, drc, lvs, slack, clocks and electrical fail, every miss listed in `signoff/pending` (the run had no pending list yet) | run 15 |
 
 ## RTL freeze
 
@@ -134,8 +134,19 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
   `clk` pin to their units (up to 318 um away in run 09). Fixed under the pin
   they left -6.0 ps on the lookup gate's enable after repair (run 12), so they
   are left free; `make check-final` reports their distance and does not judge it.
-- Global routing leaves a small overflow at the data macros' pin edges
-  (13 gcells in run 11), which the detailed router is left to resolve.
+- Detailed routing does not converge within a working day: its first pass
+  leaves 52,185 violations and its second 21,144 after about two hours
+  (runs 13 and 15), densest where the two data-macro channels, each with
+  about 2,080 macro pins on every M4 track, meet the logic below them. The
+  flow therefore stops after the first pass, and the GDS of run 15 has 7,703
+  shorts; the channel mouths need a floorplan or placement change.
+- `scripts/power_ratios` on the routed netlist with its SPEF records `clk`
+  only once in each dump, so it computes no ratio there; the ratios stand
+  from run 09's placed netlist.
+- `signoff`'s `rtl` check does not show 2,265 of 9,407 registers of run 15's
+  netlist equal to the RTL, with 384 netlist and 5 RTL registers left without
+  a partner; the cause is not yet found, while `equiv` and `gatesim` pass on
+  the same netlist.
 - The queue and register-port unit clock gates are tied open, because those
   units sample pins and synchronizers every cycle. OpenSTA passes no edge
   through a gate whose enable is held at 1, so the flow times those two gates
