@@ -24,10 +24,12 @@ the lower ends of the two data-macro channels and inside them, and ran every
 
 Each result names the run that measured it. Flow runs are recorded in `runs/`.
 Run 11 is `make signoff` on a clean clone of commit 339805c (RTL of 8456ffe),
-8 threads, with the sign-off configuration and checks of 7f4619e. Power
-figures come from `scripts/power_ratios` on the placed netlist of run 09
-(TT, no parasitics, ideal clocks), so they are estimates until the routed
-netlist is measured.
+8 threads, with the sign-off configuration and checks of 7f4619e. Run 15
+continued it from run 11's global route with the flow of abce7e0, 14
+threads, one detailed-routing pass, GDS and a whole `signoff` run. Power
+ratios come from `scripts/power_ratios` on the placed netlist of run 09
+(TT, no parasitics, ideal clocks), since the script computed none on the
+routed netlist (see Known weaknesses).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
