@@ -188,9 +188,11 @@ has no lock folder beside it. Each failing item has a row in
 ``runs/signoff.csv`` holds the 22 figures that this run recorded.
 
 The project's checks ran on the final database and netlist beside the
-sign-off run: ``make check-final`` passed every item (outline, macros,
+sign-off run, and again inside ``make signoff`` after it, with the same
+results: ``make check-final`` passed every item (outline, macros,
 pins, layers, 9,369 scan flops on 16 chains, 99.57 % gated, two gate
 levels), ``make reset-xcheck`` passed, ``make scan-shift-sim`` passed
 on the 16 chains of ``final.v``, and ``make bist-netlist-sim`` passed its
 three cases. ``scripts/power_ratios`` with ``--spef`` failed: each netlist
-dump records ``clk`` once, so the full-load window held 0 cycles.
+dump records ``clk`` once, so the full-load window held 0 cycles, and
+``make signoff`` ends with exit status 1.
