@@ -10,6 +10,50 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set summary [open $report_dir/route_summary.rpt a]
 
 # ===========================================================================
+# Clock rules
+# ===========================================================================
+# The tree builder gives the root nets of every tree, the bank gates' small trees too, a rule of
+# double spacing. A bank gate's tree is local (one to eight registers of its bank), and in run 23
+# two of them, at the east channel's mouth, held 11 of the 15 violations that the router could not
+# remove in 8 passes, against a data macro's read data. The rule stays on the main tree and the
+# unit gates' trees, and comes off every net below a bank gate.
+proc clock_nets_below {net} {
+    set nets {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+    foreach net [clock_nets_below [$gclk getNet]] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr released
+        }
+    }
+}
+utl::info FLW 60 "double-spacing rule taken off $released nets below the bank gates"
+report_summary_line $summary "bank-gate clock nets without the spacing rule" $released %10d
+
+# ===========================================================================
 # Detailed route
 # ===========================================================================
 # The router keeps to the layers that set_routing_layers gave above, M7 at most for signals. It
