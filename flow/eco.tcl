@@ -5,7 +5,8 @@
 # between the RVT and LVT flavours of the kit. The two flavours of a cell share footprint and pin
 # shapes, so every wire stays as routed and no cell moves. Setup takes RVT cells on its failing
 # paths to LVT where hold keeps its margin at the same pins; hold takes LVT cells on its failing
-# paths back to RVT where setup keeps its margin. Every swap is listed in reports/eco_changes.rpt,
+# paths back to RVT where setup keeps its margin. Misses with no data cell left to swap take a
+# clock buffer to RVT, judged on the whole block. Every swap is listed in reports/eco_changes.rpt,
 # and the slack before and after goes into the route summary. flow/eco_apply.tcl then makes the
 # swaps on the routed database.
 
@@ -161,6 +162,83 @@ set hold_swaps  [repair_paths hold min fast $eco_hold_target hold_wns \
                      $eco_fast_suffix $eco_slow_suffix slack_max $eco_setup_target]
 
 # ===========================================================================
+# Clock buffers on the paths left
+# ===========================================================================
+# Some misses have no data cell left to swap: a scan connection from one flop's output straight to
+# the next flop's scan input (run 22: hold -0.15 ps, the capturing clock 50 ps after the launching
+# one), or a path whose logic is all LVT (run 22: setup -4.3 ps into the queue's bank gates). There
+# the clock buffer that drives the register or gate takes RVT, which delays its clock by a few ps:
+# the capturing clock for setup, the launching clock for hold. That moves every register on the
+# buffer's net, so each swap is judged on the whole block: it stays only if the endpoint gains, the
+# worst slack of its own kind does not fall, and the other kind's worst slack stays above its target
+# or where it was.
+set eco_clock_cells   {BUF*}
+
+proc clock_buffer_of {inst_name} {
+    set pin [get_pins -quiet $inst_name/CLK]
+    if {$pin eq ""} {
+        return ""
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set cell [get_property $inst ref_name]
+        foreach pattern $::eco_clock_cells {
+            if {[string match $pattern $cell]} {
+                return $inst
+            }
+        }
+    }
+    return ""
+}
+
+proc repair_clock {kind delay_type corner target guard_proc guard_target} {
+    # The path ends are read to names first: a swap updates the timing and frees them.
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay $delay_type -corner $corner -slack_max $target \
+                          -group_path_count $::eco_path_count -endpoint_path_count 1 -sort_by_slack] {
+        set endpoint [get_property $path_end endpoint]
+        # Setup delays the capturing register's clock, hold the launching one's. A port at either
+        # end has no clock buffer.
+        set pin [expr {$delay_type eq "max" ? $endpoint : [get_property $path_end startpoint]}]
+        if {[catch {get_full_name [get_cells -of_objects $pin]} register]} continue
+        lappend candidates [list [get_full_name $endpoint] $register]
+    }
+    set swaps 0
+    set tried [dict create]
+    set slack_property [expr {$delay_type eq "max" ? "slack_max" : "slack_min"}]
+    foreach candidate $candidates {
+        lassign $candidate end_name register
+        set buffer [clock_buffer_of $register]
+        if {$buffer eq ""} continue
+        set name [get_full_name $buffer]
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set twin [flavour_twin [get_property $buffer ref_name] $::eco_fast_suffix $::eco_slow_suffix]
+        if {$twin eq ""} continue
+        set end_before   [get_property [get_pins $end_name] $slack_property]
+        if {$end_before >= $target} continue
+        set own_before   [worst_path_slack $delay_type $corner]
+        set guard_before [$guard_proc]
+        set old [swap_cell 1 clock $buffer $twin]
+        set end_after    [get_property [get_pins $end_name] $slack_property]
+        set own_after    [worst_path_slack $delay_type $corner]
+        set guard_after  [$guard_proc]
+        if {$end_after > $end_before && $own_after >= $own_before
+                && $guard_after >= min($guard_target, $guard_before)} {
+            incr swaps
+            utl::info FLW 66 [format "ECO %s clock: %s to %s, %s %.2f to %.2f ps" \
+                                  $kind $name $twin $end_name $end_before $end_after]
+        } else {
+            swap_cell 1 undo $buffer $old
+        }
+    }
+    return $swaps
+}
+
+set clock_setup_swaps [repair_clock setup max slow $eco_setup_target hold_wns $eco_hold_target]
+set clock_hold_swaps  [repair_clock hold min fast $eco_hold_target setup_wns $eco_setup_target]
+
+# ===========================================================================
 # Slew: RVT to LVT on the drivers of pins over their limit
 # ===========================================================================
 # The report lists each violating pin with its limit, slew and slack; the driver of its net is swapped.
@@ -204,6 +282,8 @@ report_summary_line $summary "ECO slew violations after" [llength [slew_violator
 # ===========================================================================
 report_summary_line $summary "ECO setup swaps RVT to LVT" $setup_swaps %10d
 report_summary_line $summary "ECO hold swaps LVT to RVT"  $hold_swaps %10d
+report_summary_line $summary "ECO clock buffers to RVT, setup" $clock_setup_swaps %10d
+report_summary_line $summary "ECO clock buffers to RVT, hold"  $clock_hold_swaps %10d
 report_summary_line $summary "ECO setup WNS slow after (ps)" [setup_wns]
 report_summary_line $summary "ECO hold WNS fast after (ps)"  [hold_wns]
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 > $report_dir/eco_setup_slow.rpt
