@@ -73,8 +73,8 @@ proc swappable {cell_name} {
 }
 
 # The other flavour of a cell, or "" where the kit has none or the cell is not of the given flavour
-proc flavour_twin {cell_name from_suffix to_suffix} {
-    if {![string match *$from_suffix $cell_name] || ![swappable $cell_name]} {
+proc flavour_twin {cell_name from_suffix to_suffix {fixed_allowed 0}} {
+    if {![string match *$from_suffix $cell_name] || (!$fixed_allowed && ![swappable $cell_name])} {
         return ""
     }
     set twin [string range $cell_name 0 end-[string length $from_suffix]]$to_suffix
@@ -242,6 +242,19 @@ set clock_hold_swaps  [repair_clock hold min fast $eco_hold_target setup_wns $ec
 # Slew: RVT to LVT on the drivers of pins over their limit
 # ===========================================================================
 # The report lists each violating pin with its limit, slew and slack; the driver of its net is swapped.
+# A scan flop's output drives its logic and the next flop's scan input, and in run 24 six of the nine
+# pins left over the limit hung on flop outputs: the flops named here may take LVT for slew too.
+set eco_slew_registers {SDFH*}
+
+proc slew_register {cell_name} {
+    foreach pattern $::eco_slew_registers {
+        if {[string match $pattern $cell_name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc slew_violators {report} {
     report_check_types -max_slew -violators > $report
     set channel [open $report r]
@@ -264,7 +277,8 @@ foreach name $slew_pins {
     if {$pin eq ""} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set inst [get_cells -of_objects $driver]
-        set twin [flavour_twin [get_property $inst ref_name] $eco_slow_suffix $eco_fast_suffix]
+        set cell [get_property $inst ref_name]
+        set twin [flavour_twin $cell $eco_slow_suffix $eco_fast_suffix [slew_register $cell]]
         if {$twin eq ""} continue
         set old [swap_cell 1 slew $inst $twin]
         if {[instance_slack $inst slack_min] < $eco_hold_target} {
