@@ -241,6 +241,16 @@ that decided something.
      - 29,593, 6,214, 5,039, 358, 47, 16, 15 and 15 after passes 1 to 8 (router)
      - as run 22
      - as run 22
+   * - 24
+     - 75f3a5f to global routing (run 22's databases), 58f13da in detailed routing, c4e799a from the ECO stage
+     - sign-off (SIGNOFF FAIL on stale pending rows; ir, clocks and electrical open)
+     - -5.0 routed; +2.6 after the ECO stage (signoff +2.56)
+     - 0 after the ECO stage
+     - +1.87 (signoff, both modes)
+     - 0 (run 22's global route)
+     - 25,642, 5,001, 3,556, 133, 3, 1, 1 and 0 after passes 1 to 8 (router); no judged rule fails in signoff's windows
+     - as run 22
+     - as run 22
 
 Records:
 
@@ -254,3 +264,4 @@ Records:
 - ``16_floorplan_by_half.rst``: runs 16 to 20 (runs 18 and 20 stopped at the tree).
 - ``21_release_candidate.rst``: run 21.
 - ``22_release.rst``: runs 22 and 23.
+- ``24_routing_to_the_end.rst``: runs 24 and 25, and trials on run 22's and run 24's databases.

@@ -1,0 +1,233 @@
+===========================================================
+Runs 24 and 25: routing to the end, clock leaves, tag grid
+===========================================================
+
+Run 24 takes run 22's global route into detailed routing without a pass
+limit, after taking the double-spacing rule off the bank gates' clock trees,
+and signs the block off with the ECO stage's clock-buffer round. Four trials
+on run 22's and run 24's databases judged the fixes for the last open
+groups, and run 25 (below) takes them through the whole flow.
+
+Run 24
+======
+
+Run 24 ran in run 22's clean clone. Its databases up to global routing are
+run 22's (75f3a5f), and no input of those stages has changed since.
+Detailed routing ran at 58f13da with
+``make build/flow/12_detail_route.odb THREADS=12``, and the ECO stage,
+fill, GDS, views and sign-off ran at c4e799a with ``make signoff THREADS=8
+SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record``. The clone had no ``../shared`` beside
+it, so ``signoff``'s lock group did not run (N/A).
+
+Detailed routing
+----------------
+
+The tree builder gives the root nets of every tree a rule of double spacing,
+and the bank gates' small trees get it too. In run 23, 11 of the 15
+violations that 8 passes left were at the east channel's mouth, where two
+bank-gate clock roots with that rule met a data macro's read data.
+``flow/detail_route.tcl`` now takes the rule off every net below a bank gate
+(324 nets) before routing. The main tree and the unit gates' trees keep it.
+
+.. list-table:: Router violations after each pass, runs 23 and 24
+   :header-rows: 1
+
+   * - Pass
+     - Run 23 (14 threads)
+     - Run 24 (12 threads)
+     - Run 24 time (min:s)
+   * - 1
+     - 29,593
+     - 25,642
+     - 17:12
+   * - 2
+     - 6,214
+     - 5,001
+     - 20:52
+   * - 3
+     - 5,039
+     - 3,556
+     - 11:42
+   * - 4
+     - 358
+     - 133
+     - 5:46
+   * - 5
+     - 47
+     - 3
+     - 0:54
+   * - 6
+     - 16
+     - 1
+     - 0:04
+   * - 7
+     - 15
+     - 1
+     - 0:00
+   * - 8
+     - 15 (stopped)
+     - 0
+     - 0:28
+
+The router ended by itself with no violation after 57 minutes, at a peak
+of 28.0 GB. It laid 769,706 um of wire (M2 125,044, M3 243,432, M4 178,551,
+M5 100,460, M6 113,289, M7 8,931) and 713,747 vias. Antenna check: no net.
+
+ECO stage
+---------
+
+The ECO stage of c4e799a adds a round for clock buffers: where a miss has no
+data cell left to swap, the clock buffer that drives the capturing register
+(setup) or the launching one (hold) takes RVT, and the swap stays only where
+the endpoint gains and neither worst slack falls.
+
+.. code-block:: text
+
+   ECO setup WNS slow before (ps)             -5.0
+   ECO hold WNS fast before (ps)              -0.2
+   ECO slew violations before                   25
+   ECO slew swaps RVT to LVT                     3
+   ECO slew violations after                     9
+   ECO setup swaps RVT to LVT                   40
+   ECO hold swaps LVT to RVT                     0
+   ECO clock buffers to RVT, setup               8
+   ECO clock buffers to RVT, hold                9
+   ECO setup WNS slow after (ps)               2.6
+   ECO hold WNS fast after (ps)                1.9
+
+Sign-off
+--------
+
+``signoff run signoff/op_cache.toml -j 3 --record`` gave SIGNOFF FAIL with
+20 groups passing. Routing, DRC, LVS and slack failed only on their pending
+rows, which no longer had anything failing under them. Those rows are now
+removed. IR, clocks and electrical stay open:
+
+.. list-table:: Run 24 in ``signoff``
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - routing
+     - no router violation, no short
+   * - drc
+     - no judged rule fails in the 87 windows of 435 that the deck drew;
+       60,145 markers lie in the 16 rules that stock blocks break too
+   * - lvs
+     - no short or open; every database wire is in the GDS
+   * - slack
+     - setup +2.56 ps at SS (fetch buffer head pointer to a queue bank gate's
+       enable), hold +1.87 ps at FF (the register port's snapshot to a scan
+       input), in both modes; removal and recovery met
+   * - clocks
+     - port skew met (41.1 ps against 58.8 ps at SS); clock slew 105.33 ps at
+       TT on 86 of 9,409 pins (queue credit registers); open
+   * - electrical
+     - 9 pins over the 320 ps slew limit at SS (worst 354.6 ps on an aligner
+       register's scan input); open
+   * - ir
+     - VDD 2.948 % (20.6 mV at the first tag macro); VSS passes; open
+   * - power
+     - 58.76 mW for the full-load window at TT, with the kit's macro power
+
+.. image:: images/run24_final.png
+   :alt: Run 24, routed
+
+Trials for the open groups
+==========================
+
+Each trial changes one thing on a copy of a run's database, measured as
+stated. None of them is a make result; run 25 takes them through the flow.
+
+Clock buffers in the ECO stage, on run 22's routed database
+------------------------------------------------------------
+
+``flow/eco.tcl`` of c4e799a on run 22's ``12_detail_route.odb``, on 2
+threads (213 s): setup -4.3 to +2.3 ps after five clock buffers of the
+queue's tree went to RVT, and hold -0.15 to +1.9 ps after five more on the
+launching side. The replay (``flow/eco_apply.tcl``) applied all 228 swaps.
+
+Scan flops for slew, on run 24's routed database
+------------------------------------------------
+
+Of the nine pins left over the slew limit in run 24, five lie on the net
+of one aligner flop's output, which feeds four gates, and two are scan
+inputs; the ECO stage left flops alone. With SDFH flops allowed to
+take LVT for slew, ``flow/eco.tcl`` of f563f0e on run 24's database left no
+pin over the limit, after 5 swaps, with setup +2.6 ps and hold +1.9 ps as
+before.
+
+Leaf buffers, on run 22's placement
+-----------------------------------
+
+``flow/cts.tcl`` up to its timing repair, on run 22's ``9_place.odb`` on 2
+threads, then the slew at every register and gate clock pin on placement
+estimates at SS:
+
+.. list-table:: Clock pins over 60 ps at SS, placement estimate
+   :header-rows: 1
+
+   * - Variant
+     - Leaf buffers added
+     - Pins over 60 ps
+     - Worst (ps)
+     - Setup before repair (ps)
+     - Hold before repair (ps)
+   * - Tree as in run 22
+     - 0
+     - 249 of 9,576
+     - 149.1
+     - -279.40
+     - -98.52
+   * - Reach 20 um, span 20 um
+     - 491
+     - 0
+     - 47.2
+     - -284.03
+     - -91.15
+   * - Reach 30 um, span 25 um
+     - 175
+     - 1
+     - 72.0
+     - -283.84
+     - -70.81
+
+The cause: the tree builder halves each tree's sink region, and in run 22
+one queue bank's 64 registers lay on both sides of a data macro, from x 147
+to x 213 um. Its buffers stood at x 195 to 202 um, 40 to 65 um from the
+registers at x 147 to 151 um that they drove. Run 25 takes a reach of
+25 um and a span of 25 um.
+
+A finer grid over the tag macros, on run 22's routed database
+-------------------------------------------------------------
+
+In run 22's IR map the first tag macro read 20.6 mV and the cells beside
+it about 10.5 mV, so half the drop lies between the grid round the macro and
+its pins. A tag macro is 8.4 um wide, so the core's M5 straps at a 5.4 um
+pitch cross it once or twice a rail, and in the current map the M5 to M6 and
+M6 to M7 vias over it carried 1.0 to 1.2 mA each. On a copy of
+run 22's ``final.odb``, pdngen added M5 and M6 straps at a 1.08 um pitch
+over the four tag macros, joined to the macros' M4 pins and to the core's M7
+straps. ``signoff run --only ir`` on that copy, with the signal wires
+unchanged, read VDD 1.83 % (12.8 mV) and VSS 1.39 % (9.7 mV), against
+2.95 % and 1.81 %. It passes the limit of 2.4 %, in 1,608 s.
+
+Run 25
+======
+
+Run 25 is a clean clone of the branch that adds the leaf buffers to
+``flow/cts.tcl`` (reach and span 25 um, ``flow/backend.tcl``) and the tag
+macros' grid to ``flow/pdn.tcl`` (straps in ``flow/settings.tcl``), on top of
+main at f563f0e. It ran ``make build/flow/11_global_route.odb THREADS=3``
+beside run 24's sign-off.
+
+.. list-table:: Run 25 stages
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Clock tree and repair (3 threads)
+     - 2,870
+     - 266 leaf buffers; -31.09 ps after repair (run 22: -29.08), hold
+       +10.06 ps, 2,699 hold buffers (run 22: 2,395)
