@@ -130,6 +130,14 @@ removed. IR, clocks and electrical stay open:
    * - power
      - 58.76 mW for the full-load window at TT, with the kit's macro power
 
+The project's checks on run 24's final database and netlist: ``make
+check-final`` PASS (98.93 % of registers behind a gate, 6 unit gates within
+15.3 um of the clk pin, 9,407 scan flops in 16 chains, SLVT 0 % of 55,221
+cells), reset X PASS, scan shift PASS (16 chains), BIST on the netlist PASS
+(000, 122 and 848), and power ratios FAIL on the hit stream only: full load
+15.577 mW at TT, idle 13.2 %, hit stream 66.2 % against 50 %, data-macro
+enables as one way's pair or none in 4,500, 600 and 271 cycles.
+
 .. image:: images/run24_final.png
    :alt: Run 24, routed
 
