@@ -13,10 +13,10 @@ set summary [open $report_dir/route_summary.rpt a]
 # Clock rules
 # ===========================================================================
 # The tree builder gives the root nets of every tree, the bank gates' small trees too, a rule of
-# double spacing. A bank gate's tree is local (one to eight registers of its bank), and in run 23
-# two of them, at the east channel's mouth, held 11 of the 15 violations that the router could not
-# remove in 8 passes, against a data macro's read data. The rule stays on the main tree and the
-# unit gates' trees, and comes off every net below a bank gate.
+# double spacing. A bank gate's tree is local (the registers of one bank, 9 to 74 of them in run
+# 22), and in run 23 two of them, at the east channel's mouth, held 11 of the 15 violations that
+# the router could not remove in 8 passes, against a data macro's read data. The rule stays on the
+# main tree and the unit gates' trees, and comes off every net below a bank gate.
 proc clock_nets_below {net} {
     set nets {}
     set pending [list $net]
@@ -50,7 +50,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
 }
-utl::info FLW 60 "double-spacing rule taken off $released nets below the bank gates"
+utl::info FLW 67 "double-spacing rule taken off $released nets below the bank gates"
 report_summary_line $summary "bank-gate clock nets without the spacing rule" $released %10d
 
 # ===========================================================================
