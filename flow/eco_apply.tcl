@@ -16,7 +16,11 @@ set applied 0
 foreach line [split [read $channel] "\n"] {
     if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
     lassign $line round kind name old new
+    # The timing names of the swap list leave brackets bare, and the database escapes them.
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    }
     if {$inst eq "NULL"} {
         utl::error FLW 62 "ECO swap of $name: no such instance"
     }
