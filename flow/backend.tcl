@@ -15,6 +15,10 @@ set clock_ports          {clk hclk}
 set unit_gate_offset     {3.0 6.0}
 set unit_gate_cell       ICGx4_ASAP7_75t_R
 set reset_branch_buffer  BUFx4_ASAP7_75t_R
+# A leaf buffer drives registers within this reach (um, Manhattan); registers further away get a
+# buffer of their own, one for each group within the span.
+set clock_leaf_reach     25
+set clock_leaf_span      25
 
 # SRAM clock pins hang on the register tree through a buffer of their own. Its feed is chosen by
 # estimate (buffer delay in ps, wire delay in ps/um), then corrected by measurement in a few passes.

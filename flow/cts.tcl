@@ -308,6 +308,91 @@ utl::info FLW 48 "$removed delay buffers removed"
 report_worst_slack -max
 
 # ===========================================================================
+# Leaf buffers at their registers
+# ===========================================================================
+# The tree builder places its buffers by halving each tree's sink region. In run 22 a queue bank's
+# 64 registers lay on both sides of a data macro, and the buffers that drove them stood 40 to 65 um
+# away: up to 105 ps of clock slew at TT once routed, against 60 ps. Registers further than the
+# leaf reach from the buffer that drives them get a buffer of their own at their centre, one for
+# each group of them within the leaf span.
+proc clock_sinks_far {net driver_x driver_y} {
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} continue
+        if {![$master isSequential] && ![string match ICG* [$master getName]]} continue
+        lassign [center $iterm] x y
+        if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $::clock_leaf_reach} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    return $far
+}
+
+# Groups of sinks within the leaf span of the sink furthest from the driver, then of the furthest
+# one left, and so on.
+proc sink_groups {sinks driver_x driver_y} {
+    set span [database_units $::clock_leaf_span]
+    set groups {}
+    while {[llength $sinks] > 0} {
+        set seed ""
+        foreach sink $sinks {
+            set distance [expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}]
+            if {$seed eq "" || $distance > $seed_distance} {
+                set seed $sink
+                set seed_distance $distance
+            }
+        }
+        set group {}
+        set rest {}
+        foreach sink $sinks {
+            if {abs([lindex $sink 1] - [lindex $seed 1]) + abs([lindex $sink 2] - [lindex $seed 2]) <= $span} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        lappend groups $group
+        set sinks $rest
+    }
+    return $groups
+}
+
+set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set leaf_buffers 0
+foreach net [$block getNets] {
+    set driver [driver_of_net $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {![string match clkbuf_* [$driver getName]] && ![string match delaybuf_* [$driver getName]]} continue
+    lassign [center [output_of $driver]] driver_x driver_y
+    set far [clock_sinks_far $net $driver_x $driver_y]
+    if {[llength $far] == 0} continue
+    foreach group [sink_groups $far $driver_x $driver_y] {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            set sum_x [expr {$sum_x + [lindex $sink 1]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_reach_$leaf_buffers]
+        set branch [odb::dbNet_create $block clknet_leaf_reach_$leaf_buffers]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr leaf_buffers
+    }
+}
+utl::info FLW 49 "$leaf_buffers leaf buffers added beside registers further than $clock_leaf_reach um from their driver"
+
+# ===========================================================================
 # SRAM clocks on the register tree
 # ===========================================================================
 # Each macro gets a clock buffer beside its clock pin, fed from the net of its former gate's

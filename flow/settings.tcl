@@ -153,6 +153,11 @@ set straps {
     M8  {2.000   4.250  12.50   1.680}
     M9  {2.000   4.250  12.50   1.680}
 }
+# Straps over the tag macros: width, spacing, pitch and offset in um
+set tag_macro_straps {
+    M5  {0.120   0.072   1.08   0.300}
+    M6  {0.288   0.096   1.08   0.513}
+}
 set pdn_pin_layer  M9
 set cut_pitch {
     M6  0.078
