@@ -249,6 +249,11 @@ below, each with the database and grid it was measured on.
      - run 22, straps every 12.5 um
      - 2.8401 %
      - 1.8026 %
+   * - Alignment above, 18 bumps each
+     - run 25, straps every 12.5 um, and M5 and M6 straps every 1.08 um over
+       the tag macros
+     - 2.1993 %
+     - 1.1333 %
 
 The VSS figures on run 15 are set by one rail row at the lower edge of the
 macro halo, which had no via to M5 under the macros. The grid now places those
@@ -259,7 +264,9 @@ that ``scripts/bump_sources.tcl`` writes for ``BUMP_SHIFT`` of "25 0" and
 "0 25". Every case peaks at a tag macro in the west column. VSS stays within
 2.4% unless the array moves east, which leaves three VSS bumps over no VSS
 strap. That shift also brings VDD within the limit (2.26%), and VDD misses in
-the two other cases.
+the two other cases. Run 25 adds straps of their own over the tag macros,
+which brings VDD within the limit at the alignment above; the shifted cases
+have not been run on it.
 
 2.3 IR share
 ------------
@@ -979,6 +986,13 @@ below.
 
 Removal, recovery, port skew, equivalence of the routed netlist with the RTL,
 the gate-level bench and the memory BIST on the final netlist all pass.
+
+Run 25, after release 1.0, routes to the end and passes routing, DRC, LVS,
+static IR (VDD 2.1993%), clock slew (41.8 ps) and signal slew. It misses hold
+by 14.5 ps at FF on input paths to the queue's credit return registers and
+port skew by 28 ps on those registers, and its hit stream costs 66.1% of full
+load (``runs/24_routing_to_the_end.rst``). Its views have not been compared
+with flat timing.
 
 The views carry further limits. The SRAM and register file macros have a
 typical Liberty view only, so every timing figure through them rests on it

@@ -1096,7 +1096,11 @@ so a full load of the longest chain takes about 6.2 us at 100 MHz.
 
 The grid has M1 and M2 rails on every cell row, M5 and M6 straps, and an M8
 and M9 mesh. M5 straps also run over the macros and connect to their M4
-supply pins. The supplies come from bumps on a 50 um grid for each rail over
+supply pins. A tag macro is 8.4 um wide, which the core's M5 straps at a
+5.4 um pitch cross only once or twice a rail, so the tag macros have M5 and
+M6 straps of their own at a 1.08 um pitch, joined to the core's M7 straps
+(flow run 25: VDD 2.20 % at full-load power, against 2.95 % without them in
+run 24). The supplies come from bumps on a 50 um grid for each rail over
 the whole block, with VSS offset by half a pitch. The first run's 38,221 um2
 core holds about 15 bumps of each rail. The M9 straps pass over every bump of
 their rail.

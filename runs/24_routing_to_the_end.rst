@@ -223,11 +223,18 @@ unchanged, read VDD 1.83 % (12.8 mV) and VSS 1.39 % (9.7 mV), against
 Run 25
 ======
 
-Run 25 is a clean clone of the branch that adds the leaf buffers to
+Run 25 is a clean clone of the commit that adds the leaf buffers to
 ``flow/cts.tcl`` (reach and span 25 um, ``flow/backend.tcl``) and the tag
-macros' grid to ``flow/pdn.tcl`` (straps in ``flow/settings.tcl``), on top of
-main at f563f0e. It ran ``make build/flow/11_global_route.odb THREADS=3``
-beside run 24's sign-off.
+macros' grid to ``flow/pdn.tcl`` (straps in ``flow/settings.tcl``). It ran
+``make build/flow/11_global_route.odb THREADS=3`` beside run 24's sign-off,
+then ``make build/flow/12_detail_route.odb THREADS=14``, ``make
+build/flow/final.gds views report-final THREADS=14`` and ``make signoff
+THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record``. The checkout moved on
+between stages, to e2ec683 before detailed routing and to 34f2d2f before
+sign-off; those commits change the ECO stage, the replay, a comment of
+``flow/detail_route.tcl`` and the pending rows, and no input of a stage that
+had run. The first replay stopped at the first swapped flop, whose name the
+database holds with escaped brackets (fixed in 903c7d5).
 
 .. list-table:: Run 25 stages
    :header-rows: 1
@@ -235,7 +242,87 @@ beside run 24's sign-off.
    * - Stage
      - Time (s)
      - Result
+   * - Synthesis to detailed placement (3 threads)
+     - 799
+     - as run 22: 44,536 cells, +19.56 ps at SS with ideal clocks
    * - Clock tree and repair (3 threads)
      - 2,870
      - 266 leaf buffers; -31.09 ps after repair (run 22: -29.08), hold
        +10.06 ps, 2,699 hold buffers (run 22: 2,395)
+   * - Global route and repair (3 threads)
+     - 1,580
+     - no overflow, 27.12 % usage; -20.5 ps, hold +10.19 ps, 35 hold buffers
+   * - Detailed route (14 threads)
+     - 2,476
+     - 25,517, 4,636, 3,859, 136, 8, 5, 5 and 0 violations after passes 1
+       to 8 (40:17), 29.1 GB peak
+   * - ECO, fill, GDS, views, final report (14 threads)
+     - about 600
+     - see below
+
+.. code-block:: text
+
+   ECO setup WNS slow before (ps)            -10.7
+   ECO hold WNS fast before (ps)             -16.0
+   ECO slew violations before                   19
+   ECO slew swaps RVT to LVT                     5
+   ECO slew violations after                     0
+   ECO setup swaps RVT to LVT                  162
+   ECO hold swaps LVT to RVT                     2
+   ECO clock buffers to RVT, setup               2
+   ECO clock buffers to RVT, hold                2
+   ECO setup WNS slow after (ps)               9.0
+   ECO hold WNS fast after (ps)              -12.1
+
+``signoff`` gave SIGNOFF FAIL with 26 groups passing, lock included (the
+clone had ``../shared`` beside it this time). Clocks failed on port skew,
+which had no pending row, and slack stayed open on hold. Port skew now has a
+row.
+
+.. list-table:: Run 25 in ``signoff``
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - routing, drc, lvs
+     - no router violation; no judged rule fails in 87 of 435 windows (60,760
+       stock markers in 17 rules); no short or open
+   * - slack
+     - setup +9.01 ps at SS; hold -14.5 ps at FF on 11 endpoints and -3.2 ps
+       at TT on 2, in both modes; the five worst paths in its report start
+       at input ports (``op_credit[0]`` to the queue's credit return register
+       the worst, then ``redirect_valid``), as do all 7 failing endpoints of
+       the ECO session; open
+   * - clocks
+     - clock slew 41.8 ps at TT, 0 of 9,409 pins over 60 ps; port skew
+       86.7 ps against 58.8 ps at SS on 7 of 1,569 port registers (the
+       queue's credit return registers); fails
+   * - electrical
+     - passes (no pin over the slew limit)
+   * - ir
+     - VDD 2.1993 % (15.4 mV at the first tag macro), VSS 1.1333 %; passes
+   * - power
+     - 59.27 mW for the full-load window at TT, with the kit's macro power
+
+The cause of both misses is the leaf buffers. The queue's three credit
+return registers are port registers spread along the south edge from x 110
+to x 264 um, on one net of the main tree. Each got a leaf buffer of its own
+at the end of the long wire, which put one more buffer on its clock: 80 ps
+at FF on the worst, 87 ps after the port registers' mean at SS. The flow's
+hold repair saw +34 ps on the worst input path on global-route parasitics,
+but there the reference register's clock arrived 38 ps later than once
+routed (384 against 346 ps at FF), so input paths miss after routing.
+The ECO stage cannot mend them: the paths are hold buffers and gates that
+are RVT already, and their launch is a port.
+
+The project's checks on run 25's final database and netlist: ``make
+check-final`` PASS (98.93 % of registers behind a gate, unit gates within
+15.3 um of the clk pin, SLVT 0 % of 55,638 cells, 56.58 % utilization
+before fill), reset X PASS, scan shift PASS (16 chains), BIST on the netlist
+PASS (000, 122 and 848), power ratios FAIL on the hit stream only: full load
+16.089 mW at TT (clock 5.178 mW, against 4.676 mW in run 24 without the
+leaf buffers), idle 14.3 % (16.6 % at SS), hit stream 66.1 % against 50 %,
+data-macro enables as one way's pair or none in 4,500, 600 and 271 cycles.
+
+.. image:: images/run25_final.png
+   :alt: Run 25, routed

@@ -251,6 +251,16 @@ that decided something.
      - 25,642, 5,001, 3,556, 133, 3, 1, 1 and 0 after passes 1 to 8 (router); no judged rule fails in signoff's windows
      - as run 22
      - as run 22
+   * - 25
+     - e2ec683 (leaf buffers, tag-macro straps) to detailed routing, 34f2d2f for sign-off
+     - sign-off (SIGNOFF FAIL: 26 groups pass; clocks fails on port skew, slack open on hold)
+     - +19.6 placed; -31.1 after the tree; -20.5 on global-route estimates; -10.7 routed; +9.0 after the ECO stage (signoff +9.01)
+     - 0 after the ECO stage
+     - -14.5 at FF (signoff, both modes, input ports)
+     - 0 (27.12 % usage)
+     - 25,517, 4,636, 3,859, 136, 8, 5, 5 and 0 after passes 1 to 8 (router); no judged rule fails in signoff's windows
+     - 44,536 synthesized, 55,638 routed with taps
+     - 53.80 % placed before taps
 
 Records:
 

@@ -11,62 +11,64 @@ marked op when it becomes the oldest. An AHB-Lite port holds the enables, error
 counters, parity injection and a March C- BIST over all 12 SRAM macros. The
 block is implemented flat in ASAP7 at 850 MHz.
 
-The design is **not signed off**. Run 22 is the release run: `make signoff`
-in a clean clone of main with the data macros grouped by half round the two
-channels and a clock spine between the pairs (specification section 8). It
-routes globally without overflow, and after the ECO stage it misses setup at
-SS by 4.3 ps on four clock-gate enables and hold at FF by 0.15 ps on one
-scan input. Its detailed routing was stopped after two passes to leave time
-for the rest of the run, and left 6,214 router violations, so the GDS
-carries shorts and DRC errors. `signoff` gives SIGNOFF OPEN with 20 groups
-passing, which means every failing item is on the pending list. Every miss
-is listed with its figure and cause below and in `signoff/pending`, and the
-run records are in `runs/`.
+The design is **not signed off**. Run 25 is its best run: `make signoff`
+in a clean clone with the data macros grouped by half round the two channels
+and a clock spine between the pairs (specification section 8). Detailed
+routing ends by itself with no violation, and 26 groups of `signoff` pass,
+routing, DRC, LVS, IR and signal slew among them; clock slew passes too. It
+gives SIGNOFF FAIL:
+hold misses by 14.5 ps at FF on paths from input ports, and port skew by
+28 ps on the queue's credit return registers. Both come from the leaf
+buffers that the tree stage adds, and the fix is judged on placement
+estimates only. The hit stream costs 66.1 % of full load against 50 %. Every
+miss is listed with its figure and cause below and in `signoff/pending`, and
+the run records are in `runs/`. Release 1.0 (run 22) is the tagged release.
 
-![Run 22, routed](runs/images/run22_final.png)
+![Run 25, routed](runs/images/run25_final.png)
 
 ## Targets and results
 
-Each result names the run that measured it. Run 22 is described in
-`runs/22_release.rst`, and the other runs in `runs/index.rst`. Power
-ratios come from `scripts/power_ratios` on run 22's routed netlist with its
+Each result names the run that measured it. Runs 24 and 25 are described in
+`runs/24_routing_to_the_end.rst`, run 22 (release 1.0) in
+`runs/22_release.rst`, and the other runs in `runs/index.rst`. Power ratios
+come from `scripts/power_ratios` on run 25's routed netlist with its
 extracted parasitics.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | +19.6 ps placed (ideal clocks); -29.1 ps after the tree; -30.3 ps on global-route estimates; routed and extracted -7.4 ps before the ECO stage and -4.3 ps after it (TNS -13.4 ps, 4 of 21,398 endpoints, the enables of the queue's bank gates); misses | run 22 (`signoff` slack) |
-| Hold at FF, both modes | 8 ps uncertainty | -0.149 ps on 1 endpoint in `func` and `shift` (register port's snapshot to a scan input); misses | run 22 (`signoff` slack) |
-| Removal and recovery | met in both modes | met | run 22 (`signoff` slack) |
-| Routing | no overflow, no router violation, signals on M1 to M7 | global route: no overflow (27.03 % usage); detailed route stopped after two passes with 29,593 and 6,214 violations; misses | run 22 (`signoff` routing) |
-| DRC | no class beyond a stock block's | 9 rules fail in the windows drawn (M4.S.2 84, M4.AUX.3 72, M4.S.1 72, V4.S.1-2-3 35 and others) in the south band; misses | run 22 (`signoff` drc) |
-| LVS | no short or open | 300 shorts (VDD to VSS among them); every database wire is in the GDS; misses | run 22 (`signoff` lvs) |
-| Clock slew | at most 60 ps at TT | 105.06 ps on 100 of 9,409 clock pins (queue credit registers); misses | run 22 (`signoff` clocks) |
-| Port skew | within the port budgets | met | run 22 (`signoff` clocks) |
-| Signal slew | at most 320 ps at SS | 6 pins over (worst 353.2 ps, an aligner register's scan input); misses | run 22 (`signoff` electrical) |
-| Hit throughput | 4 ops a cycle | 4.000 ops a cycle | run 22 (`signoff` bench, `hits`) |
-| Hit latency | at most 6 cycles | 6 cycles | run 22 (`signoff` bench, `hits`) |
-| Size | 45,000 to 55,000 cells | 44,536 standard cells synthesized; 50,459 routed (55,221 with taps), with 2,395 and 164 hold buffers from the tree and global route | run 22 |
-| Outline | die 40,640 to 40,650 um2, 2:1, long edge south | die 285.12 x 142.56 um (40,646.7 um2), core 276.48 x 138.24 um | run 22 |
-| Utilization | 54 % at RTL freeze | 53.80 % placed before taps; 56.38 % routed with taps, before fill | run 22 |
-| SLVT share | at most 25 % | 0 % of 55,221 cells with taps (RVT and LVT only; the ECO stage made 218 cells LVT) | run 22 (`make check-final`) |
-| Scan | full scan, 16 chains | 9,407 of 9,409 registers in 16 chains: 15 of 621 to 626 on `clk`, 54 on `hclk`; the two reset synchronizer flops left out | run 22 (`make check-final`) |
-| Clock gating | at least 95 %, unit and bank gates | 98.93 % behind a gate; 6 unit gates on `clk` within 15.3 um of its pin, 158 bank gates, 3 bank gates on the free-running clock | run 22 (`make check-final`) |
-| Equivalence of the routed netlist | every register and output | 31,308 compare points equal, 5 of them by 20,000 random cycles | run 22 (`signoff` rtl) |
-| Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle: two in 2,250 and none in 2,250 of the 4,500 full-load cycles, two in 188 and none in 83 of the 271 hit-stream cycles, none in the 600 idle cycles | run 22 (`scripts/power_ratios`) |
-| Idle power | at most 15 % of full load | 13.3 % at TT (2.065 of 15.570 mW), 15.5 % at SS | run 22 (`scripts/power_ratios`) |
-| Hit-stream power | at most 50 % of full load | 66.2 % at TT (10.306 of 15.570 mW), 66.9 % at SS; misses (DR-24, DR-31) | run 22 (`scripts/power_ratios`) |
-| Static IR drop | 2.4 % at full-load power | VDD 2.9479 % at the lookup's tag macro (VSS passes), with 18 bumps a rail; misses | run 22 (`signoff` ir) |
-| Memory BIST on the netlist | passes | passes on run 22's final netlist with good models (BIST_FAIL 000, done within 2,579 cycles), and two cases of stuck bits in one tag macro and one data macro of each half each show exactly those macros in BIST_FAIL (122 and 848) | run 22 (`make bist-netlist-sim`) |
-| Scan shift on the netlist | every chain shifts | 16 chains pass (770 shift cycles) | run 22 (`make scan-shift-sim`) |
-| No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | run 22 (`make reset-xcheck`) |
-| Bench | every run passes | 15 of 15 items pass | run 22 (`signoff` bench) |
-| Bench coverage | 90 % of lines and branches | 100 % of lines and of branches | run 22 (`signoff` coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | passes; one survivor in the default draw (control mutant 92, `tag_lookup.sv`); other draws in the known weaknesses | run 22 (`signoff` mutants) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 20 groups pass; routing, ir, drc, lvs, slack, clocks and electrical are open, each failing item in `signoff/pending` | run 22 |
+| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | +19.6 ps placed (ideal clocks); -31.1 ps after the tree; -20.5 ps on global-route estimates; routed and extracted -10.7 ps before the ECO stage and +9.0 ps after it (`signoff` +9.01 ps); met | run 25 (`signoff` slack) |
+| Hold, every corner, both modes | 8 ps uncertainty | -14.5 ps at FF on 11 endpoints and -3.2 ps at TT on 2, the worst from input ports to the queue's credit return registers; misses (run 24, without the leaf buffers: +1.87 ps, met) | run 25 (`signoff` slack) |
+| Removal and recovery | met in both modes | met | run 25 (`signoff` slack) |
+| Routing | no overflow, no router violation, signals on M1 to M7 | global route: no overflow (27.12 % usage); detailed route ends by itself after 8 passes with no violation (40 min on 14 threads) | run 25 (`signoff` routing) |
+| DRC | no class beyond a stock block's | no judged rule fails in the 87 windows drawn; 60,760 markers in 17 rules that stock blocks break too | run 25 (`signoff` drc) |
+| LVS | no short or open | none; every database wire is in the GDS | run 25 (`signoff` lvs) |
+| Clock slew | at most 60 ps at TT | 41.8 ps, 0 of 9,409 clock pins over (run 24: 105.3 ps on 86 pins) | run 25 (`signoff` clocks) |
+| Port skew | within the port budgets | 86.7 ps against 58.8 ps at SS on 7 of 1,569 port registers (the queue's credit return registers); misses (run 24: 41.1 ps, met) | run 25 (`signoff` clocks) |
+| Signal slew | at most 320 ps at SS | no pin over | run 25 (`signoff` electrical) |
+| Hit throughput | 4 ops a cycle | 4.000 ops a cycle | run 25 (`signoff` bench, `hits`) |
+| Hit latency | at most 6 cycles | 6 cycles | run 25 (`signoff` bench, `hits`) |
+| Size | 45,000 to 55,000 cells | 44,536 standard cells synthesized; 55,638 routed with taps, with 266 leaf buffers and 2,699 hold buffers from the tree stage and 35 from global route | run 25 |
+| Outline | die 40,640 to 40,650 um2, 2:1, long edge south | die 285.12 x 142.56 um (40,646.7 um2), core 276.48 x 138.24 um | run 25 |
+| Utilization | 54 % at RTL freeze | 53.80 % placed before taps; 56.58 % routed with taps, before fill | run 25 |
+| SLVT share | at most 25 % | 0 % of 55,638 cells with taps (RVT and LVT only) | run 25 (`make check-final`) |
+| Scan | full scan, 16 chains | 9,407 of 9,409 registers in 16 chains: 15 of 621 to 626 on `clk`, 54 on `hclk`; the two reset synchronizer flops left out | run 25 (`make check-final`) |
+| Clock gating | at least 95 %, unit and bank gates | 98.93 % behind a gate; 6 unit gates on `clk` within 15.3 um of its pin, 158 bank gates, 3 bank gates on the free-running clock | run 25 (`make check-final`) |
+| Equivalence of the routed netlist | every register and output | passes | run 25 (`signoff` rtl) |
+| Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle of the 4,500 full-load, 600 idle and 271 hit-stream cycles | run 25 (`scripts/power_ratios`) |
+| Idle power | at most 15 % of full load | 14.3 % at TT (2.302 of 16.089 mW), 16.6 % at SS | run 25 (`scripts/power_ratios`) |
+| Hit-stream power | at most 50 % of full load | 66.1 % at TT (10.637 of 16.089 mW), 66.9 % at SS; misses (DR-24, DR-31) | run 25 (`scripts/power_ratios`) |
+| Static IR drop | 2.4 % at full-load power | VDD 2.1993 % at the first tag macro, VSS 1.1333 %, with 18 bumps a rail and M5 and M6 straps at 1.08 um over the tag macros (run 24 without them: VDD 2.948 %) | run 25 (`signoff` ir) |
+| Memory BIST on the netlist | passes | passes on run 25's final netlist with good models (BIST_FAIL 000), and two cases of stuck bits in one tag macro and one data macro of each half each show exactly those macros (122 and 848) | run 25 (`make bist-netlist-sim`) |
+| Scan shift on the netlist | every chain shifts | 16 chains pass | run 25 (`make scan-shift-sim`) |
+| No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | run 25 (`make reset-xcheck`) |
+| Bench | every run passes | 15 of 15 items pass | run 25 (`signoff` bench) |
+| Bench coverage | 90 % of lines and branches | passes | run 25 (`signoff` coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | passes; one survivor in the default draw (control mutant 92, `tag_lookup.sv`); other draws in the known weaknesses | run 25 (`signoff` mutants) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass; clocks fails on port skew and slack is open on hold | run 25 |
 
 ## Power figures
 
-The windows come from the bench's `workload` and `hits` runs on run 22's
+The windows come from the bench's `workload` and `hits` runs on run 25's
 routed netlist, with its extracted parasitics and built clock tree, by
 `scripts/power_ratios`. Full load is the miss stream (four-wide decode, a
 fill every other cycle, lookups going on), idle is rename stalled with the
@@ -76,35 +78,37 @@ the combinational logic, in mW, and the ratios are judged at TT.
 
 | Window | Cycles | Clock (TT) | Registers (TT) | Logic (TT) | Cells TT | Ratio TT | Cells SS | Ratio SS | SRAM estimate |
 |---|---|---|---|---|---|---|---|---|---|
-| Full load | 4,500 | 4.667 | 3.530 | 7.374 | 15.570 | 1.000 | 12.691 | 1.000 | 5.500 |
-| Idle | 600 | 1.851 | 0.195 | 0.019 | 2.065 | 0.133 (limit 0.15) | 1.962 | 0.155 | 0.000 |
-| Hit stream | 271 | 3.422 | 2.175 | 4.709 | 10.306 | 0.662 (limit 0.50) | 8.495 | 0.669 | 5.647 |
+| Full load | 4,500 | 5.178 | 3.532 | 7.379 | 16.089 | 1.000 | 13.127 | 1.000 | 5.500 |
+| Idle | 600 | 2.087 | 0.197 | 0.018 | 2.302 | 0.143 (limit 0.15) | 2.173 | 0.166 | 0.000 |
+| Hit stream | 271 | 3.784 | 2.174 | 4.679 | 10.637 | 0.661 (limit 0.50) | 8.780 | 0.669 | 5.647 |
 
 The SRAM column is an estimate, 2.5 mW for each 64x256 data macro and 1.2 mW
 for each 64x64 tag macro enabled every cycle, scaled by the enable rates
 counted in each window (data 1.000 and tag 2.500 macro-cycles a cycle at full
-load). By unit, the op store takes 6.149 mW of full load and 3.468 mW of
-the hit stream, the queue 2.542 and 3.135 mW, the fetch buffer 1.458 and
-1.371 mW, and the decoder 3.431 and 0.004 mW. `signoff`'s power group reads
-58.76 mW for the full-load window at TT, because it adds the kit Liberty's
-macro power. With that power the static drop is 2.9479 % on VDD and 1.8119 %
-on VSS, or 3.68 % and 2.26 % at 1.25 times full load, with the bump
-alignment of `doc/integration.rst` section 2.2.
+load). By unit, the op store takes 6.360 mW of full load and 3.631 mW of
+the hit stream, the queue 2.607 and 3.200 mW, the fetch buffer 1.451 and
+1.361 mW, and the decoder 3.578 and 0.011 mW. The 266 leaf buffers that the
+tree stage adds raise the clock network from 4.676 mW (run 24) to 5.178 mW
+at full load and from 1.845 to 2.087 mW in idle, which takes the idle ratio
+from 13.2 % to 14.3 %. `signoff`'s power group reads 59.27 mW for the
+full-load window at TT, because it adds the kit Liberty's macro power. With
+that power the static drop is 2.1993 % on VDD and 1.1333 % on VSS, or 2.75 %
+and 1.42 % at 1.25 times full load, with the bump alignment of
+`doc/integration.rst` section 2.2.
 
 ## Release 1.0
 
 Release 1.0 is commit 38c2306, tagged `v1.0`. Its figures are those of run
-22 above, made in a clean clone of main:
+22 (`runs/22_release.rst`), made in a clean clone of main:
 `make build/flow/12_detail_route.odb THREADS=14 ROUTE_END_ITERATION=1` at
 75f3a5f, then `make signoff THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record`
 at 38c2306, which adds the ECO stage and `make compare-views` and changes no
 input of the earlier stages. Placement through detailed routing gave run 21's
 figures exactly, on another thread count, and a whole `make signoff` at
-38c2306 has not been repeated from a clean checkout. `runs/signoff.csv`
-holds the figures that this run recorded.
+38c2306 has not been repeated from a clean checkout.
 
-The block is **not signed off**. The release goes on from the best routed
-database, with these items open:
+The release is **not signed off**. It went on from the best routed
+database of its day, with these items open:
 
 - Detailed routing was stopped after two passes (`ROUTE_END_ITERATION=1`)
   for the working day's time, so routing, DRC and LVS fail and the signal
@@ -121,6 +125,32 @@ database, with these items open:
   40 to 65 um from their registers (`runs/22_release.rst`).
 - VDD drop is 2.95 % against 2.4 %.
 - The hit stream costs 66.2 % of full load against 50 %.
+
+## After release 1.0
+
+Main has moved on from the release with these changes, each measured in
+`runs/24_routing_to_the_end.rst`:
+
+- Detailed routing: the double-spacing rule comes off the bank gates' clock
+  trees (324 nets). From run 22's global route, the router then ended by
+  itself with no violation after 8 passes in 57 minutes (run 24), and routing,
+  DRC and LVS pass.
+- ECO stage: where no data cell is left to swap, the clock buffer of the
+  capturing register (setup) or the launching one (hold) takes RVT, judged on
+  the whole block; scan flops that drive a pin over the slew limit may take
+  LVT. Run 24: setup -5.0 to +2.6 ps, hold -0.2 to +1.9 ps, both of which
+  pass in `signoff`.
+- M5 and M6 straps at a 1.08 um pitch over the tag macros: VDD drop 2.948 %
+  (run 24) to 2.1993 % (run 25).
+- Leaf buffers beside registers further than 25 um from their clock driver:
+  clock slew 105.3 ps (run 24) to 41.8 ps (run 25). Fed from the tree
+  buffer's own output, they put one more buffer on the clock of the queue's
+  credit return registers, which broke port skew and hold from input ports in
+  run 25. The leaf buffer is now fed from the net above its tree buffer, so
+  that its registers keep their number of buffers from the root; that change
+  is judged on placement estimates only (`runs/24_routing_to_the_end.rst`).
+
+`runs/signoff.csv` holds the figures that run 25 recorded.
 
 ## RTL freeze
 
@@ -212,9 +242,9 @@ minutes beside a `signoff` run (3e11da9).
 
 ## Known weaknesses
 
-- The hit-stream power misses its limit (DR-24, DR-31): 66.2 % of full load
-  on run 22's routed netlist at TT (65.8 % on run 15's, before the
-  hit-stream power rules). The fetch buffer still captures every window, and
+- The hit-stream power misses its limit (DR-24, DR-31): 66.1 % of full load
+  on run 25's routed netlist at TT (66.2 % on run 22's, 65.8 % on run 15's,
+  before the hit-stream power rules). The fetch buffer still captures every window, and
   the queue's op broadcast toggles in both windows.
 - The tree builder balances its branches with chains of delay buffers judged
   before the clock nets are repaired, which left run 19's register median at
@@ -223,23 +253,25 @@ minutes beside a `signoff` run (3e11da9).
   22: 21 of 136 delay buffers removed, median 669 ps). The clock gates that
   sit at a leaf of their unit's tree with a branch of their own below it still
   take their enable about 210 ps early, which leaves the queue's bank gates
-  30 ps short at global route and 4.3 ps short after routing and the ECO
-  stage (run 22), on paths whose logic cells are all LVT already.
-- Some leaf buffers of the clock tree sit 40 to 65 um from their registers,
-  which gives 105 ps of clock slew at TT against 60 ps (run 22).
-- Detailed routing of the floorplan by half has not been seen to end: its
-  passes leave 29,593, 6,214, 5,039, 358, 47, 16, 15 and 15 violations
-  (run 23, 6 to 32 minutes a pass on 14 threads), and the last 15 sit where
-  two bank-gate clock roots meet a data macro's read data in the east
-  channel mouth and on VSS rails. The release GDS comes from two passes.
-- The ECO stage swaps flavours only, so it cannot slow a hold path without
-  an LVT cell or speed one built of LVT cells (run 22: -0.15 ps hold on a
-  scan connection with no cell, and -4.3 ps setup left).
+  20 to 30 ps short at global route (runs 22 and 25), on paths whose logic
+  cells are all LVT already. After routing, the ECO stage meets them by
+  delaying the capturing clock buffers (run 25: +9.0 ps).
+- The tree builder left some buffers 40 to 65 um from their registers (105 ps
+  of clock slew at TT in runs 22 and 24). The leaf buffers that the tree stage
+  now adds cure the slew (41.8 ps, run 25), but a run with them fed from the
+  net above their tree buffer, which should keep the port registers' skew
+  and the input hold of run 24, has not been routed.
+- The release GDS (run 22) comes from two detailed-routing passes and carries
+  shorts. Later runs route to the end (runs 24 and 25).
+- The ECO stage swaps flavours only (cells between RVT and LVT, clock buffers
+  to RVT, scan flops to LVT for slew). It cannot add a hold buffer, so a hold
+  path of RVT cells launched from a port stays as routed (run 25: -14.5 ps
+  at FF).
 - The IR figure counts the kit Liberty's clock-pin energy of the tag macros
   (about 4.6 mW each) on top of the specification's 1.2 mW for a 64x64
-  macro enabled every cycle. OpenSTA gives the 12 macros 38.3 mW of run 22's
+  macro enabled every cycle. OpenSTA gives the 12 macros 38.3 mW of run 25's
   full-load window from the kit Liberty, against the specification's 5.5 mW
-  estimate, and `signoff` reads 58.76 mW in all.
+  estimate, and `signoff` reads 59.27 mW in all.
 - In the bench's idle window the fetch, lookup and decoder unit gates stay
   open while those units hold windows or lines waiting for queue space, so
   idle power rests on the bank gates and the queue and register-port gates.
