@@ -368,6 +368,15 @@ foreach net [$block getNets] {
     lassign [center [output_of $driver]] driver_x driver_y
     set far [clock_sinks_far $net $driver_x $driver_y]
     if {[llength $far] == 0} continue
+    # Below a tree buffer the new buffer takes that buffer's place in the tree: it is fed from the
+    # net that feeds the tree buffer, so that its registers keep their number of buffers from the
+    # root. Fed from the tree buffer's own output in run 25, the queue's credit registers came 87 ps
+    # after the port registers' mean at SS, against 58.8 ps. A delay chain's buffers keep their
+    # registers, since the chain sets their delay.
+    set feed $net
+    if {[string match clkbuf_* [$driver getName]]} {
+        set feed [[$driver findITerm A] getNet]
+    }
     foreach group [sink_groups $far $driver_x $driver_y] {
         set sum_x 0
         set sum_y 0
@@ -378,7 +387,7 @@ foreach net [$block getNets] {
         set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_reach_$leaf_buffers]
         set branch [odb::dbNet_create $block clknet_leaf_reach_$leaf_buffers]
         $branch setSigType CLOCK
-        [$buffer findITerm A] connect $net
+        [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $branch
         foreach sink $group {
             set iterm [lindex $sink 0]
