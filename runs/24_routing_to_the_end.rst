@@ -326,3 +326,42 @@ data-macro enables as one way's pair or none in 4,500, 600 and 271 cycles.
 
 .. image:: images/run25_final.png
    :alt: Run 25, routed
+
+Leaf buffers fed from the net above their tree buffer
+-----------------------------------------------------
+
+After run 25, ``flow/cts.tcl`` feeds each leaf buffer that sits below a tree
+buffer from the net that feeds that tree buffer, so that its registers keep
+their number of buffers from the root (delay-chain buffers keep theirs). The
+probe of the trials above ran on run 25's ``9_place.odb`` on 3 threads, with
+the register clock arrivals on placement estimates at SS:
+
+.. list-table:: Leaf buffers on run 25's placement, placement estimate at SS
+   :header-rows: 1
+
+   * - Feed
+     - Pins over 60 ps
+     - Worst slew (ps)
+     - Setup before repair (ps)
+     - Hold before repair (ps)
+     - Registers' median (ps)
+     - Credit return registers (ps)
+   * - Tree buffer's output (run 25)
+     - 1
+     - 72.0
+     - -283.84
+     - -70.81
+     - 729.0
+     - 767.2 to 773.6
+   * - Net above the tree buffer
+     - 0
+     - 45.7
+     - -272.34
+     - -73.12
+     - 729.7
+     - 766.9 to 770.6
+
+The new feed lowers the slew and moves the credit return registers at most
+6.7 ps earlier on estimates. Routed, run 25 put them 87 ps after the port
+registers' mean at SS, so this change alone is not shown to mend port skew
+or the input hold. No routed run has it.

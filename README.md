@@ -19,8 +19,7 @@ routing, DRC, LVS, IR and signal slew among them; clock slew passes too. It
 gives SIGNOFF FAIL:
 hold misses by 14.5 ps at FF on paths from input ports, and port skew by
 28 ps on the queue's credit return registers. Both come from the leaf
-buffers that the tree stage adds, and the fix is judged on placement
-estimates only. The hit stream costs 66.1 % of full load against 50 %. Every
+buffers that the tree stage adds, and no fix for them has been shown yet. The hit stream costs 66.1 % of full load against 50 %. Every
 miss is listed with its figure and cause below and in `signoff/pending`, and
 the run records are in `runs/`. Release 1.0 (run 22) is the tagged release.
 
@@ -147,8 +146,11 @@ Main has moved on from the release with these changes, each measured in
   buffer's own output, they put one more buffer on the clock of the queue's
   credit return registers, which broke port skew and hold from input ports in
   run 25. The leaf buffer is now fed from the net above its tree buffer, so
-  that its registers keep their number of buffers from the root; that change
-  is judged on placement estimates only (`runs/24_routing_to_the_end.rst`).
+  that its registers keep their number of buffers from the root. On
+  placement estimates that lowers the worst clock slew from 72.0 to 45.7 ps
+  at SS, but moves the credit return registers only 6.7 ps earlier, to 38 ps
+  after the registers' median, so it is not shown to mend port skew
+  (`runs/24_routing_to_the_end.rst`).
 
 `runs/signoff.csv` holds the figures that run 25 recorded.
 
@@ -258,9 +260,12 @@ minutes beside a `signoff` run (3e11da9).
   delaying the capturing clock buffers (run 25: +9.0 ps).
 - The tree builder left some buffers 40 to 65 um from their registers (105 ps
   of clock slew at TT in runs 22 and 24). The leaf buffers that the tree stage
-  now adds cure the slew (41.8 ps, run 25), but a run with them fed from the
-  net above their tree buffer, which should keep the port registers' skew
-  and the input hold of run 24, has not been routed.
+  now adds cure the slew (41.8 ps, run 25) but put the queue's credit return
+  registers, which are port registers spread along the south edge, 87 ps
+  after the port registers' mean (run 25). Feeding them from the net above
+  their tree buffer moves those registers only 6.7 ps earlier on placement
+  estimates, and no routed run has it. The port registers need a branch of
+  their own or a place in the tree's balance.
 - The release GDS (run 22) comes from two detailed-routing passes and carries
   shorts. Later runs route to the end (runs 24 and 25).
 - The ECO stage swaps flavours only (cells between RVT and LVT, clock buffers
