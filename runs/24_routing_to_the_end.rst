@@ -229,12 +229,12 @@ macros' grid to ``flow/pdn.tcl`` (straps in ``flow/settings.tcl``). It ran
 ``make build/flow/11_global_route.odb THREADS=3`` beside run 24's sign-off,
 then ``make build/flow/12_detail_route.odb THREADS=14``, ``make
 build/flow/final.gds views report-final THREADS=14`` and ``make signoff
-THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record``. The checkout moved on
-between stages, to e2ec683 before detailed routing and to 34f2d2f before
-sign-off; those commits change the ECO stage, the replay, a comment of
-``flow/detail_route.tcl`` and the pending rows, and no input of a stage that
-had run. The first replay stopped at the first swapped flop, whose name the
-database holds with escaped brackets (fixed in 903c7d5).
+THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record``. The clone was moved to the
+branch's later commits between stages, which were rebased onto main before
+landing: each stage ran with the content of e2ec683's flow files for that
+stage, and sign-off with the pending rows of 34f2d2f. The first ECO replay
+stopped at the first swapped flop, whose name the database holds with
+escaped brackets; it ran again after the fix in 903c7d5.
 
 .. list-table:: Run 25 stages
    :header-rows: 1
