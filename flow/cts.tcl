@@ -315,6 +315,26 @@ report_worst_slack -max
 # away: up to 105 ps of clock slew at TT once routed, against 60 ps. Registers further than the
 # leaf reach from the buffer that drives them get a buffer of their own at their centre, one for
 # each group of them within the leaf span.
+# A clock buffer clkbuf_NAME placed at (x, y), fed from a net, driving the pins given on a net
+# clknet_NAME of its own
+proc clock_buffer {master name feed iterms x y} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master clkbuf_$name]
+    set branch [odb::dbNet_create $block clknet_$name]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $iterms {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $branch
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 proc clock_sinks_far {net driver_x driver_y} {
     set far {}
     foreach iterm [$net getITerms] {
@@ -384,18 +404,12 @@ foreach net [$block getNets] {
             set sum_x [expr {$sum_x + [lindex $sink 1]}]
             set sum_y [expr {$sum_y + [lindex $sink 2]}]
         }
-        set buffer [odb::dbInst_create $block $leaf_master clkbuf_leaf_reach_$leaf_buffers]
-        set branch [odb::dbNet_create $block clknet_leaf_reach_$leaf_buffers]
-        $branch setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $branch
+        set iterms {}
         foreach sink $group {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect $branch
+            lappend iterms [lindex $sink 0]
         }
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
+        clock_buffer $leaf_master leaf_reach_$leaf_buffers $feed $iterms \
+            [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         incr leaf_buffers
     }
 }
@@ -510,16 +524,7 @@ dict for {key iterms} $macro_pins {
         utl::error FLW 43 "no tree net of $root_name for [$inst getName]"
     }
 
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-    set net    [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
+    set buffer [clock_buffer $buffer_master macro_$index $feed $iterms $pin_x $pin_y]
     lappend macro_buffers [list $buffer [lindex $iterms 0] $nets $target $estimate $pin_x $pin_y]
     incr index
 }
