@@ -4,7 +4,7 @@ Runs 24 and 25: routing to the end, clock leaves, tag grid
 
 Run 24 takes run 22's global route into detailed routing without a pass
 limit, after taking the double-spacing rule off the bank gates' clock trees,
-and signs the block off with the ECO stage's clock-buffer round. Four trials
+and goes through sign-off with the ECO stage's clock-buffer round. Four trials
 on run 22's and run 24's databases judged the fixes for the last open
 groups, and run 25 (below) takes them through the whole flow.
 
@@ -16,8 +16,8 @@ run 22's (75f3a5f), and no input of those stages has changed since.
 Detailed routing ran at 58f13da with
 ``make build/flow/12_detail_route.odb THREADS=12``, and the ECO stage,
 fill, GDS, views and sign-off ran at c4e799a with ``make signoff THREADS=8
-SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record``. The clone had no ``../shared`` beside
-it, so ``signoff``'s lock group did not run (N/A).
+SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record``. In that clone ``signoff``'s lock group
+found no lock to compare, so it did not run (N/A).
 
 Detailed routing
 ----------------
@@ -274,8 +274,8 @@ escaped brackets; it ran again after the fix in 903c7d5.
    ECO setup WNS slow after (ps)               9.0
    ECO hold WNS fast after (ps)              -12.1
 
-``signoff`` gave SIGNOFF FAIL with 26 groups passing, lock included (the
-clone had ``../shared`` beside it this time). Clocks failed on port skew,
+``signoff`` gave SIGNOFF FAIL with 26 groups passing, lock included (it found the
+lock this time). Clocks failed on port skew,
 which had no pending row, and slack stayed open on hold. Port skew now has a
 row.
 
