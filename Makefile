@@ -128,13 +128,13 @@ $(FLOW_BUILD)/12_detail_route.odb: $(FLOW_BUILD)/11_global_route.odb flow/detail
 
 # The last setup, hold and slew misses are mended on the routed block by swapping flavours, which
 # leaves every wire as it is.
-$(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/12_detail_route.odb flow/eco.tcl flow/eco_apply.tcl
+$(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/12_detail_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_common.tcl
 	$(call OPENROAD,12_eco_choose,flow/eco.tcl)
 	$(call OPENROAD,12_eco,flow/eco_apply.tcl)
 
 # Hold misses that no swap could mend get buffers at their endpoints, which are then placed and
 # routed. Without a miss the database is copied through.
-$(FLOW_BUILD)/12_eco_hold.odb: $(FLOW_BUILD)/12_eco.odb flow/eco_hold.tcl
+$(FLOW_BUILD)/12_eco_hold.odb: $(FLOW_BUILD)/12_eco.odb flow/eco_hold.tcl flow/eco_common.tcl
 	$(call OPENROAD,12_eco_hold,flow/eco_hold.tcl)
 
 $(FLOW_BUILD)/12_route.odb: $(FLOW_BUILD)/12_eco_hold.odb flow/fill.tcl

@@ -2,9 +2,10 @@
 # eco_hold.tcl  Hold buffers placed and routed on the routed block
 # ---------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] backend.tcl]
-open_routed_stage 12_eco
+source [file join [file dirname [info script]] eco_common.tcl]
+# The swaps moved no wire, so the extraction that flow/eco.tcl wrote of the routed block holds for
+# its copy with the swaps.
+open_extracted_stage 12_eco $report_dir/eco.spef 0
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block   [ord::get_db_block]
@@ -20,15 +21,6 @@ set eco_hold_buffer     BUFx2_ASAP7_75t_R
 set eco_buffer_target   1.0
 set eco_hold_chain      4
 set eco_hold_path_count 1000
-
-# ===========================================================================
-# Parasitics
-# ===========================================================================
-# The swaps moved no wire, so the extraction that flow/eco.tcl wrote of the routed block holds for
-# its copy with the swaps. Each corner reads the SPEF by itself.
-foreach corner [dict keys $corners] {
-    read_spef -corner $corner $report_dir/eco.spef
-}
 
 # ===========================================================================
 # Modes
