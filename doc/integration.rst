@@ -9,7 +9,8 @@ to four decoded ops a cycle at 850 MHz, and it holds an AHB-Lite register
 port on the fabric clock. Unless a figure names another run, every figure
 below is taken from the run 22 database, the release run (two
 detailed-routing passes and the ECO stage, GDS, views and a full sign-off
-run). The block is not signed off (section 9).
+run). Release 1.0 is not signed off; main is, in run 28, with the hit-stream
+power still over its limit (section 9).
 
 1 Outline and placement
 =======================
@@ -961,10 +962,16 @@ the origin must keep the M5 tracks (section 1.1).
 9 Known limitations
 ===================
 
-The block is not signed off. Run 22, the release run, is ``make signoff`` in
-a clean clone with two detailed-routing passes and the ECO stage. Every miss
-stands in ``signoff/pending`` with its figure, and the main ones are listed
-below.
+Main is signed off in run 28 (``runs/28_hold_closure.rst``): ``signoff``
+gives SIGNOFF PASS with 28 groups passing, setup +10.08 ps at SS and hold
++2.05 ps at FF, the latter below the 5 ps margin aimed at for a top-level
+extraction. The project's power-ratio check still fails on that run: the hit
+stream costs 66.8% of full load against at most 50% (TT), and idle 14.7%
+within its 15%. That miss stands in ``signoff/pending``.
+
+Release 1.0 (run 22, tagged ``v1.0``) is not signed off. It is
+``make signoff`` in a clean clone with two detailed-routing passes and the
+ECO stage, and its main misses are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1005,12 +1012,13 @@ path, and its hit stream costs 66.7% of full load
 (``runs/26_port_branches.rst``). ``make compare-views`` on run 26's views took
 198 s on 2 threads: the models and flat timing without the derates agree
 within 1.1 ps, and all 805 LEF pins match the pin order. The tables above are
-run 22's.
+run 22's. Run 28 routes to the end as run 26 does, and its ECO stages close
+hold.
 
 The views carry further limits. The SRAM and register file macros have a
 typical Liberty view only, so every timing figure through them rests on it
 and is an estimate. The Liberty models omit the derates and keep only the
 latest path to each output (section 8.1). The three SPEF files are one
-extraction. The GDS holds no layout for the macros, and the block's timing, IR
-and routing figures come from a database whose detailed routing stopped
-after its second pass.
+extraction. The GDS holds no layout for the macros. The release's timing, IR and
+routing figures come from a database whose detailed routing stopped after
+its second pass; run 28's come from a database routed to the end.

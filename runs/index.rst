@@ -282,6 +282,17 @@ that decided something.
      - 44,536 synthesized
      - 53.80 % placed before taps
 
+   * - 28
+     - 387b8b6 (clean clone) to global routing, then 0d25eba and 1caac1f (ECO stages; no input of the earlier stages changed)
+     - sign-off (SIGNOFF PASS, 28 groups pass); ``scripts/power_ratios`` fails on the hit stream (66.8 %)
+     - -36.8 after the tree; -23.1 on global-route estimates; -12.2 routed; +10.4 after the swaps; +10.08 in signoff
+     - 0 after the swaps
+     - +2.05 at FF (signoff, both modes)
+     - 0 (27.35 % usage)
+     - 25,134, 4,886, 3,551, 78, 6, 6 and 0 after passes 1 to 7 (router); 0 after the hold-buffer routing
+     - 44,536 synthesized; 55,530 routed with taps
+     - 53.80 % placed before taps
+
 Records:
 
 - ``01_first_placement.rst``: run 01.
@@ -296,3 +307,4 @@ Records:
 - ``22_release.rst``: runs 22 and 23.
 - ``24_routing_to_the_end.rst``: runs 24 and 25, and trials on run 22's and run 24's databases.
 - ``26_port_branches.rst``: runs 26 and 27, the hold-buffer ECO stage, the bump array moved on run 25, and where the hit stream's power goes.
+- ``28_hold_closure.rst``: run 28, why global-route repair missed the last hold paths, and the ECO stages that close them.

@@ -11,63 +11,61 @@ marked op when it becomes the oldest. An AHB-Lite port holds the enables, error
 counters, parity injection and a March C- BIST over all 12 SRAM macros. The
 block is implemented flat in ASAP7 at 850 MHz.
 
-The design is **not signed off**. Run 27 is its best run: a clean clone
-through detailed routing, with the data macros grouped by half round the two
-channels and a clock spine between the pairs (specification section 8).
-Detailed routing ends by itself with no violation, and 27 groups of `signoff`
-pass, routing, DRC, LVS, IR, clock slew, port skew and signal slew among
-them. It gives SIGNOFF OPEN: hold misses by 2.47 ps at FF on a scan input and
-the credit return inputs. The hold-buffer ECO stage added for them did not
-route clean (the router stopped at a scan flop's enable pin that no buffer
-touched), so the swaps' database went on. Run 26, a whole `make signoff` from
-a clean clone, gave SIGNOFF FAIL with hold 9.5 ps short
-(`runs/26_port_branches.rst`). The hit stream costs 66.7 % of full load
-against 50 %. Every miss is listed with its figure and cause below and in
-`signoff/pending`, and the run records are in `runs/`. Release 1.0 (run 22)
-is the tagged release.
+The block is **signed off**: run 28 gave **SIGNOFF PASS** with all 28
+applicable groups of `signoff` passing (`runs/28_hold_closure.rst`). It is a
+clean clone of main through global routing, with the data macros grouped by
+half round the two channels and a clock spine between the pairs
+(specification section 8), and `make signoff` from detailed routing at
+1caac1f, whose later commits change no input of the earlier stages. Detailed
+routing ends by itself with no violation; setup meets by 10.08 ps at SS and
+hold by 2.05 ps at FF after the two ECO stages. One of the project's own
+checks still fails on that run: the hit stream costs 66.8 % of full load
+against 50 % (`scripts/power_ratios`, DR-24, DR-31), listed in
+`signoff/pending` with its cause. Release 1.0 (run 22) is the tagged release.
 
-![Run 26, routed](runs/images/run26_final.png)
+![Run 28, routed](runs/images/run28_final.png)
 
 ## Targets and results
 
-Each result names the run that measured it. Runs 26 and 27 are described in
+Each result names the run that measured it. Run 28 is described in
+`runs/28_hold_closure.rst`, runs 26 and 27 in
 `runs/26_port_branches.rst`, runs 24 and 25 in
 `runs/24_routing_to_the_end.rst`, run 22 (release 1.0) in
 `runs/22_release.rst`, and the other runs in `runs/index.rst`. Power ratios
-come from `scripts/power_ratios` on run 26's routed netlist with its
-extracted parasitics.
+come from `scripts/power_ratios` on the routed netlist with its extracted
+parasitics.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | -37.3 ps after the tree; -11.8 ps on global-route estimates; routed and extracted -15.3 ps before the ECO stage and +12.2 ps after it (`signoff` +12.19 ps); met | run 26 (`signoff` slack) |
-| Hold, every corner, both modes | 8 ps uncertainty | -9.5 ps at FF on 3 endpoints and -5.3 ps at TT on 1, all from `redirect_fence` to the queue's fence register; misses (run 27 after its swaps: -2.5 ps on one scan input, the fence path met) | run 26 (`signoff` slack) |
-| Removal and recovery | met in both modes | met | run 26 (`signoff` slack) |
-| Routing | no overflow, no router violation, signals on M1 to M7 | global route: no overflow (27.32 % usage); detailed route ends by itself after 8 passes with no violation (41 min on 10 threads) | run 26 (`signoff` routing) |
-| DRC | no class beyond a stock block's | no judged rule fails in the windows drawn | run 26 (`signoff` drc) |
-| LVS | no short or open | none; every database wire is in the GDS | run 26 (`signoff` lvs) |
-| Clock slew | at most 60 ps at TT | 42.4 ps, 0 of 9,409 clock pins over | run 26 (`signoff` clocks) |
-| Port skew | within the port budgets | 44.8, 33.1 and 25.9 ps at SS, TT and FF against 58.8 ps, 0 of 1,569 port registers over (run 25: 86.7 ps) | run 26 (`signoff` clocks) |
-| Signal slew | at most 320 ps at SS | no pin over | run 26 (`signoff` electrical) |
-| Hit throughput | 4 ops a cycle | 4.000 ops a cycle | run 26 (`signoff` bench, `hits`) |
-| Hit latency | at most 6 cycles | 6 cycles | run 26 (`signoff` bench, `hits`) |
-| Size | 45,000 to 55,000 cells | 44,536 standard cells synthesized; 55,433 routed with taps, with 266 leaf buffers, 8 branch repeaters and 2,330 hold buffers from the tree stage and 168 from global route | run 26 |
+| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | -36.8 ps after the tree; -23.1 ps on global-route estimates; routed and extracted -12.2 ps before the ECO stage and +10.4 ps after it (`signoff` +10.08 ps); met | run 28 (`signoff` slack) |
+| Hold, every corner, both modes | 8 ps uncertainty | +2.05 ps at FF (scan input of `queue.control.head_pc[29]`), +8.08 ps at TT, +13.91 ps at SS; met in both modes, below the 5 ps margin aimed at | run 28 (`signoff` slack) |
+| Removal and recovery | met in both modes | met | run 28 (`signoff` slack) |
+| Routing | no overflow, no router violation, signals on M1 to M7 | global route: no overflow (27.35 % usage); detailed route ends by itself after 7 passes with no violation (40 min on 10 threads), and the two hold buffers route clean | run 28 (`signoff` routing) |
+| DRC | no class beyond a stock block's | no judged rule fails in the windows drawn | run 28 (`signoff` drc) |
+| LVS | no short or open | none; every database wire is in the GDS | run 28 (`signoff` lvs) |
+| Clock slew | at most 60 ps at TT | 39.5 ps | run 28 (`signoff` clocks) |
+| Port skew | within the port budgets | 35.4, 28.1 and 24.4 ps at SS, TT and FF against 58.8 ps (run 25: 86.7 ps) | run 28 (`signoff` clocks) |
+| Signal slew | at most 320 ps at SS | no pin over | run 28 (`signoff` electrical) |
+| Hit throughput | 4 ops a cycle | 4.000 ops a cycle | run 28 (`signoff` bench, `hits`) |
+| Hit latency | at most 6 cycles | 6 cycles | run 28 (`signoff` bench, `hits`) |
+| Size | 45,000 to 55,000 cells | 44,536 standard cells synthesized; 55,530 routed with taps, with 2,354 hold buffers from the tree stage, 178 from global route and 2 from the ECO stage | run 28 |
 | Outline | die 40,640 to 40,650 um2, 2:1, long edge south | die 285.12 x 142.56 um (40,646.7 um2), core 276.48 x 138.24 um | run 26 |
 | Utilization | 54 % at RTL freeze | 53.80 % placed before taps; 56.54 % routed with taps, before fill | run 26 |
 | SLVT share | at most 25 % | 0 % of 55,433 cells with taps (RVT and LVT only) | run 26 (`make check-final`) |
 | Scan | full scan, 16 chains | 9,407 of 9,409 registers in 16 chains: 15 of 621 to 626 on `clk`, 54 on `hclk`; the two reset synchronizer flops left out | run 26 (`make check-final`) |
 | Clock gating | at least 95 %, unit and bank gates | 98.93 % behind a gate; 6 unit gates on `clk` within 15.3 um of its pin, 158 bank gates, 3 bank gates on the free-running clock | run 26 (`make check-final`) |
-| Equivalence of the routed netlist | every register and output | passes | run 26 (`signoff` rtl) |
-| Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle of the 4,500 full-load, 600 idle and 271 hit-stream cycles | run 26 (`scripts/power_ratios`) |
-| Idle power | at most 15 % of full load | 14.5 % at TT (2.333 of 16.087 mW), 16.7 % at SS | run 26 (`scripts/power_ratios`) |
-| Hit-stream power | at most 50 % of full load | 66.7 % at TT (10.735 of 16.087 mW), 67.5 % at SS; misses (DR-24, DR-31) | run 26 (`scripts/power_ratios`) |
-| Static IR drop | 2.4 % at full-load power | VDD 2.1996 % at the first tag macro, VSS 1.1819 %, with 18 bumps a rail and M5 and M6 straps at 1.08 um over the tag macros (run 24 without them: VDD 2.948 %) | run 26 (`signoff` ir) |
-| Memory BIST on the netlist | passes | passes on run 26's final netlist with good models (BIST_FAIL 000), and two cases of stuck bits in one tag macro and one data macro of each half each show exactly those macros (122 and 848) | run 26 (`make bist-netlist-sim`) |
-| Scan shift on the netlist | every chain shifts | 16 chains pass | run 26 (`make scan-shift-sim`) |
-| No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | run 26 (`make reset-xcheck`) |
-| Bench | every run passes | 15 of 15 items pass | run 26 (`signoff` bench) |
-| Bench coverage | 90 % of lines and branches | passes | run 26 (`signoff` coverage) |
+| Equivalence of the routed netlist | every register and output | passes | run 28 (`signoff` rtl) |
+| Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle of the full-load, idle and hit-stream windows | run 28 (`scripts/power_ratios`) |
+| Idle power | at most 15 % of full load | 14.7 % at TT, 16.9 % at SS (judged at TT) | run 28 (`scripts/power_ratios`) |
+| Hit-stream power | at most 50 % of full load | 66.8 % at TT (10.762 of 16.106 mW), 67.6 % at SS; misses (DR-24, DR-31) | run 28 (`scripts/power_ratios`) |
+| Static IR drop | 2.4 % at full-load power | VDD 2.1997 %, VSS 1.1733 %, with 18 bumps a rail and M5 and M6 straps at 1.08 um over the tag macros (run 24 without them: VDD 2.948 %) | run 28 (`signoff` ir) |
+| Memory BIST on the netlist | passes | passes on run 28's final netlist with good models (BIST_FAIL 000), and two cases of stuck bits in one tag macro and one data macro of each half each show exactly those macros (122 and 848) | run 28 (`make bist-netlist-sim`) |
+| Scan shift on the netlist | every chain shifts | 16 chains pass | run 28 (`make scan-shift-sim`) |
+| No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | run 28 (`make reset-xcheck`) |
+| Bench | every run passes | 15 of 15 items pass | run 28 (`signoff` bench) |
+| Bench coverage | 90 % of lines and branches | passes | run 28 (`signoff` coverage) |
 | Mutants | 26 of 30, 14 of 20 in control | passes; one survivor in the default draw (control mutant 92, `tag_lookup.sv`); other draws in the known weaknesses | run 26 (`signoff` mutants) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 groups pass, slack open on hold only (-2.47 ps at FF, -0.32 ps at TT); run 26: SIGNOFF FAIL on a stale port-skew row | run 27 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 groups pass (run 27: SIGNOFF OPEN on hold, -2.47 ps) | run 28 |
 
 ## Power figures
 
@@ -164,8 +162,15 @@ Main has moved on from the release with these changes, each measured in
   stopped on DRT-1231 at a scan flop's enable pin that no buffer touched,
   and after that scan-enable net was rerouted the router settled on 9 to 11
   markers in three tries.
+- ECO stages on the extraction (`runs/28_hold_closure.rst`): both stages
+  read the routed block's extraction before the constraints, so the port
+  budgets' reference register is the one that `signoff` chooses (run 27: the
+  credit inputs read +0.7 ps in the flow and -1.9 ps in `signoff`), and the
+  clock-buffer swaps walk up to four buffers through clock gates. Run 28:
+  hold at FF -4.9 to +2.05 ps with 12 clock buffers to RVT and 2 hold
+  buffers, setup +10.08 ps, SIGNOFF PASS.
 
-`runs/signoff.csv` holds the figures that run 27 recorded.
+`runs/signoff.csv` holds the figures that run 28 recorded.
 
 ## RTL freeze
 
@@ -257,9 +262,9 @@ minutes beside a `signoff` run (3e11da9).
 
 ## Known weaknesses
 
-- The hit-stream power misses its limit (DR-24, DR-31): 66.7 % of full load
-  on run 26's routed netlist at TT (66.1 % on run 25's, 65.8 % on run 15's,
-  before the hit-stream power rules). Each hit loads every op into a line
+- The hit-stream power misses its limit (DR-24, DR-31): 66.8 % of full load
+  on run 28's routed netlist at TT (66.7 % on run 26's, 66.1 % on run 25's,
+  65.8 % on run 15's, before the hit-stream power rules). Each hit loads every op into a line
   register and again into a head register, the fetch buffer captures windows
   whose hit is not yet known, and the clock trunk costs 2.16 mW in every
   cycle. Meeting the limit needs a hit path that registers each op once
@@ -283,11 +288,16 @@ minutes beside a `signoff` run (3e11da9).
 - The release GDS (run 22) comes from two detailed-routing passes and carries
   shorts. Later runs route to the end (runs 24 and 25).
 - The hold-buffer ECO stage routes its buffers incrementally, and the
-  router rechecks pin access over the whole block. In run 27 it stopped on
-  DRT-1231 at a scan flop's enable pin that no buffer touched, and rerouting
-  that scan-enable net left 9 to 11 markers that later passes did not remove, so
-  the stage has not yet given a routed block that `signoff` passed in a full
-  run.
+  router rechecks pin access over the whole block. In runs 27 and 28 and the
+  trial between them it stopped on DRT-1231 at the scan-enable pin of
+  `op_store.aligner.ops[3][4]`, which no buffer touches. Rerouting that net
+  served in run 28 and in the trial (18 and then 0 violations), and left 9 to
+  11 markers in run 27 with its 9 buffers. The cause of the stop is not known.
+- Hold meets by 2.05 ps at FF (run 28), less than the 5 ps aimed at as margin
+  for a top-level extraction. Global routing repairs hold on estimates that
+  put the routed tree 9 to 39 ps late on different branches, and a larger
+  margin there would touch about 4,200 endpoints that meet hold by less than
+  25 ps on the estimate (`runs/28_hold_closure.rst`).
 - The IR figure counts the kit Liberty's clock-pin energy of the tag macros
   (about 4.6 mW each) on top of the specification's 1.2 mW for a 64x64
   macro enabled every cycle. OpenSTA gives the 12 macros 38.3 mW of run 25's
