@@ -181,7 +181,7 @@ $(VIEW_DIR)/op_cache_pin_order.txt: flow/pin_order.txt
 compare-views: views
 	scripts/compare_views --threads $(THREADS)
 
-$(REPORT_DIR)/final_summary.rpt: $(FLOW_BUILD)/final.gds flow/report_final.tcl
+$(REPORT_DIR)/final_summary.rpt: $(FLOW_BUILD)/final.gds flow/report_final.tcl flow/eco_common.tcl
 	$(call OPENROAD,report_final,flow/report_final.tcl)
 
 # From a clean checkout: synthesis to GDS, views and reports, then every sign-off group and the

@@ -2,23 +2,16 @@
 # report_final.tcl  Timing, clocks, congestion and power of the routed block
 # ---------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] backend.tcl]
-open_routed_stage final
+# The block is opened as the ECO stages open it: extracted into final.spef, each corner reading
+# the SPEF by itself, and the constraints read after it, so that the port budgets count from the
+# register that sign-off chooses. Read before the parasitics, the constraints chose another
+# reference register, and run 29's report gave hold at FF -2.6 ps where the ECO stage and
+# sign-off gave +2.0 and +2.05 ps.
+source [file join [file dirname [info script]] eco_common.tcl]
+open_extracted_stage final $report_dir/final.spef 1
 
 set block [ord::get_db_block]
 set summary [open $report_dir/final_summary.rpt w]
-
-# ===========================================================================
-# Parasitics
-# ===========================================================================
-# Each corner reads the SPEF by itself; one reading for all corners left fast-corner hold off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $report_dir/final.spef
-foreach corner [dict keys $corners] {
-    read_spef -corner $corner $report_dir/final.spef
-}
 
 # ===========================================================================
 # Worst paths
