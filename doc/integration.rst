@@ -9,8 +9,8 @@ to four decoded ops a cycle at 850 MHz, and it holds an AHB-Lite register
 port on the fabric clock. Unless a figure names another run, every figure
 below is taken from the run 22 database, the release run (two
 detailed-routing passes and the ECO stage, GDS, views and a full sign-off
-run). Release 1.0 is not signed off; main is, in run 28, with the hit-stream
-power still over its limit (section 9).
+run). Release 1.0 is not signed off; main is, in runs 28 and 29, with the
+hit-stream power still over its limit (section 9).
 
 1 Outline and placement
 =======================
@@ -962,8 +962,9 @@ the origin must keep the M5 tracks (section 1.1).
 9 Known limitations
 ===================
 
-Main is signed off in run 28 (``runs/28_hold_closure.rst``): ``signoff``
-gives SIGNOFF PASS with 28 groups passing, setup +10.08 ps at SS and hold
+Main is signed off in runs 28 and 29 (``runs/28_hold_closure.rst``; run 29
+is one ``make signoff`` in a clean clone at 1caac1f): ``signoff`` gives
+SIGNOFF PASS, setup +10.08 ps at SS and hold
 +2.05 ps at FF, the latter below the 5 ps margin aimed at for a top-level
 extraction. The project's power-ratio check still fails on that run: the hit
 stream costs 66.8% of full load against at most 50% (TT), and idle 14.7%
@@ -1012,8 +1013,10 @@ path, and its hit stream costs 66.7% of full load
 (``runs/26_port_branches.rst``). ``make compare-views`` on run 26's views took
 198 s on 2 threads: the models and flat timing without the derates agree
 within 1.1 ps, and all 805 LEF pins match the pin order. The tables above are
-run 22's. Run 28 routes to the end as run 26 does, and its ECO stages close
-hold.
+run 22's. Runs 28 and 29 route to the end as run 26 does, and their ECO
+stages close hold. ``make compare-views`` on run 29's views took 125 s on 4
+threads: the models and flat timing without the derates agree within 2.0 ps
+on the latest output, and all 805 LEF pins match the pin order.
 
 The views carry further limits. The SRAM and register file macros have a
 typical Liberty view only, so every timing figure through them rests on it

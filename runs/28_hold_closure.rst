@@ -1,6 +1,6 @@
-=======================================
-Run 28: hold closed on the routed block
-=======================================
+===============================================
+Runs 28 and 29: hold closed on the routed block
+===============================================
 
 Run 27 reached SIGNOFF OPEN with hold as its only open item: -2.47 ps at FF on
 the scan input of ``queue.control.head_pc[29]`` and on the two credit return
@@ -155,3 +155,125 @@ measured.
 
 .. image:: images/run28_final.png
    :alt: Run 28, routed
+
+Run 29: one ``make signoff`` from a clean clone
+===============================================
+
+Run 29 repeats run 28 as one command in a new clone of main at 1caac1f:
+``make signoff THREADS=10 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record``, then
+``make compare-views THREADS=4``. It took 2 h 35 min to the end of
+``signoff`` and 12 min more for the project's checks.
+
+.. list-table:: Run 29 stage times on 10 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - Synthesis to detailed placement
+     - 7.3 min
+     - 1.8 GB
+   * - Clock tree
+     - 24.5 min
+     - 1.8 GB
+   * - Global route
+     - 10.6 min
+     - 2.8 GB
+   * - Detailed route
+     - 45.0 min
+     - 27.6 GB
+   * - ECO swaps (choice and replay)
+     - 2.1 min
+     - 2.1 GB
+   * - Hold buffers
+     - 25.8 min
+     - 29.0 GB
+   * - Fill, final, views and reports
+     - 8.4 min
+     - 2.8 GB
+   * - ``signoff`` (4 jobs)
+     - 31.7 min
+     -
+   * - ``make check-final`` and ``make checks``
+     - 12 min
+     -
+
+Every stage gave run 28's figures: the tree stage -36.78 ps with 2,354 hold
+buffers, global routing with no overflow at 27.35 % usage, the router's
+25,134, 4,886, 3,551, 78, 6, 6 and 0 violations, the same ECO summary, and
+the same two hold buffers routed clean in two attempts. The layout picture
+is the same to the pixel, and ``runs/signoff.csv`` the same to the digit.
+
+- ``signoff``: **SIGNOFF PASS**, 27 groups pass. The lock group was not
+  applicable in the clone, which has no locked copy beside it to compare;
+  ``signoff run signoff/op_cache.toml --only lock`` in the working checkout
+  passes (2 of 2 items). Setup +10.08 ps at SS
+  (``fetch_buffer.head[0]`` to a clock gate's enable), hold +2.05 ps at FF
+  (``op_store.aligner.remaining[3][1]`` to ``queue.control.head_pc[29]``'s
+  scan input), +8.08 ps at TT and +13.91 ps at SS (``fetch_pc[9]`` to
+  ``fetch_buffer.pc[2][8]``) in both modes; port skew 35.4, 28.1 and
+  24.4 ps at SS, TT and FF against 58.8 ps, 0 of 1,569 port registers over;
+  clock slew 39.5 ps; IR VDD 2.1997 % at the first tag macro and VSS
+  1.1733 %; DRC: 60,885 markers in 17 rules that stock blocks also break,
+  which ``signoff`` does not judge, and none in a judged rule. One mutant of
+  the default draw survives, control mutant 92, as listed in the README.
+- ``make check-final``: every item passes; 0.00 % SLVT of 55,530 cells,
+  98.93 % of registers behind a clock gate, farthest unit gate 15.3 um from
+  the ``clk`` pin, 9,407 scan flops in 16 chains.
+- Reset X check, scan shift simulation (16 chains) and BIST netlist
+  simulation (BIST_FAIL 000, 122 and 848 as planted) pass.
+- ``scripts/power_ratios`` fails on the hit stream only, as in run 28.
+
+.. list-table:: ``scripts/power_ratios``, run 29, standard cells at TT (mW)
+   :header-rows: 1
+
+   * - Window
+     - Clock
+     - Registers
+     - Logic
+     - Cells
+     - Ratio
+     - Cells at SS
+     - Ratio at SS
+   * - Full load
+     - 5.225
+     - 3.537
+     - 7.345
+     - 16.106
+     - 1.000
+     - 13.141
+     - 1.000
+   * - Idle
+     - 2.148
+     - 0.197
+     - 0.018
+     - 2.363
+     - 0.147 (limit 0.15)
+     - 2.222
+     - 0.169
+   * - Hit stream
+     - 3.889
+     - 2.175
+     - 4.698
+     - 10.762
+     - 0.668 (limit 0.50)
+     - 8.880
+     - 0.676
+
+By unit, the op store takes 3.684 mW of the hit stream, the queue 3.235 mW,
+the fetch buffer 1.364 mW and the decoder 0.011 mW. The data macros are
+enabled as one way's pair or not at all in every cycle of the three windows
+(full load: two in 2,250 and none in 2,250 of 4,500 cycles; hit stream: two
+in 188 and none in 83 of 271).
+
+``make compare-views`` passes in 125 s on 4 threads: flat timing without
+the derates and the Liberty models agree within 2.0 ps on the latest output
+at every corner, and all 805 LEF pins match the pin order.
+
+The flow's own ``final_summary.rpt`` read hold at FF -2.6 ps on this
+database, against +2.0 ps in the ECO stage and +2.05 ps in ``signoff``,
+because ``flow/report_final.tcl`` still read the constraints before the
+extraction, so the port budgets counted from another register. The report
+now opens the block as the ECO stages do. Rerun on run 29's database, it
+reads hold at FF +2.0 ps on the same scan input and setup at SS +10.1 ps,
+as ``signoff`` does.

@@ -293,6 +293,17 @@ that decided something.
      - 44,536 synthesized; 55,530 routed with taps
      - 53.80 % placed before taps
 
+   * - 29
+     - 1caac1f (clean clone, one ``make signoff``)
+     - sign-off (SIGNOFF PASS, 27 groups pass, lock not applicable in the clone and passing in the working checkout); ``scripts/power_ratios`` fails on the hit stream (66.8 %); views compared
+     - as run 28; +10.08 in signoff
+     - 0 after the swaps
+     - +2.05 at FF (signoff, both modes)
+     - 0 (27.35 % usage)
+     - as run 28
+     - 44,536 synthesized; 55,530 routed with taps
+     - 53.80 % placed before taps
+
 Records:
 
 - ``01_first_placement.rst``: run 01.
@@ -307,4 +318,4 @@ Records:
 - ``22_release.rst``: runs 22 and 23.
 - ``24_routing_to_the_end.rst``: runs 24 and 25, and trials on run 22's and run 24's databases.
 - ``26_port_branches.rst``: runs 26 and 27, the hold-buffer ECO stage, the bump array moved on run 25, and where the hit stream's power goes.
-- ``28_hold_closure.rst``: run 28, why global-route repair missed the last hold paths, and the ECO stages that close them.
+- ``28_hold_closure.rst``: runs 28 and 29, why global-route repair missed the last hold paths, and the ECO stages that close them.

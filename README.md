@@ -11,23 +11,24 @@ marked op when it becomes the oldest. An AHB-Lite port holds the enables, error
 counters, parity injection and a March C- BIST over all 12 SRAM macros. The
 block is implemented flat in ASAP7 at 850 MHz.
 
-The block is **signed off**: run 28 gave **SIGNOFF PASS** with all 28
-applicable groups of `signoff` passing (`runs/28_hold_closure.rst`). It is a
-clean clone of main through global routing, with the data macros grouped by
-half round the two channels and a clock spine between the pairs
-(specification section 8), and `make signoff` from detailed routing at
-1caac1f, whose later commits change no input of the earlier stages. Detailed
-routing ends by itself with no violation; setup meets by 10.08 ps at SS and
-hold by 2.05 ps at FF after the two ECO stages. One of the project's own
-checks still fails on that run: the hit stream costs 66.8 % of full load
-against 50 % (`scripts/power_ratios`, DR-24, DR-31), listed in
-`signoff/pending` with its cause. Release 1.0 (run 22) is the tagged release.
+The block is **signed off**: `signoff` gives **SIGNOFF PASS** on main.
+Run 29 is one `make signoff SIGNOFF_ARGS=--record` in a clean clone of main
+at 1caac1f, through every stage to GDS and every `signoff` group
+(`runs/28_hold_closure.rst`); run 28 had given the same figures from a clone
+advanced to 1caac1f after global routing. The data macros are grouped by
+half round the two channels with a clock spine between the pairs
+(specification section 8). Detailed routing ends by itself with no
+violation, and setup meets by 10.08 ps at SS and hold by 2.05 ps at FF after
+the two ECO stages. One of the project's own checks still fails on that
+run: the hit stream costs 66.8 % of full load against 50 %
+(`scripts/power_ratios`, DR-24, DR-31), listed in `signoff/pending` with its
+cause. Release 1.0 (run 22) is the tagged release.
 
-![Run 28, routed](runs/images/run28_final.png)
+![Runs 28 and 29, routed](runs/images/run28_final.png)
 
 ## Targets and results
 
-Each result names the run that measured it. Run 28 is described in
+Each result names the run that measured it. Runs 28 and 29 are described in
 `runs/28_hold_closure.rst`, runs 26 and 27 in
 `runs/26_port_branches.rst`, runs 24 and 25 in
 `runs/24_routing_to_the_end.rst`, run 22 (release 1.0) in
@@ -37,39 +38,39 @@ parasitics.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | -36.8 ps after the tree; -23.1 ps on global-route estimates; routed and extracted -12.2 ps before the ECO stage and +10.4 ps after it (`signoff` +10.08 ps); met | run 28 (`signoff` slack) |
-| Hold, every corner, both modes | 8 ps uncertainty | +2.05 ps at FF (scan input of `queue.control.head_pc[29]`), +8.08 ps at TT, +13.91 ps at SS; met in both modes, below the 5 ps margin aimed at | run 28 (`signoff` slack) |
-| Removal and recovery | met in both modes | met | run 28 (`signoff` slack) |
-| Routing | no overflow, no router violation, signals on M1 to M7 | global route: no overflow (27.35 % usage); detailed route ends by itself after 7 passes with no violation (40 min on 10 threads), and the two hold buffers route clean | run 28 (`signoff` routing) |
-| DRC | no class beyond a stock block's | no judged rule fails in the windows drawn | run 28 (`signoff` drc) |
-| LVS | no short or open | none; every database wire is in the GDS | run 28 (`signoff` lvs) |
-| Clock slew | at most 60 ps at TT | 39.5 ps | run 28 (`signoff` clocks) |
-| Port skew | within the port budgets | 35.4, 28.1 and 24.4 ps at SS, TT and FF against 58.8 ps (run 25: 86.7 ps) | run 28 (`signoff` clocks) |
-| Signal slew | at most 320 ps at SS | no pin over | run 28 (`signoff` electrical) |
-| Hit throughput | 4 ops a cycle | 4.000 ops a cycle | run 28 (`signoff` bench, `hits`) |
-| Hit latency | at most 6 cycles | 6 cycles | run 28 (`signoff` bench, `hits`) |
-| Size | 45,000 to 55,000 cells | 44,536 standard cells synthesized; 55,530 routed with taps, with 2,354 hold buffers from the tree stage, 178 from global route and 2 from the ECO stage | run 28 |
-| Outline | die 40,640 to 40,650 um2, 2:1, long edge south | die 285.12 x 142.56 um (40,646.7 um2), core 276.48 x 138.24 um | run 26 |
-| Utilization | 54 % at RTL freeze | 53.80 % placed before taps; 56.54 % routed with taps, before fill | run 26 |
-| SLVT share | at most 25 % | 0 % of 55,433 cells with taps (RVT and LVT only) | run 26 (`make check-final`) |
-| Scan | full scan, 16 chains | 9,407 of 9,409 registers in 16 chains: 15 of 621 to 626 on `clk`, 54 on `hclk`; the two reset synchronizer flops left out | run 26 (`make check-final`) |
-| Clock gating | at least 95 %, unit and bank gates | 98.93 % behind a gate; 6 unit gates on `clk` within 15.3 um of its pin, 158 bank gates, 3 bank gates on the free-running clock | run 26 (`make check-final`) |
-| Equivalence of the routed netlist | every register and output | passes | run 28 (`signoff` rtl) |
-| Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle of the full-load, idle and hit-stream windows | run 28 (`scripts/power_ratios`) |
-| Idle power | at most 15 % of full load | 14.7 % at TT, 16.9 % at SS (judged at TT) | run 28 (`scripts/power_ratios`) |
-| Hit-stream power | at most 50 % of full load | 66.8 % at TT (10.762 of 16.106 mW), 67.6 % at SS; misses (DR-24, DR-31) | run 28 (`scripts/power_ratios`) |
-| Static IR drop | 2.4 % at full-load power | VDD 2.1997 %, VSS 1.1733 %, with 18 bumps a rail and M5 and M6 straps at 1.08 um over the tag macros (run 24 without them: VDD 2.948 %) | run 28 (`signoff` ir) |
-| Memory BIST on the netlist | passes | passes on run 28's final netlist with good models (BIST_FAIL 000), and two cases of stuck bits in one tag macro and one data macro of each half each show exactly those macros (122 and 848) | run 28 (`make bist-netlist-sim`) |
-| Scan shift on the netlist | every chain shifts | 16 chains pass | run 28 (`make scan-shift-sim`) |
-| No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | run 28 (`make reset-xcheck`) |
-| Bench | every run passes | 15 of 15 items pass | run 28 (`signoff` bench) |
-| Bench coverage | 90 % of lines and branches | passes | run 28 (`signoff` coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | passes; one survivor in the default draw (control mutant 92, `tag_lookup.sv`); other draws in the known weaknesses | run 26 (`signoff` mutants) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 groups pass (run 27: SIGNOFF OPEN on hold, -2.47 ps) | run 28 |
+| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | -36.8 ps after the tree; -23.1 ps on global-route estimates; routed and extracted -12.2 ps before the ECO stage and +10.4 ps after it (`signoff` +10.08 ps); met | run 29, 1caac1f (`signoff` slack) |
+| Hold, every corner, both modes | 8 ps uncertainty | +2.05 ps at FF (scan input of `queue.control.head_pc[29]`), +8.08 ps at TT, +13.91 ps at SS; met in both modes, below the 5 ps margin aimed at | run 29, 1caac1f (`signoff` slack) |
+| Removal and recovery | met in both modes | met | run 29, 1caac1f (`signoff` slack) |
+| Routing | no overflow, no router violation, signals on M1 to M7 | global route: no overflow (27.35 % usage); detailed route ends by itself after 7 passes with no violation (40 min on 10 threads), and the two hold buffers route clean | run 29, 1caac1f (`signoff` routing) |
+| DRC | no class beyond a stock block's | no judged rule fails in the windows drawn | run 29, 1caac1f (`signoff` drc) |
+| LVS | no short or open | none; every database wire is in the GDS | run 29, 1caac1f (`signoff` lvs) |
+| Clock slew | at most 60 ps at TT | 39.5 ps | run 29, 1caac1f (`signoff` clocks) |
+| Port skew | within the port budgets | 35.4, 28.1 and 24.4 ps at SS, TT and FF against 58.8 ps, 0 of 1,569 port registers over (run 25: 86.7 ps) | run 29, 1caac1f (`signoff` clocks) |
+| Signal slew | at most 320 ps at SS | no pin over | run 29, 1caac1f (`signoff` electrical) |
+| Hit throughput | 4 ops a cycle | 4.000 ops a cycle | run 29, 1caac1f (`signoff` bench, `hits`) |
+| Hit latency | at most 6 cycles | 6 cycles | run 29, 1caac1f (`signoff` bench, `hits`) |
+| Size | 45,000 to 55,000 cells | 44,536 standard cells synthesized; 55,530 routed with taps, with 2,354 hold buffers from the tree stage, 178 from global route and 2 from the ECO stage | run 29, 1caac1f |
+| Outline | die 40,640 to 40,650 um2, 2:1, long edge south | die 285.12 x 142.56 um (40,646.7 um2), core 276.48 x 138.24 um | run 29, 1caac1f (`make check-final`, `signoff` goals) |
+| Utilization | 54 % at RTL freeze | 53.80 % placed before taps; 56.58 % routed with taps, before fill | run 29, 1caac1f |
+| SLVT share | at most 25 % | 0 % of 55,530 cells with taps (RVT and LVT only) | run 29, 1caac1f (`make check-final`) |
+| Scan | full scan, 16 chains | 9,407 of 9,409 registers in 16 chains: 15 of 621 to 626 on `clk`, 54 on `hclk`; the two reset synchronizer flops left out | run 29, 1caac1f (`make check-final`) |
+| Clock gating | at least 95 %, unit and bank gates | 98.93 % behind a gate; 6 unit gates on `clk` within 15.3 um of its pin, 158 bank gates, 3 bank gates on the free-running clock | run 29, 1caac1f (`make check-final`) |
+| Equivalence of the routed netlist | every register and output | passes | run 29, 1caac1f (`signoff` rtl) |
+| Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle of the 4,500 full-load, 600 idle and 271 hit-stream cycles | run 29, 1caac1f (`scripts/power_ratios`) |
+| Idle power | at most 15 % of full load | 14.7 % at TT (2.363 of 16.106 mW), 16.9 % at SS (judged at TT) | run 29, 1caac1f (`scripts/power_ratios`) |
+| Hit-stream power | at most 50 % of full load | 66.8 % at TT (10.762 of 16.106 mW), 67.6 % at SS; misses (DR-24, DR-31) | run 29, 1caac1f (`scripts/power_ratios`) |
+| Static IR drop | 2.4 % at full-load power | VDD 2.1997 %, VSS 1.1733 %, with 18 bumps a rail and M5 and M6 straps at 1.08 um over the tag macros (run 24 without them: VDD 2.948 %) | run 29, 1caac1f (`signoff` ir) |
+| Memory BIST on the netlist | passes | passes on run 29's final netlist with good models (BIST_FAIL 000), and two cases of stuck bits in one tag macro and one data macro of each half each show exactly those macros (122 and 848) | run 29, 1caac1f (`make bist-netlist-sim`) |
+| Scan shift on the netlist | every chain shifts | 16 chains pass | run 29, 1caac1f (`make scan-shift-sim`) |
+| No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | run 29, 1caac1f (`make reset-xcheck`) |
+| Bench | every run passes | 15 of 15 items pass | run 29, 1caac1f (`signoff` bench) |
+| Bench coverage | 90 % of lines and branches | passes | run 29, 1caac1f (`signoff` coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | passes; one survivor in the default draw (control mutant 92, `tag_lookup.sv`); other draws in the known weaknesses | run 29, 1caac1f (`signoff` mutants) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 groups pass, and lock, not applicable in the clone, passes in the working checkout (run 28: SIGNOFF PASS, 28 groups; run 27: SIGNOFF OPEN on hold, -2.47 ps) | run 29, 1caac1f |
 
 ## Power figures
 
-The windows come from the bench's `workload` and `hits` runs on run 26's
+The windows come from the bench's `workload` and `hits` runs on run 29's
 routed netlist, with its extracted parasitics and built clock tree, by
 `scripts/power_ratios`. Full load is the miss stream (four-wide decode, a
 fill every other cycle, lookups going on), idle is rename stalled with the
@@ -79,24 +80,25 @@ the combinational logic, in mW, and the ratios are judged at TT.
 
 | Window | Cycles | Clock (TT) | Registers (TT) | Logic (TT) | Cells TT | Ratio TT | Cells SS | Ratio SS | SRAM estimate |
 |---|---|---|---|---|---|---|---|---|---|
-| Full load | 4,500 | 5.201 | 3.536 | 7.350 | 16.087 | 1.000 | 13.124 | 1.000 | 5.500 |
-| Idle | 600 | 2.119 | 0.196 | 0.017 | 2.333 | 0.145 (limit 0.15) | 2.196 | 0.167 | 0.000 |
-| Hit stream | 271 | 3.862 | 2.175 | 4.698 | 10.735 | 0.667 (limit 0.50) | 8.857 | 0.675 | 5.647 |
+| Full load | 4,500 | 5.225 | 3.537 | 7.345 | 16.106 | 1.000 | 13.141 | 1.000 | 5.500 |
+| Idle | 600 | 2.148 | 0.197 | 0.018 | 2.363 | 0.147 (limit 0.15) | 2.222 | 0.169 | 0.000 |
+| Hit stream | 271 | 3.889 | 2.175 | 4.698 | 10.762 | 0.668 (limit 0.50) | 8.880 | 0.676 | 5.647 |
 
 The SRAM column is an estimate, 2.5 mW for each 64x256 data macro and 1.2 mW
 for each 64x64 tag macro enabled every cycle, scaled by the enable rates
 counted in each window (data 1.000 and tag 2.500 macro-cycles a cycle at full
-load). By unit, the op store takes 3.678 mW of the hit stream, the queue
-3.248 mW, the fetch buffer 1.363 mW and the decoder 0.011 mW. Where the hit
+load). By unit, the op store takes 3.684 mW of the hit stream, the queue
+3.235 mW, the fetch buffer 1.364 mW and the decoder 0.011 mW. Where the hit
 stream's power goes, and a trial of four more power rules that moved the
 placed ratio only from 0.617 to 0.613, are in `runs/26_port_branches.rst`.
 The 266 leaf buffers that the tree stage adds raised the clock network from
 4.676 mW (run 24) to 5.178 mW (run 25) at full load, and the port branches
 of run 26 add 0.02 to 0.03 mW in each window. `signoff`'s power group reads
-59.27 mW for the full-load window at TT, because it adds the kit Liberty's
-macro power. With that power the static drop is 2.1996 % on VDD and
-1.1819 % on VSS, or 2.75 % and 1.48 % at 1.25 times full load, with the bump
-alignment of `doc/integration.rst` section 2.2.
+59.29 mW for the full-load window at TT in run 29, because it adds the kit
+Liberty's macro power. With that power the static drop is 2.1997 % on VDD and
+1.1733 % on VSS (run 29); run 26's 2.1996 % and 1.1819 % came to 2.75 % and
+1.48 % at 1.25 times full load, with the bump alignment of
+`doc/integration.rst` section 2.2.
 
 ## Release 1.0
 
@@ -168,9 +170,13 @@ Main has moved on from the release with these changes, each measured in
   credit inputs read +0.7 ps in the flow and -1.9 ps in `signoff`), and the
   clock-buffer swaps walk up to four buffers through clock gates. Run 28:
   hold at FF -4.9 to +2.05 ps with 12 clock buffers to RVT and 2 hold
-  buffers, setup +10.08 ps, SIGNOFF PASS.
+  buffers, setup +10.08 ps, SIGNOFF PASS; run 29 the same from a clean
+  clone. The final report (`flow/report_final.tcl`) opens the block the same
+  way, since read the old way it gave hold at FF -2.6 ps on run 29's
+  database where `signoff` gave +2.05 ps.
 
-`runs/signoff.csv` holds the figures that run 28 recorded.
+`runs/signoff.csv` holds the figures that run 29 recorded, the same as run
+28's.
 
 ## RTL freeze
 
@@ -263,7 +269,7 @@ minutes beside a `signoff` run (3e11da9).
 ## Known weaknesses
 
 - The hit-stream power misses its limit (DR-24, DR-31): 66.8 % of full load
-  on run 28's routed netlist at TT (66.7 % on run 26's, 66.1 % on run 25's,
+  on run 29's routed netlist at TT, as on run 28's (66.7 % on run 26's, 66.1 % on run 25's,
   65.8 % on run 15's, before the hit-stream power rules). Each hit loads every op into a line
   register and again into a head register, the fetch buffer captures windows
   whose hit is not yet known, and the clock trunk costs 2.16 mW in every
@@ -293,7 +299,7 @@ minutes beside a `signoff` run (3e11da9).
   `op_store.aligner.ops[3][4]`, which no buffer touches. Rerouting that net
   served in run 28 and in the trial (18 and then 0 violations), and left 9 to
   11 markers in run 27 with its 9 buffers. The cause of the stop is not known.
-- Hold meets by 2.05 ps at FF (run 28), less than the 5 ps aimed at as margin
+- Hold meets by 2.05 ps at FF (runs 28 and 29), less than the 5 ps aimed at as margin
   for a top-level extraction. Global routing repairs hold on estimates that
   put the routed tree 9 to 39 ps late on different branches, and a larger
   margin there would touch about 4,200 endpoints that meet hold by less than
