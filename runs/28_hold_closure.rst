@@ -277,3 +277,11 @@ extraction, so the port budgets counted from another register. The report
 now opens the block as the ECO stages do. Rerun on run 29's database, it
 reads hold at FF +2.0 ps on the same scan input and setup at SS +10.1 ps,
 as ``signoff`` does.
+
+With the report fix (0060b48) and the documents of 4a943d2, the clone was
+advanced and ``make signoff THREADS=10 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record``
+ran again on run 29's database, which make left in place. Only the final
+report and the steps after it ran again: the report read setup at SS
++10.1 ps and hold at FF +2.0 ps, ``signoff`` gave SIGNOFF PASS with 27 groups
+and the same ``runs/signoff.csv``, and the project's checks gave the same
+results, with the power ratios failing on the hit stream only.
