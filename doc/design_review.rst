@@ -392,10 +392,11 @@ names a run that has not been made yet.
        head registers and 2.16 mW in the clock trunk that every cycle opens.
        Four more rules (queue row copy, queue pointer gates, gated BIST
        compare, held tree select) moved the placed ratio only from 0.617 to
-       0.613 and were not taken (``runs/26_port_branches.rst``). The fetch
-       buffer must capture windows whose hit is not yet known, so meeting
-       the limit needs a hit path that registers each op once between the
-       data macros and the pins.
+       0.613 and were not taken (``runs/26_port_branches.rst``). A trial
+       that holds lines at the data macro outputs raised it to 0.680, since
+       186 of 189 line reads found their way still holding a line and
+       copied it to a spill register (``runs/30_single_registration.rst``).
+       Not taken.
      - ``make power-ratios`` on the final netlist
      - fails
    * - DR-32

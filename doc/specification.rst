@@ -1322,6 +1322,15 @@ corner with ideal clocks (worst slack +16.7 ps, on a path into the queue
 rows). The decoder port's select now starts at the decoder's awake flop,
 which leaves +22.7 ps on the path into the decoder's slice registers.
 
+A hit path without the line registers was also tried (run 30). Lines stay at
+the data macro outputs, which hold their read data, and a read of a way that
+still holds a line first copies that line into a spill register. On the
+placed netlist the hit stream rose from 0.617 to 0.680 of full load, because
+reads run about two cycles ahead of the aligner and 186 of 189 line reads
+found their way still holding a line. Without the copies a read waits for
+its way, and the hit stream falls to 2.16 ops a cycle. The RTL does not take
+the change.
+
 11 Timing budgets
 =================
 

@@ -303,6 +303,16 @@ that decided something.
      - as run 28
      - 44,536 synthesized; 55,530 routed with taps
      - 53.80 % placed before taps
+   * - 30
+     - 703e740 with ``runs/30_single_registration_trial.patch`` (trial, not taken)
+     - detailed placement and ``make power-ratios`` on the placed netlist; hit stream 0.680 of full load against 0.617 without the patch
+     - -213.1
+     - -314,506.7
+     - not run
+     - not run
+     - not run
+     - 57,192 synthesized
+     - not recorded
 
 Records:
 
@@ -319,3 +329,4 @@ Records:
 - ``24_routing_to_the_end.rst``: runs 24 and 25, and trials on run 22's and run 24's databases.
 - ``26_port_branches.rst``: runs 26 and 27, the hold-buffer ECO stage, the bump array moved on run 25, and where the hit stream's power goes.
 - ``28_hold_closure.rst``: runs 28 and 29, why global-route repair missed the last hold paths, and the ECO stages that close them.
+- ``30_single_registration.rst``: run 30, a trial of a hit path that holds lines at the data macro outputs.

@@ -11,18 +11,19 @@ marked op when it becomes the oldest. An AHB-Lite port holds the enables, error
 counters, parity injection and a March C- BIST over all 12 SRAM macros. The
 block is implemented flat in ASAP7 at 850 MHz.
 
-The block is **signed off**: `signoff` gives **SIGNOFF PASS** on main.
-Run 29 is one `make signoff SIGNOFF_ARGS=--record` in a clean clone of main
-at 1caac1f, through every stage to GDS and every `signoff` group
-(`runs/28_hold_closure.rst`); run 28 had given the same figures from a clone
-advanced to 1caac1f after global routing. The data macros are grouped by
-half round the two channels with a clock spine between the pairs
-(specification section 8). Detailed routing ends by itself with no
+The block is **not signed off**. `signoff` gives **SIGNOFF PASS** on main,
+but one of the project's own checks fails: the hit stream costs 66.8 % of
+full load against 50 % (`scripts/power_ratios`, DR-24, DR-31). Three
+different attempts have missed that limit (the last is run 30,
+`runs/30_single_registration.rst`), and it stands in `signoff/pending` with
+its figure and cause. Run 29 is one `make signoff SIGNOFF_ARGS=--record` in a
+clean clone of main at 1caac1f, through every stage to GDS and every
+`signoff` group (`runs/28_hold_closure.rst`); run 28 had given the same
+figures from a clone advanced to 1caac1f after global routing. The data
+macros are grouped by half round the two channels with a clock spine between
+the pairs (specification section 8). Detailed routing ends by itself with no
 violation, and setup meets by 10.08 ps at SS and hold by 2.05 ps at FF after
-the two ECO stages. One of the project's own checks still fails on that
-run: the hit stream costs 66.8 % of full load against 50 %
-(`scripts/power_ratios`, DR-24, DR-31), listed in `signoff/pending` with its
-cause. Release 1.0 (run 22) is the tagged release.
+the two ECO stages. Release 1.0 (run 22) is the tagged release.
 
 ![Runs 28 and 29, routed](runs/images/run28_final.png)
 
@@ -58,7 +59,7 @@ parasitics.
 | Equivalence of the routed netlist | every register and output | passes | run 29, 1caac1f (`signoff` rtl) |
 | Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle of the 4,500 full-load, 600 idle and 271 hit-stream cycles | run 29, 1caac1f (`scripts/power_ratios`) |
 | Idle power | at most 15 % of full load | 14.7 % at TT (2.363 of 16.106 mW), 16.9 % at SS (judged at TT) | run 29, 1caac1f (`scripts/power_ratios`) |
-| Hit-stream power | at most 50 % of full load | 66.8 % at TT (10.762 of 16.106 mW), 67.6 % at SS; misses (DR-24, DR-31) | run 29, 1caac1f (`scripts/power_ratios`) |
+| Hit-stream power | at most 50 % of full load | 66.8 % at TT (10.762 of 16.106 mW), 67.6 % at SS; misses (DR-24, DR-31) after three attempts, the last in run 30 (placed 0.680 against 0.617) | run 29, 1caac1f (`scripts/power_ratios`) |
 | Static IR drop | 2.4 % at full-load power | VDD 2.1997 %, VSS 1.1733 %, with 18 bumps a rail and M5 and M6 straps at 1.08 um over the tag macros (run 24 without them: VDD 2.948 %) | run 29, 1caac1f (`signoff` ir) |
 | Memory BIST on the netlist | passes | passes on run 29's final netlist with good models (BIST_FAIL 000), and two cases of stuck bits in one tag macro and one data macro of each half each show exactly those macros (122 and 848) | run 29, 1caac1f (`make bist-netlist-sim`) |
 | Scan shift on the netlist | every chain shifts | 16 chains pass | run 29, 1caac1f (`make scan-shift-sim`) |
@@ -273,8 +274,12 @@ minutes beside a `signoff` run (3e11da9).
   65.8 % on run 15's, before the hit-stream power rules). Each hit loads every op into a line
   register and again into a head register, the fetch buffer captures windows
   whose hit is not yet known, and the clock trunk costs 2.16 mW in every
-  cycle. Meeting the limit needs a hit path that registers each op once
-  between the data macros and the pins.
+  cycle. Three attempts missed the limit: the five landed power rules, four
+  more rules tried in run 26 (placed ratio 0.617 to 0.613), and run 30's
+  trial of lines held at the data macro outputs (0.617 to 0.680). In that
+  trial 186 of 189 line reads found their way still holding a line, so the
+  ops were copied into spill registers anyway, and without the copies the hit
+  stream fell to 2.16 ops a cycle.
 - The tree builder balances its branches with chains of delay buffers judged
   before the clock nets are repaired, which left run 19's register median at
   801 ps at SS and run 20's free-running branch 200 ps after the other units.
