@@ -9,8 +9,9 @@ to four decoded ops a cycle at 850 MHz, and it holds an AHB-Lite register
 port on the fabric clock. Unless a figure names another run, every figure
 below is taken from the run 22 database, the release run (two
 detailed-routing passes and the ECO stage, GDS, views and a full sign-off
-run). Release 1.0 is not signed off; main is, in runs 28 and 29, with the
-hit-stream power still over its limit (section 9).
+run). Neither release 1.0 nor main is signed off. On main ``signoff`` gives
+SIGNOFF PASS (runs 28 and 29), and the hit-stream power is still over its
+limit (section 9).
 
 1 Outline and placement
 =======================
@@ -962,13 +963,15 @@ the origin must keep the M5 tracks (section 1.1).
 9 Known limitations
 ===================
 
-Main is signed off in runs 28 and 29 (``runs/28_hold_closure.rst``; run 29
-is one ``make signoff`` in a clean clone at 1caac1f): ``signoff`` gives
+Main is not signed off. In runs 28 and 29 (``runs/28_hold_closure.rst``; run
+29 is one ``make signoff`` in a clean clone at 1caac1f) ``signoff`` gives
 SIGNOFF PASS, setup +10.08 ps at SS and hold
 +2.05 ps at FF, the latter below the 5 ps margin aimed at for a top-level
 extraction. The project's power-ratio check still fails on that run: the hit
 stream costs 66.8% of full load against at most 50% (TT), and idle 14.7%
-within its 15%. That miss stands in ``signoff/pending``.
+within its 15%. Three attempts have missed that limit, the last a trial of
+lines held at the data macro outputs (``runs/30_single_registration.rst``),
+and the miss stands in ``signoff/pending``.
 
 Release 1.0 (run 22, tagged ``v1.0``) is not signed off. It is
 ``make signoff`` in a clean clone with two detailed-routing passes and the
