@@ -967,7 +967,11 @@ Main is not signed off. In runs 28 and 29 (``runs/28_hold_closure.rst``; run
 29 is one ``make signoff`` in a clean clone at 1caac1f) ``signoff`` gives
 SIGNOFF PASS, setup +10.08 ps at SS and hold
 +2.05 ps at FF, the latter below the 5 ps margin aimed at for a top-level
-extraction. The project's power-ratio check still fails on that run: the hit
+extraction. Run 31 buffered the three endpoints under 5 ps, but its routing
+kept 15 markers round the buffer on ``queue.control.head_pc[29]``'s scan
+input in the south pin band, so the hold-buffer stage keeps its 1.0 ps
+target (``runs/31_hold_margin.rst``). The top should allow for the block's
+hold margin of 2.05 ps at FF. The project's power-ratio check still fails on that run: the hit
 stream costs 66.8% of full load against at most 50% (TT), and idle 14.7%
 within its 15%. Three attempts have missed that limit, the last a trial of
 lines held at the data macro outputs (``runs/30_single_registration.rst``),

@@ -313,6 +313,16 @@ that decided something.
      - not run
      - 57,192 synthesized
      - not recorded
+   * - 31
+     - 703e740 with ``eco_buffer_target`` at 5.0 in ``flow/eco_hold.tcl`` (not taken)
+     - hold-buffer stage on run 29's database; 5 buffers, routing left 15 markers in 4 attempts, buffers dropped, stopped before fill
+     - as run 29
+     - as run 29
+     - -2.3 at FF without the buffers (estimate)
+     - as run 29
+     - 15 router markers
+     - as run 29
+     - as run 29
 
 Records:
 
@@ -330,3 +340,4 @@ Records:
 - ``26_port_branches.rst``: runs 26 and 27, the hold-buffer ECO stage, the bump array moved on run 25, and where the hit stream's power goes.
 - ``28_hold_closure.rst``: runs 28 and 29, why global-route repair missed the last hold paths, and the ECO stages that close them.
 - ``30_single_registration.rst``: run 30, a trial of a hit path that holds lines at the data macro outputs.
+- ``31_hold_margin.rst``: run 31, hold buffers to a 5 ps target on run 29's database.

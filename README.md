@@ -308,7 +308,11 @@ minutes beside a `signoff` run (3e11da9).
   for a top-level extraction. Global routing repairs hold on estimates that
   put the routed tree 9 to 39 ps late on different branches, and a larger
   margin there would touch about 4,200 endpoints that meet hold by less than
-  25 ps on the estimate (`runs/28_hold_closure.rst`).
+  25 ps on the estimate (`runs/28_hold_closure.rst`). Run 31 raised the
+  hold-buffer target to 5 ps: of its 5 buffers, the one on the scan input of
+  `queue.control.head_pc[29]` in the south pin band left 15 router markers
+  through four attempts, and the stage dropped them all
+  (`runs/31_hold_margin.rst`).
 - The IR figure counts the kit Liberty's clock-pin energy of the tag macros
   (about 4.6 mW each) on top of the specification's 1.2 mW for a 64x64
   macro enabled every cycle. OpenSTA gives the 12 macros 38.3 mW of run 25's
