@@ -1,6 +1,6 @@
-========================================
-Run 31: hold buffers to a 5 ps target
-========================================
+===============================================
+Runs 31 and 32: hold buffers to a 5 ps target
+===============================================
 
 Run 29 meets hold at FF by 2.05 ps, below the 5 ps margin that the block
 keeps for a top-level extraction. The hold-buffer stage
@@ -83,3 +83,38 @@ through the crowded south band. The stage keeps its 1.0 ps target, and hold
 at FF stays at run 29's +2.05 ps. A hold buffer placed at the driver end of
 that scan net, or the register moved out of the pin band, would be the next
 thing to try. Neither was run.
+
+Run 32
+======
+
+The same clone then went back to the stage as committed (f52a932, 1.0 ps
+target) and ran ``make signoff THREADS=10 SIGNOFF_JOBS=4
+SIGNOFF_ARGS=--record``, which rebuilt from the hold-buffer stage on. The
+stage placed run 29's two buffers and routed them clean in two attempts, the
+first again stopped by DRT-1231 at the same pin. The stage times are listed
+below.
+
+.. list-table:: Run 32 stage times, 10 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - Hold buffers (``12_eco_hold``)
+     - 26.8 min
+     - 29.3 GB
+   * - Fill, final, views and final report
+     - 10.6 min
+     - 2.8 GB
+   * - ``signoff`` (4 jobs)
+     - 32.7 min
+     - not recorded
+
+``signoff`` gave **SIGNOFF PASS** with 27 groups passing, and lock was not
+applicable in the clone. ``runs/signoff.csv`` came out the same as run 29's
+to the digit (setup +10.08 ps, hold +2.05 ps, 59.292 mW). ``make
+check-final``, the reset X check, the scan shift simulation (16 chains) and
+the BIST netlist simulation pass. ``scripts/power_ratios`` gives run 29's
+figures (hit stream 0.668, idle 0.147 at TT) and fails on the hit stream.
+Main after run 29, including the final report of 0060b48, therefore rebuilds
+run 29's block from its ECO database.

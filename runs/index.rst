@@ -323,6 +323,16 @@ that decided something.
      - 15 router markers
      - as run 29
      - as run 29
+   * - 32
+     - f52a932 on run 29's ``12_eco.odb`` (after run 31, hold-buffer stage on)
+     - sign-off (SIGNOFF PASS, 27 groups pass, lock not applicable in the clone); ``scripts/power_ratios`` fails on the hit stream (66.8 %); the other checks pass
+     - +10.08 in signoff
+     - 0 after the swaps
+     - +2.05 at FF (signoff, both modes)
+     - as run 29
+     - 0 after the hold buffers
+     - 55,530 routed with taps
+     - as run 29
 
 Records:
 
@@ -340,4 +350,4 @@ Records:
 - ``26_port_branches.rst``: runs 26 and 27, the hold-buffer ECO stage, the bump array moved on run 25, and where the hit stream's power goes.
 - ``28_hold_closure.rst``: runs 28 and 29, why global-route repair missed the last hold paths, and the ECO stages that close them.
 - ``30_single_registration.rst``: run 30, a trial of a hit path that holds lines at the data macro outputs.
-- ``31_hold_margin.rst``: run 31, hold buffers to a 5 ps target on run 29's database.
+- ``31_hold_margin.rst``: runs 31 and 32, hold buffers to a 5 ps target on run 29's database, and the same database rebuilt from the hold-buffer stage at the 1.0 ps target.
