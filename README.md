@@ -23,7 +23,8 @@ figures from a clone advanced to 1caac1f after global routing. The data
 macros are grouped by half round the two channels with a clock spine between
 the pairs (specification section 8). Detailed routing ends by itself with no
 violation, and setup meets by 10.08 ps at SS and hold by 2.05 ps at FF after
-the two ECO stages. Release 1.0 (run 22) is the tagged release.
+the two ECO stages. Release 1.1, tagged `v1.1`, is handed off from run 29's
+database, and release 1.0 (run 22) is the first release.
 
 ![Runs 28 and 29, routed](runs/images/run28_final.png)
 
@@ -67,7 +68,7 @@ parasitics.
 | Bench | every run passes | 15 of 15 items pass | run 29, 1caac1f (`signoff` bench) |
 | Bench coverage | 90 % of lines and branches | passes | run 29, 1caac1f (`signoff` coverage) |
 | Mutants | 26 of 30, 14 of 20 in control | passes; one survivor in the default draw (control mutant 92, `tag_lookup.sv`); other draws in the known weaknesses | run 29, 1caac1f (`signoff` mutants) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 groups pass, and lock, not applicable in the clone, passes in the working checkout (run 28: SIGNOFF PASS, 28 groups; run 27: SIGNOFF OPEN on hold, -2.47 ps) | run 29, 1caac1f |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 groups pass, and lock, not applicable in the clone, passes in the working checkout (run 28: SIGNOFF PASS, 28 groups; run 32 at f52a932, rebuilt from run 29's ECO database: SIGNOFF PASS, the same figures; run 27: SIGNOFF OPEN on hold, -2.47 ps) | run 29, 1caac1f |
 
 ## Power figures
 
@@ -100,6 +101,26 @@ Liberty's macro power. With that power the static drop is 2.1997 % on VDD and
 1.1733 % on VSS (run 29); run 26's 2.1996 % and 1.1819 % came to 2.75 % and
 1.48 % at 1.25 times full load, with the bump alignment of
 `doc/integration.rst` section 2.2.
+
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`, handed off from run 29's routed
+database, the best of the project. Its flow inputs are those of 1caac1f, at
+which run 29 ran one `make signoff` in a clean clone. Later commits change
+only the final report (0060b48), the records and the documents, and run 32
+rebuilt the block at f52a932 from run 29's ECO database with the same
+`runs/signoff.csv`. `make views` writes the hand-off views under
+`build/flow/views`: GDS beside them in `build/flow`, LEF, a Liberty model for
+each of SS, TT and FF, the netlist with and without physical cells, SPEF,
+the constraints of each mode and the pin order.
+
+The release is **not signed off**. `signoff` gives SIGNOFF PASS, and these
+items stay open:
+
+- The hit stream costs 66.8 % of full load against 50 % after three
+  attempts (`signoff/pending`, runs 26 and 30).
+- Hold meets at FF by 2.05 ps, below the 5 ps aimed at for a top-level
+  extraction (run 31).
 
 ## Release 1.0
 
@@ -176,8 +197,8 @@ Main has moved on from the release with these changes, each measured in
   way, since read the old way it gave hold at FF -2.6 ps on run 29's
   database where `signoff` gave +2.05 ps.
 
-`runs/signoff.csv` holds the figures that run 29 recorded, the same as run
-28's.
+`runs/signoff.csv` holds the figures that run 29 recorded, the same as runs
+28 and 32.
 
 ## RTL freeze
 
