@@ -6,12 +6,14 @@ op_cache is a hard block of 285.12 x 142.56 um in ASAP7, one copy for each
 core, placed between the core's instruction cache and rename. Both
 neighbours abut its south edge. It takes 32-byte fetch windows and sends up
 to four decoded ops a cycle at 850 MHz, and it holds an AHB-Lite register
-port on the fabric clock. Unless a figure names another run, every figure
-below is taken from the run 22 database, the release run (two
-detailed-routing passes and the ECO stage, GDS, views and a full sign-off
-run). Neither release 1.0 nor main is signed off. On main ``signoff`` gives
-SIGNOFF PASS (runs 28 and 29), and the hit-stream power is still over its
-limit (section 9).
+port on the fabric clock. Release 1.1 is handed off from run 29's routed
+database. Unless a figure names another run, every figure below comes from
+that database: one ``make signoff`` in a clean clone at commit 1caac1f
+(detailed routing to the end, the two ECO stages, GDS, views and a full
+sign-off run). Run 32 rebuilt the block at commit f52a932 from run 29's ECO
+database with identical results. Neither release 1.0 (run 22) nor release
+1.1 is signed off. ``signoff`` gives SIGNOFF PASS on run 29 (as on run 28),
+and the hit-stream power is still over its limit (section 9).
 
 1 Outline and placement
 =======================
@@ -52,7 +54,7 @@ the 0.27 um cell rows. The die is 33 such steps wide and 16.5 high.
 Every wide interface sits on the south edge, where the instruction cache and
 rename abut. The pins follow the neighbours' port order from west to east,
 and within every bus bit 0 is the westmost pin. The groups, their positions
-in the pin order and the x range of their pin centres in the run 22 database
+in the pin order and the x range of their pin centres in run 29's database
 are listed below.
 
 .. list-table::
@@ -105,7 +107,7 @@ reach the same order without crossing outside it.
 
 Resets, AHB-Lite and scan sit on the north edge over its western sixth,
 above the register port, and ``clk`` sits over the clock spine between the
-two data-macro columns. The groups and their x ranges in the run 22 database
+two data-macro columns. The groups and their x ranges in run 29's database
 are listed below from west to east.
 
 .. list-table::
@@ -141,12 +143,13 @@ pin is the same 0.024 x 0.24 um M5 rectangle as on the south edge.
 1.4 Layers
 ----------
 
-Signals route on M1 to M7 inside the block, and M8 and M9 carry only power.
-The abstract obstructs M1 to M9 over the whole core width and the full die
-height, so the top level routes no wire over the block and reaches each pin
-from outside the edge. The pin order file (``flow/pin_order.txt``) is the
-reference for the order, and the placed pins file of the views gives every
-pin's position.
+Signals route on M2 to M7 inside the block and clocks on M4 to M7, and M8 and
+M9 carry only power. Run 29's database has no signal wire on M1, M8 or M9. The
+abstract obstructs M1 to M9 over the whole core width and the full die height,
+so the top level routes no wire over the block and reaches each pin from
+outside the edge. The pin order file (``flow/pin_order.txt``) is the reference
+for the order, and the placed pins file of the views gives every pin's
+position.
 
 2 Power and bump alignment
 ==========================
@@ -264,28 +267,37 @@ below, each with the database and grid it was measured on.
      - run 25, as above
      - 2.0663 %
      - 1.1144 %
+   * - Alignment above, 18 bumps each
+     - run 29 (release 1.1), grid as run 25
+     - 2.1997 %
+     - 1.1733 %
 
 The VSS figures on run 15 are set by one rail row at the lower edge of the
 macro halo, which had no via to M5 under the macros. The grid now places those
 vias (the macros' grid halo stops half a row short of the placement halo).
-The run 22 figures are ``signoff``'s ir group at the full-load power of its
-``workload`` run. The shifted cases ran the same group with the feed points
-that ``scripts/bump_sources.tcl`` writes for ``BUMP_SHIFT`` of "25 0" and
-"0 25" (run 25's cases in its own clone). Every case of run 22 peaks at a
-tag macro in the west column. VSS stays within
+The run 22 and run 29 figures are ``signoff``'s ir group at the full-load
+power of its ``workload`` run. The shifted cases ran the same group with the
+feed points that ``scripts/bump_sources.tcl`` writes for ``BUMP_SHIFT`` of
+"25 0" and "0 25" (run 22's cases on the release database, run 25's in its
+own clone), and they were not run again on run 29's database. Every case of
+run 22 peaks at a tag macro in the west column. On run 22 VSS stays within
 2.4% unless the array moves east, which leaves three VSS bumps over no VSS
 strap. That shift also brings VDD within the limit (2.26%), and VDD misses in
 the two other cases. Run 25 adds straps of their own over the tag macros,
 which brings VDD within the limit in all three cases. Its peak moves to the
 clock delay buffers in the middle of the core when the array moves east.
-With the array moved east, VSS still misses (2.9597 % at the first tag
-macro), so chip integration must keep the alignment above or one moved north.
+With the array moved east, VSS still misses on run 25 (2.9597 % at the
+first tag macro), so chip integration must keep the alignment above or one
+moved north. Run 29, with run 25's grid, reads 2.1997 % on VDD at the first
+tag macro and 1.1733 % on VSS at a clock delay buffer in the middle of the
+core (154.44, 58.86 um).
 
 2.3 IR share
 ------------
 
 The block's static IR limit is 3% per rail at 1.25 times full-load power,
-which is 2.4% at full-load power (15.1 mV at 0.63 V). It covers the drop from
+which is 2.4% at full-load power: 16.8 mV of the 0.70 V supply that
+``signoff``'s IR analysis takes (15.1 mV at the slow corner's 0.63 V). It covers the drop from
 the bumps over the block to its cell rails. Drops in the package and bumps
 add to it and belong to the chip's own share of the supply budget. A BIST run
 enables all 12 macros in every cycle, which the full-load case does not
@@ -294,7 +306,7 @@ cover.
 2.4 Power figures
 -----------------
 
-The power figures of the release run (run 22) are given below for the three
+The power figures of run 29 are given below for the three
 windows of the bench, from ``scripts/power_ratios`` on the routed netlist
 with its SPEF and built clock tree. Full load is the miss stream, idle is
 rename stalled with the queue full, and the hit stream has every window
@@ -316,34 +328,34 @@ scaled by the enable rates counted in each window.
      - SRAM estimate
    * - Full load
      - 4,500
-     - 4.667
-     - 3.530
-     - 7.374
-     - 15.570
-     - 12.691
+     - 5.225
+     - 3.537
+     - 7.345
+     - 16.106
+     - 13.141
      - 5.500
    * - Idle
      - 600
-     - 1.851
-     - 0.195
-     - 0.019
-     - 2.065
-     - 1.962
+     - 2.148
+     - 0.197
+     - 0.018
+     - 2.363
+     - 2.222
      - 0.000
    * - Hit stream
      - 271
-     - 3.422
+     - 3.889
      - 2.175
-     - 4.709
-     - 10.306
-     - 8.495
+     - 4.698
+     - 10.762
+     - 8.880
      - 5.647
 
-Idle is 13.3% of full load at TT (limit 15%), and the hit stream 66.2%
-(limit 50%). ``signoff`` reads 58.76 mW for the full-load window at TT,
+Idle is 14.7% of full load at TT (limit 15%), and the hit stream 66.8%
+(limit 50%). ``signoff`` reads 59.29 mW for the full-load window at TT,
 because it adds the kit Liberty's power of the 12 macros. The static drop
-that it computes from that power is 2.9479% on VDD and 1.8119% on VSS with
-the alignment of section 2.2, which is 3.68% and 2.26% at 1.25 times full
+that it computes from that power is 2.1997% on VDD and 1.1733% on VSS with
+the alignment of section 2.2, which is 2.75% and 1.47% at 1.25 times full
 load against the 3% limit.
 
 3 Clocks and resets
@@ -354,7 +366,7 @@ load against the 3% limit.
 
 The block takes the two clocks below. They are asynchronous to each other,
 and the block assumes no ratio or phase between them. The insertion delay is
-the clock tree path of the Liberty models of the run 22 database, from the
+the clock tree path of the Liberty models of run 29's database, from the
 clock pin to the registers, at the rising edge (section 8.1).
 
 .. list-table::
@@ -370,21 +382,21 @@ clock pin to the registers, at the rising edge (section 8.1).
    * - ``clk``
      - 850 MHz (1.1765 ns)
      - 100 MHz
-     - 397.4 to 578.8
-     - 250.3 to 361.0
+     - 387.3 to 607.6
+     - 244.4 to 386.8
      - Core domain, all 12 macros, fetch, redirect, refetch and op
        interfaces
    * - ``hclk``
      - 400 MHz (2.5 ns)
      - 100 MHz
-     - 116.3 to 125.7
-     - 69.2 to 74.2
+     - 115.9 to 125.7
+     - 68.8 to 73.8
      - AHB-Lite register port
 
-At TT the insertion is 304.6 to 439.9 ps for ``clk`` and 86.1 to 92.4 ps for
-``hclk``. The run 22 final report, which counts a BUFx2 driver on the clock
-pin and the 5% derates, read a mean ``clk`` arrival of 613.7 ps at SS and
-356.1 ps at FF (``hclk`` 173.7 and 94.4 ps).
+At TT the insertion is 296.6 to 466.4 ps for ``clk`` and 85.7 to 92.3 ps for
+``hclk``. The final report on run 29's database, which counts a BUFx2 driver
+on the clock pin and the 5% derates, reads a mean ``clk`` arrival of 631.0 ps
+at SS and 367.4 ps at FF (``hclk`` 175.5 and 95.0 ps).
 
 3.2 Core-domain reset
 ---------------------
@@ -511,7 +523,7 @@ port has 3,000 ps outside.
 ======
 
 Every flop but the two flops of the reset synchronizer is a scan flop, in 16
-chains stitched by placement. The chains of the run 22 database are listed
+chains stitched by placement. The chains of run 29's database are listed
 below.
 
 .. list-table::
@@ -531,12 +543,13 @@ below.
      - 54
      - ``scan_in[15]``, ``scan_out[15]``
 
-That is 9,407 scan flops, chain 5 the longest with 626. No chain mixes the two clock domains, and chain 15
-holds every ``hclk`` register. Shift runs at 100 MHz on both clocks with
-``test_mode`` and ``scan_en`` at 1, so a full load of a core chain takes
-6.26 us. Every scan flop (SDFHx1) has only an inverting output, so each stage
-inverts its data, and the test patterns must follow each chain's polarity.
-The scan shift simulation passed on all 16 chains of the run 22 netlist.
+That is 9,407 scan flops, chain 5 the longest with 626. No chain mixes the two
+clock domains, and chain 15 holds every ``hclk`` register. Shift runs at 100
+MHz on both clocks with ``test_mode`` and ``scan_en`` at 1, so a full load of
+a core chain takes 6.26 us. Every scan flop (SDFHx1) has only an inverting
+output, so each stage inverts its data, and the test patterns must follow each
+chain's polarity. The scan shift simulation passed on all 16 chains of run
+29's netlist.
 
 6 Neighbours
 ============
@@ -681,10 +694,10 @@ at 0xFFFF and clear only with ``rst_n``.
 
 ``make views`` writes the views below into ``build/flow/views``, each in an
 OpenROAD session of its own on the final database (``build/flow/final.odb``),
-after ``make final`` has written the GDS. The views of run 22 were built this
-way on 8 threads, beside a 14-thread routing run. The sessions took 41 s
-(layout), 51, 52 and 56 s (SS, TT and FF models), and 52 and 42 s (func and
-shift constraints), 4.9 minutes in all.
+after ``make final`` has written the GDS. When run 32 rebuilt run 29's block,
+the views were built this way on 10 threads, one session after another. The
+sessions took 42 s (layout), 42, 44 and 45 s (SS, TT and FF models), and 50
+and 48 s (func and shift constraints), 4.5 minutes in all.
 
 .. list-table::
    :header-rows: 1
@@ -712,12 +725,13 @@ shift constraints), 4.9 minutes in all.
        at build time
    * - Netlist
      - ``op_cache.v``, ``op_cache_physical.v``
-     - ``write_verilog``, without and with the physical-only cells (456,846
+     - ``write_verilog``, without and with the physical-only cells (454,257
        fillers and 4,762 taps, and no decaps)
    * - SPEF
      - ``op_cache_SS.spef``, ``op_cache_TT.spef``, ``op_cache_FF.spef``
-     - One OpenRCX extraction with the kit's rules (52,339 nets). The kit
-       has one set of rules, so the three files are equal.
+     - One OpenRCX extraction with the kit's rules (52,747 nets extracted,
+       52,621 of them written with parasitics). The kit has one set of
+       rules, so the three files are equal.
    * - SDC
      - ``op_cache_func.sdc``, ``op_cache_shift.sdc``
      - ``write_sdc`` after reading each mode's constraints at SS with the
@@ -733,17 +747,20 @@ shift constraints), 4.9 minutes in all.
 
 The models are written without a driving cell on the ports, because
 ``write_timing_model`` would count the driver of the clock pin into every
-arc. In flat timing of the run 15 database the BUFx2 driver added 51 ps to the
-latest output of ``op_data[0]`` at SS and 15 ps to the hold of
-``fetch_data[0]``. That comparison was not repeated on run 22.
+arc. In flat timing of run 29's database at SS, set up as in section 8.1,
+the BUFx2 drivers of ``constraints/func.sdc`` add 100.8 ps to the latest
+output of ``op_data[0]`` and 70.4 ps to the hold of ``fetch_data[0]``. The
+drivers of ``clk`` and ``hclk`` alone add 100.8 ps and 101.2 ps, and the
+driver of ``fetch_data[0]`` itself takes 30.8 ps of that hold back. On the
+run 15 database the BUFx2 driver had added 51 ps and 15 ps.
 
 8.1 Liberty models against flat timing
 --------------------------------------
 
 Each model was compared with flat timing of the same database at the same
 corner by ``make compare-views`` (``scripts/compare_views``), which writes
-``build/flow/reports/compare_views.rpt``. On run 22 it took 196 s on 2
-threads. OpenSTA read the model in a wrapper with propagated clocks, input
+``build/flow/reports/compare_views.rpt``. On run 29's views it took 125 s on
+4 threads. OpenSTA read the model in a wrapper with propagated clocks, input
 delays of 0 ps and 5 fF on every output. The flat session in OpenROAD read
 that corner's libraries, the model's constraints and the views' SPEF, with
 the port delays taken against the clock pin. Setup and hold are the values a
@@ -768,76 +785,76 @@ has a check on it, and ``redirect_valid`` stands for the redirect.
      - Flat hold (ps)
    * - ``fetch_data[0]``
      - SS
-     - -309.0
-     - -276.4
-     - 388.9
-     - 424.1
+     - -314.4
+     - -281.5
+     - 395.3
+     - 430.9
    * - ``fetch_data[255]``
      - SS
-     - -298.3
-     - -264.3
-     - 381.3
-     - 416.6
+     - -304.0
+     - -269.7
+     - 385.7
+     - 421.2
    * - ``redirect_valid``
      - SS
-     - -159.0
-     - -115.6
-     - 369.1
-     - 407.3
+     - -181.8
+     - -141.5
+     - 391.5
+     - 427.5
    * - ``hwdata[0]``
      - SS
-     - 127.8
-     - 144.7
+     - 128.4
+     - 145.3
+     - 40.1
+     - 50.1
+   * - ``fetch_data[0]``
+     - TT
+     - -257.3
+     - -232.9
+     - 316.2
+     - 342.4
+   * - ``fetch_data[255]``
+     - TT
+     - -253.8
+     - -228.7
+     - 311.9
+     - 338.6
+   * - ``redirect_valid``
+     - TT
+     - -150.4
+     - -120.7
+     - 303.8
+     - 330.6
+   * - ``hwdata[0]``
+     - TT
+     - 76.8
+     - 88.4
+     - 39.0
+     - 46.2
+   * - ``fetch_data[0]``
+     - FF
+     - -222.5
+     - -202.9
+     - 268.7
+     - 289.6
+   * - ``fetch_data[255]``
+     - FF
+     - -220.4
+     - -200.5
+     - 267.6
+     - 289.0
+   * - ``redirect_valid``
+     - FF
+     - -136.2
+     - -112.4
+     - 252.2
+     - 273.8
+   * - ``hwdata[0]``
+     - FF
+     - 48.1
+     - 56.6
+     - 35.5
      - 41.0
-     - 51.0
-   * - ``fetch_data[0]``
-     - TT
-     - -254.5
-     - -230.3
-     - 313.3
-     - 339.3
-   * - ``fetch_data[255]``
-     - TT
-     - -251.1
-     - -226.1
-     - 310.2
-     - 336.9
-   * - ``redirect_valid``
-     - TT
-     - -137.0
-     - -104.9
-     - 293.6
-     - 322.0
-   * - ``hwdata[0]``
-     - TT
-     - 76.1
-     - 87.8
-     - 39.9
-     - 47.0
-   * - ``fetch_data[0]``
-     - FF
-     - -220.1
-     - -200.6
-     - 266.3
-     - 287.0
-   * - ``fetch_data[255]``
-     - FF
-     - -218.1
-     - -198.3
-     - 266.1
-     - 287.4
-   * - ``redirect_valid``
-     - FF
-     - -126.0
-     - -100.4
-     - 250.0
-     - 272.9
-   * - ``hwdata[0]``
-     - FF
-     - 47.2
-     - 55.7
-     - 36.3
-     - 41.9
 
 The outputs are compared below as the latest and earliest arrival at the pin
 after the clock edge.
@@ -854,100 +871,101 @@ after the clock edge.
      - Flat earliest (ps)
    * - ``op_data[0]``
      - SS
-     - 783.8
-     - 823.5
-     - 774.7
-     - 709.1
+     - 846.6
+     - 889.5
+     - 836.1
+     - 767.1
    * - ``op_data[255]``
      - SS
-     - 730.4
-     - 767.3
-     - 729.2
-     - 668.6
+     - 788.8
+     - 828.5
+     - 788.4
+     - 724.1
    * - ``op_valid[0]``
      - SS
-     - 1056.8
-     - 1111.5
-     - 1056.6
-     - 747.8
+     - 1066.4
+     - 1121.8
+     - 1065.2
+     - 779.5
    * - ``hrdata[0]``
      - SS
-     - 281.1
-     - 295.6
-     - 276.1
-     - 251.5
+     - 280.9
+     - 295.4
+     - 275.9
+     - 251.4
    * - ``op_data[0]``
      - TT
-     - 568.7
-     - 597.6
-     - 566.8
-     - 520.1
+     - 616.8
+     - 648.2
+     - 614.4
+     - 565.0
    * - ``op_data[255]``
      - TT
-     - 533.4
-     - 560.4
-     - 532.0
-     - 489.0
+     - 575.9
+     - 605.0
+     - 574.9
+     - 529.5
    * - ``op_valid[0]``
      - TT
-     - 789.5
-     - 830.1
-     - 773.7
-     - 545.9
+     - 796.9
+     - 838.6
+     - 779.1
+     - 572.5
    * - ``hrdata[0]``
      - TT
-     - 193.6
-     - 203.7
-     - 191.7
-     - 175.2
+     - 193.3
+     - 203.4
+     - 191.4
+     - 175.0
    * - ``op_data[0]``
      - FF
-     - 447.1
-     - 469.9
-     - 447.1
-     - 411.2
+     - 488.3
+     - 513.4
+     - 488.2
+     - 449.9
    * - ``op_data[255]``
      - FF
-     - 420.4
-     - 441.8
-     - 419.6
-     - 386.6
+     - 455.1
+     - 478.2
+     - 454.2
+     - 419.4
    * - ``op_valid[0]``
      - FF
-     - 632.8
-     - 665.8
-     - 612.0
-     - 431.3
+     - 638.8
+     - 672.9
+     - 616.2
+     - 455.7
    * - ``hrdata[0]``
      - FF
-     - 144.7
-     - 152.4
-     - 144.1
-     - 132.3
+     - 144.3
+     - 152.0
+     - 143.7
+     - 132.0
 
 ``write_timing_model`` sets the derates aside while it builds a model. With
 the derates also removed from the flat session, every input above matches its
-model to 0.0 ps, and every latest output to 1.7 ps. The models therefore lack
-the 5% OCV of the paths inside the block. Flat setup is 17 to 43 ps larger
-than the model's at SS and 9 to 26 ps larger at FF, flat hold 10 to 38 ps and
-6 to 23 ps, and the latest outputs come 8 to 55 ps later. A model also keeps
-only the latest path to each output, so its earliest arrival is late. At FF
-it is 12 to 36 ps later than flat timing on ``op_data`` and ``hrdata``, and
-181 ps later on ``op_valid[0]``, whose latest path starts at the reset
+model to 0.0 ps, and every latest output to 2.0 ps. The models therefore lack
+the 5% OCV of the paths inside the block. Flat setup is 16.9 to 40.3 ps
+larger than the model's at SS and 8.5 to 23.7 ps larger at FF, flat hold
+10.0 to 36.0 ps and 5.6 to 21.6 ps, and the latest outputs come 7.6 to
+55.4 ps later. A model also keeps only the latest path to each output, so its
+earliest arrival is late. At FF it is 11.8 to 38.3 ps later than flat timing
+on ``op_data`` and ``hrdata``, and 160.5 ps later on ``op_valid[0]``, whose
+latest path starts at the reset
 synchronizer and its earliest at the queue's head register. A top level that
 times this block through its models must allow these margins, above all for
 hold at the receivers of ``op_valid``, or time the block flat with its
 netlist and SPEF.
 
 Read with ideal clocks, OpenSTA moves the block's clock pin earlier by the
-model's insertion delay (397.4 ps for setup and 578.8 ps for hold at SS), so
+model's insertion delay (387.3 ps for setup and 607.6 ps for hold at SS), so
 the figures above hold for a top level with propagated clocks.
 
 8.2 LEF pins against the pin order
 ----------------------------------
 
 ``make compare-views`` also compares every signal pin of the LEF with the pin
-order file. In run 22's abstract all 805 pins are present, 681 on the south
+order file. In run 29's abstract all 805 pins are present, 681 on the south
 edge and 124 on the north, each at the die edge on M5. Sorted from west to
 east, each edge's pins equal the file's order at every position, with no pin
 missing, added or out of place. The supply pins ``VDD`` and ``VSS`` are 22 M9
@@ -963,30 +981,35 @@ the origin must keep the M5 tracks (section 1.1).
 9 Known limitations
 ===================
 
-Main is not signed off. In runs 28 and 29 (``runs/28_hold_closure.rst``; run
-29 is one ``make signoff`` in a clean clone at 1caac1f) ``signoff`` gives
-SIGNOFF PASS, setup +10.08 ps at SS and hold
+Release 1.1 and main are not signed off. In runs 28 and 29
+(``runs/28_hold_closure.rst``; run 29 is one ``make signoff`` in a clean clone
+at 1caac1f) ``signoff`` gives SIGNOFF PASS, setup +10.08 ps at SS and hold
 +2.05 ps at FF, the latter below the 5 ps margin aimed at for a top-level
 extraction. Run 31 buffered the three endpoints under 5 ps, but its routing
-kept 15 markers round the buffer on ``queue.control.head_pc[29]``'s scan
-input in the south pin band, so the hold-buffer stage keeps its 1.0 ps
-target (``runs/31_hold_margin.rst``). The top should allow for the block's
-hold margin of 2.05 ps at FF. The project's power-ratio check still fails on that run: the hit
-stream costs 66.8% of full load against at most 50% (TT), and idle 14.7%
-within its 15%. Three attempts have missed that limit, the last a trial of
-lines held at the data macro outputs (``runs/30_single_registration.rst``),
-and the miss stands in ``signoff/pending``.
+kept 15 markers round the buffer on ``queue.control.head_pc[29]``'s scan input
+in the south pin band, so the hold-buffer stage keeps its 1.0 ps target
+(``runs/31_hold_margin.rst``). The top should allow for the block's hold
+margin of 2.05 ps at FF. The project's power-ratio check still fails on that
+run: the hit stream costs 66.8% of full load against at most 50% (TT), and
+idle 14.7% within its 15%. Three attempts have missed that limit, the last a
+trial of lines held at the data macro outputs
+(``runs/30_single_registration.rst``), and the miss stands in
+``signoff/pending``.
 
-Release 1.0 (run 22, tagged ``v1.0``) is not signed off. It is
+Release 1.0 (run 22, tagged ``v1.0``) is not signed off either. It is
 ``make signoff`` in a clean clone with two detailed-routing passes and the
-ECO stage, and its main misses are listed below.
+ECO stage. Its main misses are listed below with run 22's figures. The list
+describes release 1.0 only. On run 29 (release 1.1) ``signoff`` passes every
+item of it but the power ratios: setup and hold as above, no pin over the
+slew limit, clock slew 39.5 ps at TT, no router violation, short or open, no
+marker in a judged DRC rule, and the static IR drop of section 2.2.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 72
 
    * - Item
-     - Run 22 figure
+     - Release 1.0 figure (run 22)
    * - Setup, func, SS
      - -4.3 ps on 4 of 21,398 endpoints, TNS -13.4 ps, at the enables of the
        queue's bank gates
@@ -1010,8 +1033,9 @@ ECO stage, and its main misses are listed below.
      - Hit-stream power is 66.2% of full load against at most 50% (TT).
        Idle is 13.3%, within its 15%.
 
-Removal, recovery, port skew, equivalence of the routed netlist with the RTL,
-the gate-level bench and the memory BIST on the final netlist all pass.
+In release 1.0, removal, recovery, port skew, equivalence of the routed
+netlist with the RTL, the gate-level bench and the memory BIST on the final
+netlist all pass.
 
 Run 25, after release 1.0, routes to the end and passes routing, DRC, LVS,
 static IR (VDD 2.1993%), clock slew (41.8 ps) and signal slew. Run 26 also
@@ -1019,16 +1043,19 @@ passes port skew (44.8 ps at SS) and misses hold by 9.5 ps at FF on one input
 path, and its hit stream costs 66.7% of full load
 (``runs/26_port_branches.rst``). ``make compare-views`` on run 26's views took
 198 s on 2 threads: the models and flat timing without the derates agree
-within 1.1 ps, and all 805 LEF pins match the pin order. The tables above are
-run 22's. Runs 28 and 29 route to the end as run 26 does, and their ECO
-stages close hold. ``make compare-views`` on run 29's views took 125 s on 4
-threads: the models and flat timing without the derates agree within 2.0 ps
-on the latest output, and all 805 LEF pins match the pin order.
+within 1.1 ps, and all 805 LEF pins match the pin order. The table above is
+release 1.0's (run 22); every other table of these notes gives run 29's
+figures unless it names another run. Runs 28 and 29 route to the end as run 26
+does, and their ECO stages close hold. ``make compare-views`` on run 29's
+views took 125 s on 4 threads: the models and flat timing without the derates
+agree within 2.0 ps on the latest output, and all 805 LEF pins match the pin
+order.
 
 The views carry further limits. The SRAM and register file macros have a
 typical Liberty view only, so every timing figure through them rests on it
 and is an estimate. The Liberty models omit the derates and keep only the
 latest path to each output (section 8.1). The three SPEF files are one
-extraction. The GDS holds no layout for the macros. The release's timing, IR and
-routing figures come from a database whose detailed routing stopped after
-its second pass; run 28's come from a database routed to the end.
+extraction. The GDS holds no layout for the macros. Release 1.0's timing, IR
+and routing figures come from a database whose detailed routing stopped
+after its second pass; release 1.1's come from run 29's database, routed to
+the end as run 28's was.
