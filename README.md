@@ -104,8 +104,8 @@ Liberty's macro power. With that power the static drop is 2.1997 % on VDD and
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`, handed off from run 29's routed
-database, the best of the project. Its flow inputs are those of 1caac1f, at
+Release 1.1 is commit fd4af11, tagged `v1.1`, handed off from run 29's
+routed database, the best of the project. Its flow inputs are those of 1caac1f, at
 which run 29 ran one `make signoff` in a clean clone. Later commits change
 only the final report (0060b48), the records and the documents, and run 32
 rebuilt the block at f52a932 from run 29's ECO database with the same
