@@ -109,6 +109,12 @@ measured attempt at the hit-stream limit, and none of the three met it. The
 limit stays open in ``signoff/pending`` with run 29's routed figure (66.8 %).
 The RTL does not take the trial.
 
+Of the items that a hit does not need at full load, the fetch buffer is the
+largest left, at 1.364 mW of run 29's hit stream. A lookup of the next window
+ahead of its response could skip its capture, but even a hit stream without
+any fetch buffer power would stand at 58.4 % of full load (9.398 of
+16.106 mW). That change was not tried.
+
 What was not run
 ================
 
