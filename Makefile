@@ -223,7 +223,7 @@ export CHECK_THREADS
 
 .PHONY: checks reset-xcheck scan-shift-sim bist-netlist-sim power-ratios
 
-checks: reset-xcheck scan-shift-sim bist-netlist-sim power-ratios
+checks: reset-xcheck scan-shift-sim bist-netlist-sim power-ratios clock-tree-report
 
 $(PLACE_NETLIST): $(FLOW_BUILD)/9_place.odb scripts/write_netlist.tcl
 	mkdir -p $(CHECK_DIR)
@@ -244,5 +244,23 @@ POWER_SPEF ?= $(if $(filter $(FLOW_BUILD)/final.v,$(NETLIST)),$(REPORT_DIR)/fina
 
 $(REPORT_DIR)/final.spef: $(REPORT_DIR)/final_summary.rpt
 
-power-ratios: $(NETLIST) $(POWER_SPEF)
-	scripts/power_ratios --netlist $(NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+# On the routed netlist the hold buffers are classed first, and their power is given by class.
+POWER_HOLD ?= $(if $(POWER_SPEF),$(REPORT_DIR)/hold_buffers.txt)
+
+power-ratios: $(NETLIST) $(POWER_SPEF) $(POWER_HOLD)
+	scripts/power_ratios --netlist $(NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	    $(if $(POWER_HOLD),--hold-classes $(POWER_HOLD))
+
+# Clock network by level (cells, wire, power estimate, insertion delay) and hold buffers by class,
+# on the final database with its extraction
+.PHONY: clock-tree-report hold-buffer-report
+
+clock-tree-report: $(REPORT_DIR)/final.spef
+	TREE_DATABASE=$(FLOW_BUILD)/final.odb TREE_SPEF=$< TREE_REPORT=$(REPORT_DIR)/clock_tree.rpt \
+	    $(call OPENROAD,clock_tree_report,scripts/clock_tree_report.tcl)
+
+hold-buffer-report: $(REPORT_DIR)/hold_buffers.txt
+
+$(REPORT_DIR)/hold_buffers.txt: $(REPORT_DIR)/final.spef scripts/hold_buffer_report.tcl
+	HOLD_DATABASE=$(FLOW_BUILD)/final.odb HOLD_SPEF=$< HOLD_REPORT=$(REPORT_DIR)/hold_buffers.rpt HOLD_CLASSES=$@ \
+	    $(call OPENROAD,hold_buffer_report,scripts/hold_buffer_report.tcl)
