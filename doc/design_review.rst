@@ -16,8 +16,10 @@ the design as built, and DR-24 from the power run on its netlist. DR-25 to
 DR-29 come from the routed results of the first full pass (run 15) and the
 floorplan that followed them. DR-30 to DR-32 come from the review of the
 hit-stream power rules (specification sections 3.4, 3.5, 4.4, 4.5, 9 and
-10.4) by a reviewer who had only the requirements and the changed
-specification. The status
+10.4), made from the requirements and the changed specification alone.
+DR-33 to DR-37 come from the review of a revision of the hit
+path (lookahead fetch capture, hit groups driven from the line registers)
+after release 1.1; the revision was withdrawn and not built. The status
 is the result of the named run on the current design. A row marked planned
 names a run that has not been made yet.
 
@@ -406,4 +408,63 @@ names a run that has not been made yet.
      - Section 7 names the commit behind each count.
      - reading
      - fixed
-
+   * - DR-33
+     - A revision of the hit path with a lookahead fetch capture was
+       weighed. A window that misses and whose last instruction straddles
+       needs the next window's first halfword to decode it. If the next
+       window's lookahead hit and arrived after the lookup, it was accepted
+       without data, and the decoder completed the instruction from an older
+       window's halfword, then filled the wrong op into the line.
+     - serious
+     - Withdrawn with the lookahead capture. Any later form must capture a
+       window whenever the decoded window before it straddles.
+     - not built
+     - withdrawn
+   * - DR-34
+     - In the same revision, a lookahead result that survives a BIST, sweep
+       or invalidate command lets the next window be accepted without data
+       and read zeroed or invalidated lines as valid ops.
+     - serious
+     - Withdrawn with the lookahead capture. Any later form must discard the
+       result on every flush, sweep, BIST, mode or enable change.
+     - not built
+     - withdrawn
+   * - DR-35
+     - A parity check registered at the acceptance edge is known only in
+       cycle 1, so it cannot decide whether that edge captures the window.
+       A hitting window with a failing chunk was then neither captured nor
+       decoded, and the bench's case of failing chunks on hits (two
+       refetches expected) fails. Deciding at the edge puts the input pins
+       and eight parity trees on a bank gate's enable, which specification
+       section 9 forbids.
+     - serious
+     - Withdrawn. The rule that a window with a failing chunk is decoded and
+       marked, which the bench tests, leaves no capture to skip.
+     - ``+test=hits`` (failing chunks on hits), unchanged
+     - withdrawn
+   * - DR-36
+     - Driving the op pins from the line registers through the aligner uses
+       about 520 ps of the 621.5 ps left inside the output budget, and the
+       op pins lie along the east 110 um of the south edge, away from the
+       aligner. About 100 ps remain for wire, where run 15's aligner-to-queue
+       path already carried 172 to 188 ps of wire.
+     - serious
+     - Withdrawn: no margin on a port path that the top level cannot help.
+     - not built
+     - withdrawn
+   * - DR-37
+     - With every estimate holding, the revision's three changes give
+       (10.762 - 0.76 - 2.0) / (16.106 - 0.76) = 52.1 % of full load, which
+       misses the 50 % limit. The lookahead would also read the tags twice
+       per missed window, raising the full-load tag enables from 2.5 to 4.5
+       macro-cycles a cycle at the tag macro that sets the worst IR drop
+       (VDD 2.1997 % against 2.4 %, run 29).
+     - serious
+     - The hit-stream limit is not reachable by this pipeline without
+       changes that break the fetch-chunk rule or the output budget. It
+       stays in ``signoff/pending`` with its figure and this bound: power
+       common to both windows (about 8 mW at TT) exceeds the power that only
+       full load spends (about 6 mW, the decoder and the fill path) by too
+       much for any hit-only saving found.
+     - ``make power-ratios`` on the final netlist
+     - open, listed

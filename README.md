@@ -301,6 +301,13 @@ minutes beside a `signoff` run (3e11da9).
   trial 186 of 189 line reads found their way still holding a line, so the
   ops were copied into spill registers anyway, and without the copies the hit
   stream fell to 2.16 ops a cycle.
+  The bound behind the miss (DR-37): power common to both windows, about 8 mW
+  at TT, exceeds the about 6 mW that only full load spends (the decoder and
+  the fill path), by too much for any hit-only saving found. A revision with
+  a lookahead fetch capture and hit groups driven from the line registers
+  reached only 52.1 % by its own estimates, could not skip the capture of a
+  window with a failing chunk, and left no margin in the op output budget;
+  it was withdrawn and not built (DR-33 to DR-36).
 - The tree builder balances its branches with chains of delay buffers judged
   before the clock nets are repaired, which left run 19's register median at
   801 ps at SS and run 20's free-running branch 200 ps after the other units.
