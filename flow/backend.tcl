@@ -29,7 +29,9 @@ set clock_port_branch_candidates 4
 set clock_port_branch_lead       15
 # Registers that data inputs reach are clocked this much (ps) before the mean clock arrival, from
 # which the input budgets count, so that their hold needs no buffers (cts.tcl, input-port groups).
-set clock_input_lead             35
+# Empty leaves the step out: in run 34 it left the fetch buffer's input registers 170 to 200 ps
+# after their target.
+set clock_input_lead             {}
 set clock_input_passes           3
 # Balance chains become compact lines of this cell (cts.tcl, delay lines). A chain whose ends stand
 # further apart than the reach (um) keeps its first buffer to drive the wire between.

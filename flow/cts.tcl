@@ -926,154 +926,158 @@ proc feed_estimate {net leaf_x leaf_y direct} {
     return [list [expr {$arrival + ([llength $points] + 1) * $::macro_buffer_delay + $::clock_wire_delay * $distance}] $points]
 }
 
-set input_registers [input_register_names]
-utl::info FLW 54 "[dict size $input_registers] registers reached from data inputs"
-estimate_parasitics -placement
-worst_slack -max
-set clock_medians [dict create]
-foreach port $clock_ports {
-    set median [median_arrival [registers_below [[$block findBTerm $port] getNet]]]
-    if {$median ne ""} {
-        dict set clock_medians $port $median
-    }
-}
-
-# Groups: leaf buffer, its registers, the nets it may be fed from, its clock port
-set input_groups {}
-set split_count 0
-foreach port $clock_ports {
-    foreach net [clock_nets_below [[$block findBTerm $port] getNet] {BUF* CKINV* ICG*}] {
-        set registers {}
-        set inputs {}
-        foreach iterm [input_loads $net] {
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || [string match ICG* [$master getName]] || ![$master isSequential]} continue
-            lappend registers $iterm
-            if {[dict exists $input_registers [timing_name [$iterm getInst]]]} {
-                lappend inputs $iterm
-            }
+# Run 34 moved the fetch buffer's input registers 170 to 200 ps after their target, and the step
+# is left out (clock_input_lead empty) until that is understood.
+if {$clock_input_lead ne ""} {
+    set input_registers [input_register_names]
+    utl::info FLW 54 "[dict size $input_registers] registers reached from data inputs"
+    estimate_parasitics -placement
+    worst_slack -max
+    set clock_medians [dict create]
+    foreach port $clock_ports {
+        set median [median_arrival [registers_below [[$block findBTerm $port] getNet]]]
+        if {$median ne ""} {
+            dict set clock_medians $port $median
         }
-        if {[llength $inputs] == 0} continue
-        set driver [driver_of_net $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        set feed [[$driver findITerm A] getNet]
-        if {2 * [llength $inputs] >= [llength $registers]} {
-            set leaf $driver
-            set iterms $registers
-            set feeds [lrange [upstream_nets $feed] 1 end]
-        } else {
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach iterm $inputs {
-                lassign [center $iterm] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            set leaf [clock_buffer $leaf_master input_leaf_$split_count $feed $inputs \
-                [expr {round($sum_x / [llength $inputs])}] [expr {round($sum_y / [llength $inputs])}]]
-            set iterms $inputs
-            set feeds [upstream_nets $feed]
-            incr split_count
-        }
-        lappend input_groups [list $leaf $iterms [concat [list $feed] $feeds] $port]
     }
-}
-utl::info FLW 55 "[llength $input_groups] clock nets drive input registers, $split_count of them split"
 
-# Passes: choose each group's feed by estimate plus its measured correction, then measure.
-set group_best   [dict create]
-set group_chosen [dict create]
-set corrections  [dict create]
-for {set pass 1} {$pass <= $clock_input_passes} {incr pass} {
+    # Groups: leaf buffer, its registers, the nets it may be fed from, its clock port
+    set input_groups {}
+    set split_count 0
+    foreach port $clock_ports {
+        foreach net [clock_nets_below [[$block findBTerm $port] getNet] {BUF* CKINV* ICG*}] {
+            set registers {}
+            set inputs {}
+            foreach iterm [input_loads $net] {
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || [string match ICG* [$master getName]] || ![$master isSequential]} continue
+                lappend registers $iterm
+                if {[dict exists $input_registers [timing_name [$iterm getInst]]]} {
+                    lappend inputs $iterm
+                }
+            }
+            if {[llength $inputs] == 0} continue
+            set driver [driver_of_net $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+            set feed [[$driver findITerm A] getNet]
+            if {2 * [llength $inputs] >= [llength $registers]} {
+                set leaf $driver
+                set iterms $registers
+                set feeds [lrange [upstream_nets $feed] 1 end]
+            } else {
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach iterm $inputs {
+                    lassign [center $iterm] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                }
+                set leaf [clock_buffer $leaf_master input_leaf_$split_count $feed $inputs \
+                    [expr {round($sum_x / [llength $inputs])}] [expr {round($sum_y / [llength $inputs])}]]
+                set iterms $inputs
+                set feeds [upstream_nets $feed]
+                incr split_count
+            }
+            lappend input_groups [list $leaf $iterms [concat [list $feed] $feeds] $port]
+        }
+    }
+    utl::info FLW 55 "[llength $input_groups] clock nets drive input registers, $split_count of them split"
+
+    # Passes: choose each group's feed by estimate plus its measured correction, then measure.
+    set group_best   [dict create]
+    set group_chosen [dict create]
+    set corrections  [dict create]
+    for {set pass 1} {$pass <= $clock_input_passes} {incr pass} {
+        set index 0
+        foreach group $input_groups {
+            lassign $group leaf iterms feeds port
+            if {![dict exists $clock_medians $port]} {
+                incr index
+                continue
+            }
+            set target [expr {[dict get $clock_medians $port] - $clock_input_lead}]
+            lassign [center [$leaf findITerm A]] leaf_x leaf_y
+            set correction [expr {[dict exists $corrections $index] ? [dict get $corrections $index] : 0.0}]
+            set chosen ""
+            foreach net $feeds {
+                set estimate [feed_estimate $net $leaf_x $leaf_y [expr {$net eq [lindex $feeds 0]}]]
+                if {$estimate eq ""} continue
+                lassign $estimate value points
+                set cost [expr {abs($value + $correction - $target)}]
+                if {$chosen eq "" || $cost < $chosen_cost} {
+                    set chosen [list $net $points $value]
+                    set chosen_cost $cost
+                }
+            }
+            if {$chosen ne ""} {
+                lassign $chosen net points value
+                # Repeaters of an earlier pass go first.
+                set input [$leaf findITerm A]
+                set old [$input getNet]
+                $input disconnect
+                prune_repeaters $old
+                set repeaters [build_branch_from $leaf $net $points input_branch_${index}_$pass]
+                dict set group_chosen $index [list $net $points $value]
+            }
+            incr index
+        }
+        estimate_parasitics -placement
+        worst_slack -max
+        set index 0
+        set worst 0.0
+        foreach group $input_groups {
+            lassign $group leaf iterms feeds port
+            if {![dict exists $group_chosen $index]} {
+                incr index
+                continue
+            }
+            set target   [expr {[dict get $clock_medians $port] - $clock_input_lead}]
+            set measured [group_arrival $iterms]
+            lassign [dict get $group_chosen $index] net points value
+            if {$measured ne ""} {
+                dict set corrections $index [expr {$measured - $value}]
+                set error [expr {abs($measured - $target)}]
+                if {![dict exists $group_best $index] || $error < [lindex [dict get $group_best $index] 0]} {
+                    dict set group_best $index [list $error $net $points $measured]
+                }
+                set worst [expr {max($worst, $error)}]
+            }
+            incr index
+        }
+        utl::info FLW 56 [format "input groups, pass %d: worst error %.1f ps against the mean less %.0f ps" $pass $worst $clock_input_lead]
+    }
+
+    # Each group goes back to its best feed.
     set index 0
     foreach group $input_groups {
         lassign $group leaf iterms feeds port
-        if {![dict exists $clock_medians $port]} {
-            incr index
-            continue
-        }
-        set target [expr {[dict get $clock_medians $port] - $clock_input_lead}]
-        lassign [center [$leaf findITerm A]] leaf_x leaf_y
-        set correction [expr {[dict exists $corrections $index] ? [dict get $corrections $index] : 0.0}]
-        set chosen ""
-        foreach net $feeds {
-            set estimate [feed_estimate $net $leaf_x $leaf_y [expr {$net eq [lindex $feeds 0]}]]
-            if {$estimate eq ""} continue
-            lassign $estimate value points
-            set cost [expr {abs($value + $correction - $target)}]
-            if {$chosen eq "" || $cost < $chosen_cost} {
-                set chosen [list $net $points $value]
-                set chosen_cost $cost
-            }
-        }
-        if {$chosen ne ""} {
-            lassign $chosen net points value
-            # Repeaters of an earlier pass go first.
+        if {[dict exists $group_best $index]} {
+            lassign [dict get $group_best $index] error net points measured
             set input [$leaf findITerm A]
             set old [$input getNet]
             $input disconnect
             prune_repeaters $old
-            set repeaters [build_branch_from $leaf $net $points input_branch_${index}_$pass]
-            dict set group_chosen $index [list $net $points $value]
+            build_branch_from $leaf $net $points input_branch_$index
+            utl::info FLW 57 [format "%s: %d registers fed from %s through %d repeaters, %.0f ps, target %.0f ps" \
+                [$leaf getName] [llength $iterms] [$net getName] [llength $points] $measured \
+                [expr {[dict get $clock_medians $port] - $clock_input_lead}]]
         }
         incr index
+    }
+    # Tree buffers left without a load by a moved leaf go, by name, since one may feed several groups.
+    set former_feeds [dict create]
+    foreach group $input_groups {
+        dict set former_feeds [[lindex $group 2 0] getName] 1
+    }
+    foreach name [dict keys $former_feeds] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            prune_unloaded $net
+        }
     }
     estimate_parasitics -placement
     worst_slack -max
-    set index 0
-    set worst 0.0
-    foreach group $input_groups {
-        lassign $group leaf iterms feeds port
-        if {![dict exists $group_chosen $index]} {
-            incr index
-            continue
-        }
-        set target   [expr {[dict get $clock_medians $port] - $clock_input_lead}]
-        set measured [group_arrival $iterms]
-        lassign [dict get $group_chosen $index] net points value
-        if {$measured ne ""} {
-            dict set corrections $index [expr {$measured - $value}]
-            set error [expr {abs($measured - $target)}]
-            if {![dict exists $group_best $index] || $error < [lindex [dict get $group_best $index] 0]} {
-                dict set group_best $index [list $error $net $points $measured]
-            }
-            set worst [expr {max($worst, $error)}]
-        }
-        incr index
-    }
-    utl::info FLW 56 [format "input groups, pass %d: worst error %.1f ps against the mean less %.0f ps" $pass $worst $clock_input_lead]
 }
-
-# Each group goes back to its best feed.
-set index 0
-foreach group $input_groups {
-    lassign $group leaf iterms feeds port
-    if {[dict exists $group_best $index]} {
-        lassign [dict get $group_best $index] error net points measured
-        set input [$leaf findITerm A]
-        set old [$input getNet]
-        $input disconnect
-        prune_repeaters $old
-        build_branch_from $leaf $net $points input_branch_$index
-        utl::info FLW 57 [format "%s: %d registers fed from %s through %d repeaters, %.0f ps, target %.0f ps" \
-            [$leaf getName] [llength $iterms] [$net getName] [llength $points] $measured \
-            [expr {[dict get $clock_medians $port] - $clock_input_lead}]]
-    }
-    incr index
-}
-# Tree buffers left without a load by a moved leaf go, by name, since one may feed several groups.
-set former_feeds [dict create]
-foreach group $input_groups {
-    dict set former_feeds [[lindex $group 2 0] getName] 1
-}
-foreach name [dict keys $former_feeds] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        prune_unloaded $net
-    }
-}
-estimate_parasitics -placement
-worst_slack -max
 
 # ===========================================================================
 # SRAM clocks on the register tree
