@@ -333,6 +333,26 @@ that decided something.
      - 0 after the hold buffers
      - 55,530 routed with taps
      - as run 29
+   * - 33
+     - 223f0de (release 1.1's flow inputs), clean clone, to the final report
+     - final database; clock power by level and hold buffers by class measured; ``scripts/power_ratios`` gives run 29's figures (hit stream 66.8 % fails, idle 14.7 %)
+     - +10.1 in the final summary
+     - 0
+     - +2.0 at FF (final summary)
+     - 0 at 27.35 % usage
+     - 0
+     - as run 29
+     - as run 29
+   * - 34
+     - 6fe4e34 (sized clock buffers, delay lines, input-register groups), clean clone
+     - stopped at the tree stage: the input-register groups ended 172 to 237 ps after their target
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - as run 33 to placement
+     - as run 33 to placement
 
 Records:
 
@@ -351,3 +371,4 @@ Records:
 - ``28_hold_closure.rst``: runs 28 and 29, why global-route repair missed the last hold paths, and the ECO stages that close them.
 - ``30_single_registration.rst``: run 30, a trial of a hit path that holds lines at the data macro outputs.
 - ``31_hold_margin.rst``: runs 31 and 32, hold buffers to a 5 ps target on run 29's database, and the same database rebuilt from the hold-buffer stage at the 1.0 ps target.
+- ``33_power_recovery.rst``: runs 33 to 35, clock power by level and hold buffers by class on release 1.1's block, tree-stage trials, and the tree stage with sized clock buffers and delay lines.
