@@ -2,7 +2,8 @@
 # clock_tree_report.tcl  Clock network by level: cells, wire, estimated power and insertion delay
 # ---------------------------------------------------------------------------
 # Reads a database from the tree stage on (TREE_DATABASE), with its extraction (TREE_SPEF) once
-# routed, else the placement estimate, and writes TREE_REPORT. The clk network is split as in
+# routed, else the placement estimate, and writes TREE_REPORT. The span of a level is the sum of
+# its cells' output nets' half-perimeters. The clk network is split as in
 # scripts/power_ratios: the root trunk ahead of the unit gates, the unit gates, the unit trunks
 # between a unit gate and its bank gates, the balance chains (delaybuf_*) above the bank gates,
 # the free-running trunk (clk buffers that lead to no unit gate), the bank gates and the leaves
@@ -176,11 +177,7 @@ if {![dict exists $level_cells "unit gates"]} {
 # Figures by level
 # ===========================================================================
 proc net_length {net} {
-    # Routed length when the net has wires, else half the perimeter of its pins' box
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        return [microns [$wire getLength]]
-    }
+    # Half the perimeter of its pins' box, routed or not, so that stages compare
     set xs {}; set ys {}
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
@@ -208,7 +205,7 @@ puts $report "Database    $database"
 puts $report "Parasitics  $parasitics"
 puts $report "Power       OpenSTA at TT, clock activity on every clock net (every gate open)"
 puts $report ""
-puts $report [format "%-20s %6s %10s %10s  %s" level cells "wire um" "power mW" "cells by master"]
+puts $report [format "%-20s %6s %10s %10s  %s" level cells "span um" "power mW" "cells by master"]
 set totals [dict create]
 foreach level [concat $levels [list "above bank gates"]] {
     set members [expr {$level eq "above bank gates" ? $above_bank : [list $level]}]
