@@ -252,3 +252,105 @@ the highest net below their bank gate. Their second pass measured one group
 631 ps off. The cause was not found in the time left; the run was stopped at
 the tree stage, and the step is left out (``clock_input_lead`` empty) until
 it is understood.
+
+Run 35: sized clock buffers and delay lines, compared at global route
+=====================================================================
+
+Main at de1d963 ran ``make signoff THREADS=10 SIGNOFF_JOBS=4
+SIGNOFF_ARGS=--record`` in a clean clone, with the buffer sizes and delay
+lines of run 34 and without the input-register groups. Its tree stage gave
+the same sizes and lines as run 34's (1,515 of 1,661 buffers on clk as
+BUFx6f; 22 chains of 107 buffers as 47 cells), worst setup -35.5 ps and hold
++7.9 ps at the end of the stage, and 2,690 hold buffers (run 33: -36.8 ps,
++10.0 ps, 2,354). Global routing reached no overflow at 27.28 % usage
+(27.35 %), setup -29.3 ps and hold +9.6 ps after its repairs (run 33: -23.1
+and +10.0), with 73 more hold buffers (178). Detailed routing was still
+running when this record was written, so nothing below is from a routed
+block.
+
+Both global-route databases were measured alike: ``scripts/write_estimate.tcl``
+wrote each one's netlist and global-route parasitic estimate, and
+``scripts/power_ratios`` ran on them with ``--spef``. On run 33 this method
+reads 1.04 to 1.05 times the routed figures (16.177 against 16.106 mW in
+full load, 2.440 against 2.319 mW above the bank gates).
+
+.. list-table:: Standard-cell power at global route, estimate, mW
+   :header-rows: 1
+
+   * - Window
+     - Run 33 TT
+     - Run 35 TT
+     - Run 33 SS
+     - Run 35 SS
+   * - Full load
+     - 16.177
+     - 15.011
+     - 13.199
+     - 12.207
+   * - Idle
+     - 2.471 (0.153)
+     - 1.895 (0.126)
+     - 2.311 (0.175)
+     - 1.802 (0.148)
+   * - Hit stream
+     - 10.745 (0.664)
+     - 9.711 (0.647)
+     - 8.867 (0.672)
+     - 7.988 (0.654)
+   * - Clock network above the bank gates, full load / idle / hit stream
+     - 2.440 / 2.172 / 2.303
+     - 1.784 / 1.600 / 1.687
+     - 1.978 / 1.764 / 1.868
+     - 1.438 / 1.292 / 1.361
+   * - Balance chains or delay lines, full load
+     - 0.891
+     - 0.354
+     - 0.727
+     - 0.285
+   * - Leaves, full load / hit stream
+     - 2.824 / 1.588
+     - 2.250 / 1.242
+     - 2.383 / 1.396
+     - 1.869 / 1.067
+
+The ratio to full load is in brackets. Registers and logic are within
+0.07 mW of run 33's in every window; the change is in the clock network. The
+trunk's 0.66 mW saving at TT misses the 1.4 mW target by about 0.3 mW (the
+routed figure would be about 1.70 mW by run 33's factor): the unit trunks
+still take 0.95 mW, since 146 buffers keep BUFx12 for their slew and the
+trunk's wire and pin switching stays.
+
+.. list-table:: Hold buffers by class at global route (run 35, its estimate)
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Chains
+     - Capture less launch at FF, min / mean / max (ps)
+   * - Input ports
+     - 947
+     - 601
+     - -43.4 / 7.8 / 19.7
+   * - Scan paths
+     - 78
+     - 46
+     - -0.1 / 13.8 / 57.0
+   * - Between units
+     - 30
+     - 22
+     - 11.7 / 41.8 / 73.5
+   * - Rest (inside one unit)
+     - 1,708
+     - 1,189
+     - 12.3 / 59.7 / 95.1
+   * - All
+     - 2,763
+     - 1,859
+     -
+
+The sized tree spreads each unit's branches further apart (inside-unit
+skew 59.7 ps on average at FF, against 40.4 ps on run 33's routed block),
+and repair adds 874 buffers there while the input ports take 644 fewer.
+The hold-buffer target (at most half of run 29's 2,534) is missed by more
+than before; it needs the branches of each unit matched where they exchange
+data, and the input-register groups of run 34 working.

@@ -353,6 +353,16 @@ that decided something.
      - not run
      - as run 33 to placement
      - as run 33 to placement
+   * - 35
+     - de1d963 (sized clock buffers, delay lines), clean clone
+     - global route recorded, detailed routing still running when recorded; power at global route estimate: idle 12.6 % at TT (14.8 % at SS), hit stream 64.7 %, trunk 1.78 mW in full load
+     - -29.3 after global-route repair
+     - not recorded
+     - +9.6 after global-route repair
+     - 0 at 27.28 % usage
+     - not reached
+     - not recorded
+     - not recorded
 
 Records:
 
