@@ -263,7 +263,9 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
 | `make ci` | the test command: lock, design, bench, coverage and mutants by `signoff`, the flow through placement with its constraint, macro and supply checks, `signoff --early` on the stitched database, the floorplan check and the reset X check |
 | `make place` | synthesis, floorplan, macros, pins, scan swap, power grid, global placement, scan stitching and detailed placement |
 | `make report` | placed timing, congestion and the layout picture under `build/flow/reports` |
-| `make checks` | reset X check, scan shift simulation, BIST simulation and power ratios with data-macro enables on the netlist (the final one once it exists) |
+| `make checks` | reset X check, scan shift simulation, BIST simulation and power ratios with data-macro enables on the netlist (the final one once it exists); on the routed netlist the power ratios also give the clock network by level and the hold buffers by class, and the clock tree report runs |
+| `make hold-buffer-report` | hold buffers of the final database by class (input ports, scan paths, macro pins, between units, rest), with the clock arrival difference that each class repairs (`scripts/hold_buffer_report.tcl`) |
+| `make clock-tree-report` | clock network of the final database by level: cells, span, power estimate at TT, insertion delay by unit and worst clock slew (`scripts/clock_tree_report.tcl`, which also reads a database of any stage from the tree on) |
 | `make cts route final views report-final` | clock tree, routing with the ECO stage, GDS, hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, pin order), and timing, clock, power and picture reports |
 | `make compare-views` | each Liberty model against flat timing of the final database at its corner, and the LEF pins against the pin order |
 | `make check-final` | the floorplan, layer, scan and clock-gate checks on the routed database |
@@ -308,6 +310,15 @@ minutes beside a `signoff` run (3e11da9).
   reached only 52.1 % by its own estimates, could not skip the capture of a
   window with a failing chunk, and left no margin in the op output budget;
   it was withdrawn and not built (DR-33 to DR-36).
+- The clock network above the bank gates costs 2.07 to 2.32 mW at TT in the
+  three windows of release 1.1's block, 0.78 to 0.84 mW of it in the tree
+  builder's balance chains, and 1,591 of its 2,534 hold buffers sit on
+  input-port paths (run 33). A tree stage with sized clock buffers and delay
+  lines in place of the chains (run 35, not released) brings the trunk to
+  1.78 mW and idle to 12.6 % at TT on the global-route estimate, short of
+  the 1.4 mW aimed at, and adds hold buffers inside the units. A step that
+  clocks the input registers ahead of the mean did not reach its target
+  (run 34). Records: `runs/33_power_recovery.rst`.
 - The tree builder balances its branches with chains of delay buffers judged
   before the clock nets are repaired, which left run 19's register median at
   801 ps at SS and run 20's free-running branch 200 ps after the other units.
