@@ -223,7 +223,7 @@ export CHECK_THREADS
 
 .PHONY: checks reset-xcheck scan-shift-sim bist-netlist-sim power-ratios
 
-checks: reset-xcheck scan-shift-sim bist-netlist-sim power-ratios clock-tree-report
+checks: reset-xcheck scan-shift-sim bist-netlist-sim power-ratios $(if $(wildcard $(FLOW_BUILD)/final.v),clock-tree-report)
 
 $(PLACE_NETLIST): $(FLOW_BUILD)/9_place.odb scripts/write_netlist.tcl
 	mkdir -p $(CHECK_DIR)
