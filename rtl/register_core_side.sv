@@ -174,7 +174,7 @@ module register_core_side (
   // ---------------------------------------------------------------------------
   assign counter_index = operation_select - SELECT_FIRST_COUNT;
   assign status_value  = {12'b0, |bist_fail, bist_done, bist_busy, invalidate_busy};
-  assign snapshot_load = reset || (performing && !operation_write);
+  assign snapshot_load = performing && !operation_write;
 
   always_comb begin
     if (operation_select == SELECT_STATUS) begin
@@ -188,13 +188,11 @@ module register_core_side (
     end
   end
 
+  // The snapshot has no reset. The fabric may still complete a read served just before a core
+  // reset, and it takes the snapshot under an acknowledge that lags the reset by two hclk edges.
   always_ff @(posedge clk) begin
     if (snapshot_load) begin
-      if (reset) begin
-        snapshot <= '0;
-      end else begin
-        snapshot <= snapshot_value;
-      end
+      snapshot <= snapshot_value;
     end
   end
 

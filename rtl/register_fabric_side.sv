@@ -65,6 +65,7 @@ module register_fabric_side (
   logic [2:0]  arm_clear;
   logic [2:0]  arm_done;
   logic [2:0]  armed_next;
+  logic        positions_written;
   logic        fetch_chunk_write;
   logic        store_op_write;
   logic [2:0]  fetch_chunk_next;
@@ -138,21 +139,27 @@ module register_fabric_side (
   // core samples them under the synchronized arm bit
   assign fetch_chunk_write = write_inject && !(armed[0] && hwdata[0]);
   assign store_op_write    = write_inject && !(armed[1] && hwdata[1]);
-  assign fetch_chunk_next  = fetch_chunk_write ? hwdata[10:8] : fetch_chunk;
-  assign store_op_next     = store_op_write ? hwdata[14:12] : store_op;
+  assign fetch_chunk_next  = fetch_chunk_write ? hwdata[10:8] : fetch_chunk & {3{positions_written}};
+  assign store_op_next     = store_op_write ? hwdata[14:12] : store_op & {3{positions_written}};
 
+  // The positions have no reset, because the core may still sample them under an arm bit that a
+  // fabric reset has cleared. They read as 0 until the first INJECT write after the reset.
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
-      fetch_chunk <= '0;
-    end else if (fetch_chunk_write) begin
+      positions_written <= 1'b0;
+    end else if (write_inject) begin
+      positions_written <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (fetch_chunk_write && !fabric_reset) begin
       fetch_chunk <= hwdata[10:8];
     end
   end
 
   always_ff @(posedge hclk) begin
-    if (fabric_reset) begin
-      store_op <= '0;
-    end else if (store_op_write) begin
+    if (store_op_write && !fabric_reset) begin
       store_op <= hwdata[14:12];
     end
   end
@@ -180,25 +187,20 @@ module register_fabric_side (
     end
   end
 
-  assign access_load = fabric_reset || core_transfer;
+  // The access fields have no reset. The core may still serve a request that a fabric reset has
+  // withdrawn, and it samples them under a request that lags the reset by two clk edges.
+  assign access_load = core_transfer && !fabric_reset;
 
   always_ff @(posedge hclk) begin
     if (access_load) begin
-      if (fabric_reset) begin
-        access_write  <= 1'b0;
-        access_select <= '0;
-      end else begin
-        access_write  <= hwrite;
-        access_select <= haddr[5:2];
-      end
+      access_write  <= hwrite;
+      access_select <= haddr[5:2];
     end
   end
 
   // Write data is taken in the data phase, when the request rises
   always_ff @(posedge hclk) begin
-    if (fabric_reset) begin
-      access_data <= '0;
-    end else if (raise_waiting && access_write) begin
+    if (raise_waiting && access_write && !fabric_reset) begin
       access_data <= hwdata[1:0];
     end
   end

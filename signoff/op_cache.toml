@@ -70,17 +70,17 @@ reason = "single-bit controls and handshake levels between hclk and clk, each th
 scheme = "qualified"
 from   = ["register_port.fabric_side.access_write", "register_port.fabric_side.access_select",
           "register_port.fabric_side.access_data"]
-reason = "register access fields held stable while the request level crosses; captured under the synchronized request"
+reason = "register access fields have no reset and load at a core-register address phase, before its request rises; held stable while the request crosses, across a fabric reset too, and captured under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["register_port.fabric_side.fetch_chunk", "register_port.fabric_side.store_op"]
-reason = "injection positions locked while their arm bit is set; captured under the synchronized arm bit"
+reason = "injection positions have no reset and are locked while their arm bit is set; held stable while the arm bit crosses, across a fabric reset too, and captured under the synchronized arm bit"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["register_port.core_side.snapshot"]
-reason = "counter snapshot held until the next request; read under the synchronized acknowledge"
+reason = "counter snapshot has no reset and loads only at the clk edge at which a read's acknowledge rises; held until the next request is served, across a core reset too, and read under the synchronized acknowledge"
 
 # ---------------------------------------------------------------------------
 # Netlist structure
@@ -127,10 +127,12 @@ from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
 
 # SRAM power for IR, as the statement of work gives it for a macro enabled every cycle (64x256 2.5 mW,
-# 64x64 1.2 mW), scaled by the enable rates that scripts/power_ratios measured in the full-load window:
-# 0.125 for each data macro and 0.5 for each tag macro.
+# 64x64 1.2 mW), scaled by the full-load enable rates of the specification, section 10.3, which
+# scripts/power_ratios counts in the workload run (data 1.000 and tag 2.500 macro-cycles a cycle).
+# A data macro takes 0.125 (one fill every other cycle writes 2 of 8, no reads). A tag macro takes
+# 0.625 (a lookup read every other cycle, 0.5, and a write for one fill in four, 0.125).
 macro_mw.fakeram7_64x256   = 0.31
-macro_mw.fakeregfile_64x64 = 0.60
+macro_mw.fakeregfile_64x64 = 0.75
 
 # Bumps at a 50 um pitch for each rail, VSS half a pitch from VDD in x and y, 18 of each over the
 # block; three feed points on the M9 strap under each bump's pad. Written by scripts/bump_sources.tcl
