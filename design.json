@@ -71,6 +71,7 @@
       "+test=errors",
       "+test=redirects",
       "+test=resets",
+      "+test=reset_read",
       "+test=ahb",
       "+test=bist",
       "+test=fence",

@@ -1482,7 +1482,7 @@ op at the pins with a reference model, and checks the handshakes, the credit
 bound, the refetch PC and the register values against this specification and
 the interface specification. Its runs are selected with ``+test=NAME`` and are
 listed below. The ``random`` run is made with ``+seed=1`` and ``+seed=2``, so
-the bench has eleven runs.
+the bench has twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -1524,6 +1524,11 @@ the bench has eleven runs.
      - Each reset alone in mid-traffic, a window, a redirect and accesses in
        the first cycles after each, short ``hresetn`` pulses, and each reset
        during the wait states of a core-register read.
+   * - ``reset_read``
+     - ``rst_n`` falling once in each interval between the clock edges of a
+       read of ``REFETCHES`` at 3, from its address phase to its end. Each
+       read must end in ERROR, or OKAY with 3, and in ERROR when its address
+       phase comes after the fall.
    * - ``ahb``
      - Reset values, unmapped offsets, back-to-back write and read, disarmed
        injections, IDLE transfers, read-only registers, snapshots while
@@ -1546,8 +1551,10 @@ redirect is printed apart. ``hit_latency_cycles`` is the longest count from a
 hit's acceptance to its first op at the pins without contention. The RTL
 asserts the data-macro enable rule in every cycle of every run.
 
-All eleven runs pass on the RTL. They give ``hit_ops_per_cycle`` = 4.000 and
-``hit_latency_cycles`` = 6, and 4.00 ops a cycle on windows of 8 and 1 ops.
+All runs but ``reset_read`` pass on the RTL. They give ``hit_ops_per_cycle`` =
+4.000 and ``hit_latency_cycles`` = 6, and 4.00 ops a cycle on windows of 8 and
+1 ops. ``reset_read`` fails because a core reset clears the counter snapshot
+after the core has served a read, and the read then ends OKAY with 0.
 
 The project's own scripts measure what ``signoff`` does not: utilization, pin
 sides and order, macro orientation and halos, layers, scan chains and the

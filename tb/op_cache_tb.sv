@@ -3198,6 +3198,133 @@ module op_cache_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // reset_read: rst_n falling at each point of a counter read
+  // -------------------------------------------------------------------------
+  // The design sees both edges of clk and the rising edges of hclk. Between an address phase driven
+  // at a falling hclk edge and end_time, this returns the middle of gap number index between those
+  // edges, or a negative time when there are fewer gaps. Edges less than 20 ps apart count as one.
+  function automatic real edge_gap_middle(real start_time, real end_time, int index);
+    real clk_period;
+    real edge_time;
+    real previous;
+    real edges [$];
+    int  gap;
+
+    clk_period = last_edge_time - previous_edge_time;
+    for (edge_time = last_edge_time; edge_time < end_time; edge_time += clk_period / 2.0)
+      if (edge_time > start_time)
+        edges.push_back(edge_time);
+    for (edge_time = start_time + hclk_period_ns / 2.0; edge_time < end_time; edge_time += hclk_period_ns)
+      edges.push_back(edge_time);
+    edges.push_back(end_time);
+    edges.sort();
+
+    previous = start_time;
+    gap      = 0;
+    foreach (edges[i]) begin
+      if (edges[i] - previous >= 0.02) begin
+        if (gap == index)
+          return (previous + edges[i]) / 2.0;
+        gap++;
+        previous = edges[i];
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // Three refetches, one from each of the first three windows
+  // Each failing chunk is planted once the refetch before it is raised, because the windows fetched
+  // ahead of a refetch are fetched again after it.
+  task automatic make_refetches(logic [47:0] region);
+    redirect(region, 0, 0, region + 48'(32 * 4));
+    for (int w = 0; w < 3; w++) begin
+      corrupt_once[program_image::key(0, region + 48'(32 * w))] = 8'h01;
+      for (int i = 0; i < 200 && refetch_count <= w; i++)
+        @(posedge clk);
+    end
+    if (refetch_count != 3)
+      fail($sformatf("reset read: %0d refetches before the read, expected 3", refetch_count));
+    cycles(3);
+  endtask
+
+  task automatic test_reset_read();
+    logic [47:0] region;
+    logic [31:0] data;
+    logic [31:0] served;
+    bit          error;
+    int          access_cycles;
+    int          errors_seen;
+    int          points;
+    real         address_time;
+    real         fall_time;
+
+    region = 48'h0000_6800_0000;
+    fill_code(0, region, 4, 0);
+    credit_mode = CREDIT_IMMEDIATE;
+    make_refetches(region);
+
+    // An undisturbed read gives the served value and the length of the access
+    served = 32'(refetch_count);
+    ahb_read(REG_REFETCHES, data);
+    if (data !== served)
+      fail($sformatf("reset read: REFETCHES %08h before the sweep, expected %08h", data, served));
+    access_cycles = ahb_waits + 1;
+
+    // rst_n falls once in each gap between clock edges, from the address phase to the end of the
+    // access. A read that ends OKAY must carry the value that the core served.
+    errors_seen = 0;
+    points      = 0;
+    forever begin
+      @(negedge hclk);
+      address_time = $realtime + hclk_period_ns / 2.0;
+      fall_time    = edge_gap_middle($realtime, address_time + hclk_period_ns * access_cycles, points);
+      if (fall_time < 0.0)
+        break;
+      hsel   = 1'b1;
+      htrans = 2'b10;
+      haddr  = REG_REFETCHES;
+      hwrite = 1'b0;
+      fork
+        begin
+          @(negedge hclk);
+          ahb_idle();
+          ahb_data_phase = 1;
+          ahb_wait_data(error);
+          data = hrdata;
+          @(negedge hclk);
+          ahb_data_phase = 0;
+        end
+        begin
+          #(fall_time - $realtime);
+          rst_n = 1'b0;
+          cycles(3);
+          #(period_ns / 4.0);
+          rst_n = 1'b1;
+        end
+      join
+      points++;
+      errors_seen += error;
+      if (trace)
+        $display("TRACE %0d reset read: rst_n fell %0.3f ns after the address phase, %s %08h", cycle,
+                 fall_time - address_time, error ? "ERROR" : "OKAY", data);
+
+      // An address phase sampled in reset has nothing served
+      if (!error && (fall_time < address_time || data !== served))
+        fail($sformatf("REFETCHES read with rst_n falling %0.3f ns after its address phase: OKAY %08h, expected ERROR%s",
+                       fall_time - address_time, data,
+                       fall_time < address_time ? "" : $sformatf(" or OKAY %08h", served)));
+
+      // Counters are cleared by the core reset
+      cycles(2);
+      make_refetches(region);
+    end
+    $display("reset read: rst_n fell at %0d points of a %0d-cycle read, %0d ended ERROR and %0d OKAY", points,
+             access_cycles, errors_seen, points - errors_seen);
+    if (points < 4 * access_cycles)
+      fail($sformatf("reset read: only %0d points in a %0d-cycle read", points, access_cycles));
+  endtask
+
+  // -------------------------------------------------------------------------
   // ahb: register map, snapshots, cache enable
   // -------------------------------------------------------------------------
   task automatic test_ahb();
@@ -3801,6 +3928,14 @@ module op_cache_tb;
     end
   end
 
+  initial begin : process_reset_read
+    wait (tests_start);
+    if (test_name == "reset_read") begin
+      test_reset_read();
+      tests_done = 1;
+    end
+  end
+
   initial begin : process_ahb
     wait (tests_start);
     if (test_name == "ahb") begin
@@ -3835,8 +3970,8 @@ module op_cache_tb;
 
   initial begin : process_unknown
     wait (tests_start);
-    if (!(test_name inside {"workload", "hits", "compressed", "errors", "redirects", "resets", "ahb", "bist",
-                            "fence", "random"})) begin
+    if (!(test_name inside {"workload", "hits", "compressed", "errors", "redirects", "resets", "reset_read", "ahb",
+                            "bist", "fence", "random"})) begin
       fail($sformatf("unknown test %s", test_name));
       tests_done = 1;
     end
