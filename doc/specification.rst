@@ -1551,10 +1551,8 @@ redirect is printed apart. ``hit_latency_cycles`` is the longest count from a
 hit's acceptance to its first op at the pins without contention. The RTL
 asserts the data-macro enable rule in every cycle of every run.
 
-All runs but ``reset_read`` pass on the RTL. They give ``hit_ops_per_cycle`` =
-4.000 and ``hit_latency_cycles`` = 6, and 4.00 ops a cycle on windows of 8 and
-1 ops. ``reset_read`` fails because a core reset clears the counter snapshot
-after the core has served a read, and the read then ends OKAY with 0.
+All twelve runs pass on the RTL. They give ``hit_ops_per_cycle`` = 4.000 and
+``hit_latency_cycles`` = 6, and 4.00 ops a cycle on windows of 8 and 1 ops.
 
 The project's own scripts measure what ``signoff`` does not: utilization, pin
 sides and order, macro orientation and halos, layers, scan chains and the
