@@ -634,7 +634,8 @@ Every signal between the two domains crosses by one of the methods below.
    * - Injection chunk and op selects
      - fabric to core
      - Held stable by the fabric while their arm bit is set, and sampled by
-       the core in the cycle in which the synchronized arm raises its request
+       the core in the cycle in which the synchronized arm raises its request.
+       No reset.
    * - Injection applied
      - core to fabric
      - Three-bit two-flop synchronizer, held until the arm bit falls. It
@@ -643,12 +644,20 @@ Every signal between the two domains crosses by one of the methods below.
      - both
      - Request and acknowledge handshake, with the address, write flag and
        write data held in the fabric domain and a 16-bit snapshot held in
-       the core domain
+       the core domain. None of these has a reset.
    * - Core domain in reset
      - core to fabric
      - A core flag set by every core reset and held until the fabric returns
        a release through a synchronizer, so even a short ``rst_n`` pulse is
        seen by the fabric
+
+A value that one domain samples under a synchronized level must not change
+while that level is in the synchronizer, and the level lags a reset of the
+other domain by two edges. The held fields and the snapshot therefore have no
+reset. A read served just before a core reset can then still end OKAY with
+the served value, and a request or arm bit withdrawn by a fabric reset is
+either carried out as written or not at all. The injection selects read as 0
+from ``hresetn`` until the first ``INJECT`` write.
 
 Counters count in the core domain and are read through the snapshot, because
 a Gray count cannot follow events that arrive faster than ``hclk`` samples
