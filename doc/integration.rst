@@ -300,8 +300,8 @@ which is 2.4% at full-load power: 16.8 mV of the 0.70 V supply that
 ``signoff``'s IR analysis takes (15.1 mV at the slow corner's 0.63 V). It covers the drop from
 the bumps over the block to its cell rails. Drops in the package and bumps
 add to it and belong to the chip's own share of the supply budget. A BIST run
-enables all 12 macros in every cycle, which the full-load case does not
-cover.
+enables the four tag macros and two data macros in every cycle, which the
+full-load case does not cover.
 
 2.4 Power figures
 -----------------
@@ -365,7 +365,12 @@ load against the 3% limit.
 ----------
 
 The block takes the two clocks below. They are asynchronous to each other,
-and the block assumes no ratio or phase between them. The insertion delay is
+and the block's function assumes no ratio or phase between them. The wait
+states in section 8.2 of the interface specification and the ``hclk`` edges
+in its section 11.1 are given for the functional frequencies below. Both
+clocks must run while either domain is out of reset, because an access to a
+core register waits for the core domain and the release of a core reset
+returns through the fabric domain. The insertion delay is
 the clock tree path of the Liberty models of run 29's database, from the
 clock pin to the registers, at the rising edge (section 8.1).
 
@@ -402,8 +407,9 @@ at SS and 367.4 ps at FF (``hclk`` 175.5 and 95.0 ps).
 ---------------------
 
 ``rst_n`` resets the core domain. It is shared with the fetch unit and
-rename, and it may be asserted at any time, with both clocks running, for at
-least 4 ``clk`` cycles. When it is asserted while ``hresetn`` stays high, the
+rename, and it may be asserted at any time, with both clocks running. A pulse
+of any length, even shorter than a ``clk`` cycle, resets the core domain.
+When it is asserted while ``hresetn`` stays high, the
 block behaves as listed below.
 
 .. list-table::
@@ -425,14 +431,18 @@ block behaves as listed below.
    * - Counters, ``BIST_FAIL``, ``bist_done``
      - Cleared. A BIST or sweep in progress is abandoned.
    * - AHB-Lite access to a core register
-     - ERROR during the reset and up to the third ``hclk`` edge after
-       ``rst_n`` rises, ERROR or served at the fourth and fifth, and served
-       from the sixth (seventh after a pulse shorter than 3 ``clk`` cycles)
+     - ERROR during the reset and at the first three ``hclk`` edges after
+       ``rst_n`` rises. Served from the sixth, seventh, eighth or ninth
+       edge on, by the length of the pulse and whether a core-register
+       access was waiting (interface specification, section 11.1).
    * - AHB-Lite access to ``CONTROL`` or ``INJECT``
      - Served as usual. An armed injection is applied after the reset.
 
 In test mode (``test_mode`` = 1) ``rst_n`` drives the core-domain reset
-directly, without its synchronizer.
+directly, without its synchronizer. It then resets the core domain only when
+it is low at a rising edge of ``clk``, and ``fetch_ready`` rises at the 65th
+rising edge of ``clk`` after ``rst_n`` rises, two edges earlier than in the
+functional mode.
 
 3.3 Fabric-domain reset
 -----------------------
@@ -578,9 +588,6 @@ listed below.
    * - Never return more credits than ops outstanding, and never 5 to 7
      - Either is a protocol error, and the block's behaviour after it is
        undefined.
-   * - Return a credit at most two cycles after its op was on the pins
-     - A returned credit carries a new op two cycles later, so 16 credits
-       sustain four ops a cycle only with such a return.
    * - On a redirect, discard the ops in its buffer and those on the pins in
        the redirect cycle, and follow the PC from the redirect target with
        each op's length (bit 62)
@@ -594,6 +601,13 @@ listed below.
    * - Take no meaning from ``op_data`` of a slot with ``op_valid`` low
      - Slots that are not valid hold stale or, after ``rst_n``, unknown
        data.
+
+Rename may hold a credit back for any number of cycles, for example while it
+stalls. The block then keeps its ops in the queue, and with the counter at
+zero and the queue full it lowers ``fetch_ready`` (interface specification,
+sections 4.3 and 4.4). It sends four ops a cycle only while every credit
+returns at most two cycles after its op was on the pins, because a returned
+credit carries a new op two cycles later.
 
 6.2 Fetch unit
 --------------
@@ -635,15 +649,19 @@ redirect. Its obligations are listed below.
    * - When ``fetch_ready`` falls for an invalidation or a BIST, present the
        next sequential window as usual
      - These operations do not start a new stream.
-   * - Raise no redirect before ``fetch_ready`` first rises after ``rst_n``
-     - A redirect while the core domain is still in reset is lost. The
-       first stream after reset is untranslated.
+   * - After ``rst_n``, raise a redirect no earlier than the third rising
+       edge of ``clk`` after ``rst_n`` rises
+     - A redirect sampled while the core domain is still in reset, up to the
+       second edge, is lost. One during the sweep that follows is taken and
+       sets the first stream's translation mode (interface specification,
+       sections 2.2 and 11.1). Without one the first stream is
+       untranslated.
 
 7 Register port
 ===============
 
 Software uses 32-bit word accesses. Fabric registers (``CONTROL`` and
-``INJECT``) answer with no wait state, and core registers after 4 to 6 wait
+``INJECT``) answer with no wait state, and core registers after 4 to 7 wait
 states, never more than 10. The registers that run the BIST and the parity
 injection are listed below. The full register map is in the interface
 specification, section 9.
@@ -679,10 +697,12 @@ specification, section 9.
      - Write 1 to an arm bit to flip one parity bit at its source once. The
        bit reads 0 again once the injection has been applied.
 
-The BIST runs March C- on all 12 macros in parallel after the drain, with
-every macro enabled in every cycle of its 640 cycles. ``bist_done`` rises
-643 ``clk`` cycles after the block has drained, every line is then invalid,
-and the cache refills. ``fetch_ready`` stays low for the whole operation.
+The BIST runs March C- after the drain in four passes of 640 cycles, one
+for each way. The pass of a way enables the four tag macros and that way's
+two data macros in every cycle. ``bist_done`` rises 2,563 ``clk`` cycles
+after the block has drained, every line is then invalid, and the cache
+refills. ``fetch_ready`` stays low for the whole operation and rises one or
+two cycles after ``bist_done`` (interface specification, section 10.2).
 The injections exercise the error path. ``fetch_arm`` marks the
 instructions of the next window accepted, ``store_arm`` marks an op at the
 next hit on its line, and ``queue_arm`` has the oldest op of the next queued

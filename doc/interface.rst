@@ -712,9 +712,9 @@ under the rules below. Every other encoding sets ``illegal``.
    * - 32-bit (x[1:0] = 11)
      - Legal when the opcode, funct3 and funct7 (or funct5 and fmt) name an
        RV64IMAFD, Zicsr or Zifencei instruction, and rs2 has the value that
-       the ISA fixes where it fixes one (FSQRT rs2 = 0, FCVT rs2 in its
-       defined values 0 to 3, FMV and FCLASS rs2 = 0, LR rs2 = 0). The FP
-       fmt field must be S or D.
+       the ISA fixes where it fixes one (FSQRT rs2 = 0, FCVT to or from an
+       integer rs2 0 to 3, FCVT.S.D rs2 = 1, FCVT.D.S rs2 = 0, FMV and
+       FCLASS rs2 = 0, LR rs2 = 0). The FP fmt field must be S or D.
    * - 48 bits or more (x[1:0] = 11, x[4:2] = 111)
      - Illegal, taken as a 4-byte instruction
    * - Shift immediates
@@ -764,9 +764,10 @@ counts as 2 bytes.
 
 An op is marked when a fetch chunk that its instruction's bytes overlap fails
 parity, when it was read from a line with bad op parity, or when it was read
-from a queue entry with bad parity. A straddling instruction is marked when
-its upper half fails in chunk 0 of the next window. A failing chunk ahead of
-the entry offset marks nothing. These marks follow the possibly-incorrect bit
+from a queue entry with bad parity. A straddling instruction of a window that
+is decoded is marked when its upper half fails in chunk 0 of the next window,
+and one delivered from a line is not. A failing chunk ahead of the entry
+offset marks nothing. These marks follow the possibly-incorrect bit
 of "Techniques to Reduce the Soft Error Rate of a High-Performance
 Microprocessor" (section 4.2). Ops older than the first marked op are
 delivered. When the marked op is the next op to be delivered, it and every
@@ -819,24 +820,46 @@ answer OKAY with no wait state.
 ---------------
 
 A core-domain access holds ``hreadyout`` low for the wait states listed
-below, in ``hclk`` cycles. The count depends on the phase of the two clocks
-and on whether the previous handshake has fully returned to idle.
+below, in ``hclk`` cycles, with ``clk`` at 850 MHz and ``hclk`` at 400 MHz.
+The count depends on the phase of the two clocks and on the idle cycles
+before the address phase. These are the ``hclk`` cycles after the last data
+cycle of the previous core-domain access, so an access whose address phase is
+in that last data cycle has none. Fabric-register accesses and IDLE transfers
+in between count as idle. The handshake is idle after three idle cycles for a
+read and two for a write.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 50 25 25
 
    * - Access
-     - Wait states
-   * - Read, handshake idle
-     - 4
-   * - Read directly after another core-domain access
-     - up to 6
-   * - ``COMMAND`` or other core-register write
+     - Read
+     - Write
+   * - No idle cycle
+     - 6 or 7
+     - 6 or 7
+   * - 1 idle cycle
      - 5 or 6
-   * - First core-domain access after ``hresetn`` rises
-     - 5 or 6, or 7 when the reset cut a core-register read short
+     - 5 or 6
+   * - 2 idle cycles
+     - 4 or 5
+     - 5
+   * - Handshake idle
+     - 4
+     - 5
+   * - First access after ``hresetn`` rises, address phase in the first or
+       second cycle after it
+     - 5 or 6, or up to 7 when the reset cut a core-register read short
+     - 5 or 6, or up to 7 when the reset cut a core-register read short
+   * - First access after ``hresetn`` rises, address phase in a later cycle
+     - 4, or 5 in the third cycle when the reset cut a core-register read
+       short
+     - 5
+   * - First edges served after a core reset (section 11.1)
+     - 5 at the first edge served, 4 from the next
+     - 5
    * - Any core-domain access
+     - never more than 10
      - never more than 10
 
 Any access to a core-domain register while the core domain is in reset, or
@@ -1146,14 +1169,17 @@ table, and by the second for ``REFETCHES`` and ``FLAGGED_OPS``.
    * - ``FETCH_ERRORS``
      - Each window with at least one failing chunk, once, when it is looked
        up. A failing chunk that marks nothing (ahead of the entry offset)
-       counts too. A window dropped by a flush before its tag read does not
-       count. At most one a cycle.
+       counts too. A window whose tag read is in the cycle of the redirect or
+       refetch decision that drops it still counts. A window dropped before
+       its tag read does not. At most one a cycle.
      - Tag read, cycle 1 of the window
    * - ``STORE_ERRORS``
      - Each op with bad parity that the aligner passes from a line register
        towards the queue, up to four a cycle. An op dropped afterwards, for
-       example behind an older marked op, still counts. An op discarded from
-       a line register by a flush does not.
+       example behind an older marked op, still counts, and so does one
+       passed in the cycle of the redirect or refetch decision that flushes
+       it. An op still in a line register when the flush takes effect, in
+       the next cycle, is discarded and does not count.
      - The aligner's group, cycle 5 of a hit
    * - ``QUEUE_ERRORS``
      - Each op read from the queue with bad parity and no mark from the
@@ -1212,13 +1238,27 @@ leaves it clear and arms nothing. The injections are listed below.
        ``QUEUE_ERRORS``, unless a flush drops it first.
 
 ``fetch_chunk`` and ``store_op`` are held while their arm bit is set. A write
-that leaves a set arm bit at 1 keeps the select's old value, and a write that
-sets the arm bit or leaves it at 0 writes the select. The core domain samples
-the select when the arm reaches it. A write of 0 to an arm bit in the few
-cycles in which the core domain applies the injection may come too late, and
-the injection is then applied once. An arm bit set during a core reset is
-applied after the reset. An injection applied just before a core reset and
-not yet reported is applied again after it.
+that leaves a set arm bit at 1 keeps the select's old value, and every other
+write, one that clears the arm bit included, writes the select. The core
+domain samples the select when the arm reaches it.
+
+An arm bit reaches the core domain 5 or 6 ``clk`` cycles after the end of the
+``INJECT`` write's data phase, counting the cycle in which the data phase
+ends as cycle 0. The arm crosses two ``clk`` flops one ``hclk`` edge after
+that end, and the request is registered once more. The injection goes to the
+first window, line or group that follows, so a window accepted in cycle 6 or
+later can take a ``fetch_arm`` injection, and one accepted in cycle 4 or
+earlier never does.
+
+A write of 0 to an arm bit in the few cycles in which the core domain applies
+the injection may come too late, and the injection is then applied once. An
+arm bit set during a core reset is applied after the reset. The core domain
+reports an applied injection through a two-flop ``hclk`` synchronizer, and a
+core reset clears the report. When ``rst_n`` falls within 3 ``clk`` cycles
+after the cycle in which an injection is applied (the window accepted, or the
+line or group written), the fabric may miss the report, and the injection may
+then be applied again after the reset. When ``rst_n`` falls later, the
+injection is not applied again.
 
 10 Invalidation and BIST
 ========================
@@ -1364,27 +1404,64 @@ reset at the second rising edge of ``clk`` after ``rst_n`` rises.
 The fabric domain learns of a core reset through a flag that every core reset
 sets and that stays set until the fabric has seen it, so a short pulse is not
 missed. It answers core-register accesses with ERROR until the flag has been
-released, which takes a few ``hclk`` cycles after the core domain leaves
-reset. The outcome for an access whose address phase is sampled at the n-th
-rising edge of ``hclk`` after ``rst_n`` rises is listed below.
+released. The flag is set at the first rising edge of ``clk`` in the reset and
+crosses two ``hclk`` flops. The fabric returns a release one ``hclk`` edge
+later, or two when a core-register access is waiting, because the release
+waits for the access's request to drop. The release crosses two ``clk`` flops
+once the core domain has left reset, and the cleared flag crosses two
+``hclk`` flops back. The path is shortest when ``rst_n`` is low for one
+``clk`` cycle, for the flag to be set, and one ``hclk`` cycle, for the first
+``hclk`` flop to take it before ``rst_n`` rises (3.68 ns), with one more
+``hclk`` cycle (6.18 ns) when an access is waiting.
+
+The resulting edges, for ``clk`` at 850 MHz and ``hclk`` at 400 MHz, are
+listed below. Edge n is the n-th rising edge of ``hclk`` after ``rst_n``
+rises. An access whose address phase is at edges 1 to 3 always gets ERROR,
+one at a later edge up to the last edge listed gets ERROR or is served, and
+one after it is served. A core-register access counts as waiting when it is
+in its wait states at any time from the fall of ``rst_n`` to edge 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 20 40 20 20
 
-   * - Address phase at edge n
-     - Response
-   * - n = 1 to 3
-     - ERROR
-   * - n = 4 or 5
-     - ERROR or served
-   * - n = 6 or later
-     - Served, when ``rst_n`` was low for at least 3 ``clk`` cycles
-   * - n = 7 or later
-     - Served, after a shorter pulse
+   * - Access waiting
+     - ``rst_n`` low for
+     - Last ERROR edge
+     - Served from edge
+   * - No
+     - At least 3.68 ns
+     - 5
+     - 6
+   * - No
+     - 1 ``clk`` cycle to 3.68 ns
+     - 6
+     - 7
+   * - No
+     - Less than 1 ``clk`` cycle
+     - 7
+     - 8
+   * - Yes
+     - At least 6.18 ns
+     - 5
+     - 6
+   * - Yes
+     - 3.68 to 6.18 ns
+     - 6
+     - 7
+   * - Yes
+     - 1 ``clk`` cycle to 3.68 ns
+     - 7
+     - 8
+   * - Yes
+     - Less than 1 ``clk`` cycle
+     - 8
+     - 9
 
-A redirect while the core domain is in reset is lost. One during the sweep
-after the reset is taken, and sets the translation mode of the first stream.
+A redirect sampled while the core domain is in reset, up to and including the
+second rising edge of ``clk`` after ``rst_n`` rises, is lost. One sampled from
+the third edge on, during the sweep after the reset, is taken and sets the
+translation mode of the first stream.
 
 11.2 Fabric domain
 ------------------
@@ -1414,8 +1491,8 @@ effects are listed below.
        never the snapshot taken for the abandoned one.
 
 An access in the first ``hclk`` cycle after ``hresetn`` rises is served. A
-fabric register answers with no wait state, and a core register with 5 or 6
-wait states (7 when the reset cut a core-register read short).
+fabric register answers with no wait state, and a core register with 6 wait
+states, or 7 when the reset cut a core-register read short (section 8.2).
 
 12 Requests that meet
 =====================
@@ -1465,6 +1542,12 @@ below, or the order is stated to be free.
        During the March run the BIST holds the macros, so the sweep's writes
        are overridden until the run ends. Every line is invalid when
        ``fetch_ready`` rises.
+   * - Invalidate command and fenced redirect during one BIST
+     - An ``invalidate_all`` taken before the fenced redirect is merged into
+       the fence's sweep, so no sweep follows the BIST, and ``fetch_ready``
+       rises as for the BIST and the fence alone. One taken after the fenced
+       redirect runs its own sweep after the BIST (section 10.3). Every line
+       is invalid when ``fetch_ready`` rises.
    * - Redirect without a fence during a drain, a BIST run or a sweep
      - The flush empties the pipeline and drops a window held for a
        straddling instruction. The operation goes on, and the new stream is

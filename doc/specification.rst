@@ -505,8 +505,9 @@ counters are defined exactly in the interface specification.
    * - Fetch window
      - Even parity on each 32-bit chunk, cycle 1
      - Every instruction whose bytes overlap a failing chunk is marked,
-       including a straddling instruction whose upper half fails in the next
-       window's chunk 0. The window is treated as a miss and is not filled.
+       including a straddling instruction of a decoded window whose upper
+       half fails in the next window's chunk 0. One delivered from a line
+       is not marked. The window is treated as a miss and is not filled.
      - ``FETCH_ERRORS``
    * - Op store
      - Op parity (bit 63) on each op of a line as it enters its line
@@ -600,7 +601,8 @@ decoder's data stages. After release, the sweep writes every tag word invalid
 in 64 cycles before ``fetch_ready`` can rise, since the macros' contents are
 unknown at power-up. ``fetch_ready`` rises at the 67th rising edge of ``clk``
 after ``rst_n`` rises, or at the 66th after a redirect, as the interface
-specification gives in section 2.2.
+specification gives in section 2.2. With ``test_mode`` at 1 the synchronizer
+is bypassed, and ``fetch_ready`` rises at the 65th rising edge.
 
 ``hresetn`` resets the fabric domain. AHB-Lite releases it in step with
 ``hclk``, so the fabric flops take it as a synchronous reset without a
