@@ -214,8 +214,9 @@ below. `QUEUE_DEPTH` is 24.
 | 11380e2, 01fbcf4, 2ab727f, bdac7e1, 7f5d547 | Hit-stream power rules: queue write selects closed while groups bypass, line-register slots loaded only below the op count, pseudo-LRU banks gated, decoder input held | power report on run 15's routed netlist (hit stream 65.8 %, DR-24); reviewed as DR-30 to DR-32 |
 | d9dd683 | Event registers of the counters load in every cycle | run 18's clock tree: -396 ps on a root-level gate's enable |
 | 428b984 | Decoder port of the fetch buffer written with generate-time selects, same logic | `make reset-xcheck`: Icarus refused the loop-indexed bit-select |
+| 88b910e | Register port: no reset on the counter snapshot, the access fields and the injection selects; the selects read 0 until the first `INJECT` write after `hresetn` | bench run `reset_read`: a read of `REFETCHES` served just before a core reset ended OKAY with 0, because the reset cleared the snapshot while the fabric still completed the read under the lagging acknowledge (interface specification, sections 8.2 and 9.3); a fabric reset cleared the access fields and selects in the same way while the core could still sample them |
 
-The RTL is frozen again at commit 428b984. The
+The RTL is frozen again at commit 88b910e. The
 outline is the one that 54 % utilization gave in run 09 and is now fixed in
 `flow/settings.tcl`: a 2:1 rectangle with its long edge south.
 
