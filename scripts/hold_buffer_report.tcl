@@ -79,7 +79,11 @@ proc unit_of {name} {
     return top_level
 }
 
+# An output port as endpoint has no instance
 proc is_macro {name} {
+    if {$name eq ""} {
+        return 0
+    }
     return [[[sta::sta_to_db_inst [sta::find_instance $name]] getMaster] isBlock]
 }
 
