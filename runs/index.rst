@@ -363,6 +363,16 @@ that decided something.
      - not reached
      - not recorded
      - not recorded
+   * - 36
+     - 88b910e (register-port reset change, release 1.1's flow inputs), clean clone, ``make signoff`` at 8865ae9
+     - sign-off (SIGNOFF PASS, 28 groups pass, lock included); ``scripts/power_ratios`` fails on the hit stream (66.8 %); the other checks pass; release 1.2
+     - +11.18 in signoff (-12.1 before the ECO stage)
+     - 0 after the swaps
+     - +5.29 at FF (signoff, both modes)
+     - 0 (27.15 % usage)
+     - 0 (0 router violations; no judged rule in signoff)
+     - 44,493 synthesized; 54,170 routed with taps (1,262 hold buffers)
+     - 53.79 % placed before taps
 
 Records:
 
@@ -382,3 +392,4 @@ Records:
 - ``30_single_registration.rst``: run 30, a trial of a hit path that holds lines at the data macro outputs.
 - ``31_hold_margin.rst``: runs 31 and 32, hold buffers to a 5 ps target on run 29's database, and the same database rebuilt from the hold-buffer stage at the 1.0 ps target.
 - ``33_power_recovery.rst``: runs 33 to 35, clock power by level and hold buffers by class on release 1.1's block, tree-stage trials, and the tree stage with sized clock buffers and delay lines.
+- ``36_register_port_reset.rst``: run 36 (release 1.2).

@@ -16,21 +16,23 @@ but one of the project's own checks fails: the hit stream costs 66.8 % of
 full load against 50 % (`scripts/power_ratios`, DR-24, DR-31). Three
 different attempts have missed that limit (the last is run 30,
 `runs/30_single_registration.rst`), and it stands in `signoff/pending` with
-its figure and cause. Run 29 is one `make signoff SIGNOFF_ARGS=--record` in a
-clean clone of main at 1caac1f, through every stage to GDS and every
-`signoff` group (`runs/28_hold_closure.rst`); run 28 had given the same
-figures from a clone advanced to 1caac1f after global routing. The data
-macros are grouped by half round the two channels with a clock spine between
-the pairs (specification section 8). Detailed routing ends by itself with no
-violation, and setup meets by 10.08 ps at SS and hold by 2.05 ps at FF after
-the two ECO stages. Release 1.1, tagged `v1.1`, is handed off from run 29's
-database, and release 1.0 (run 22) is the first release.
+its figure and cause. Run 36 is one clean clone of main built at 88b910e
+with `make report-final views` and advanced to 8865ae9 for
+`make signoff SIGNOFF_ARGS=--record`, which rebuilt nothing, through every
+stage to GDS and every `signoff` group (`runs/36_register_port_reset.rst`).
+The data macros are grouped by half round the two channels with a clock
+spine between the pairs (specification section 8). Detailed routing ends by
+itself with no violation, and setup meets by 11.18 ps at SS and hold by
+5.29 ps at FF after the two ECO stages. Release 1.2, tagged `v1.2`, is
+handed off from run 36's database. Release 1.1 (run 29) and release 1.0
+(run 22) came before it.
 
-![Runs 28 and 29, routed](runs/images/run28_final.png)
+![Run 36, routed](runs/images/run36_final.png)
 
 ## Targets and results
 
-Each result names the run that measured it. Runs 28 and 29 are described in
+Each result names the run that measured it. Run 36 is described in
+`runs/36_register_port_reset.rst`, runs 28 and 29 in
 `runs/28_hold_closure.rst`, runs 26 and 27 in
 `runs/26_port_branches.rst`, runs 24 and 25 in
 `runs/24_routing_to_the_end.rst`, run 22 (release 1.0) in
@@ -40,39 +42,39 @@ parasitics.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | -36.8 ps after the tree; -23.1 ps on global-route estimates; routed and extracted -12.2 ps before the ECO stage and +10.4 ps after it (`signoff` +10.08 ps); met | run 29, 1caac1f (`signoff` slack) |
-| Hold, every corner, both modes | 8 ps uncertainty | +2.05 ps at FF (scan input of `queue.control.head_pc[29]`), +8.08 ps at TT, +13.91 ps at SS; met in both modes, below the 5 ps margin aimed at | run 29, 1caac1f (`signoff` slack) |
-| Removal and recovery | met in both modes | met | run 29, 1caac1f (`signoff` slack) |
-| Routing | no overflow, no router violation, signals on M1 to M7 | global route: no overflow (27.35 % usage); detailed route ends by itself after 7 passes with no violation (40 min on 10 threads), and the two hold buffers route clean | run 29, 1caac1f (`signoff` routing) |
-| DRC | no class beyond a stock block's | no judged rule fails in the windows drawn | run 29, 1caac1f (`signoff` drc) |
-| LVS | no short or open | none; every database wire is in the GDS | run 29, 1caac1f (`signoff` lvs) |
-| Clock slew | at most 60 ps at TT | 39.5 ps | run 29, 1caac1f (`signoff` clocks) |
-| Port skew | within the port budgets | 35.4, 28.1 and 24.4 ps at SS, TT and FF against 58.8 ps, 0 of 1,569 port registers over (run 25: 86.7 ps) | run 29, 1caac1f (`signoff` clocks) |
-| Signal slew | at most 320 ps at SS | no pin over | run 29, 1caac1f (`signoff` electrical) |
-| Hit throughput | 4 ops a cycle | 4.000 ops a cycle | run 29, 1caac1f (`signoff` bench, `hits`) |
-| Hit latency | at most 6 cycles | 6 cycles | run 29, 1caac1f (`signoff` bench, `hits`) |
-| Size | 45,000 to 55,000 cells | 44,536 standard cells synthesized; 55,530 routed with taps, with 2,354 hold buffers from the tree stage, 178 from global route and 2 from the ECO stage | run 29, 1caac1f |
-| Outline | die 40,640 to 40,650 um2, 2:1, long edge south | die 285.12 x 142.56 um (40,646.7 um2), core 276.48 x 138.24 um | run 29, 1caac1f (`make check-final`, `signoff` goals) |
-| Utilization | 54 % at RTL freeze | 53.80 % placed before taps; 56.58 % routed with taps, before fill | run 29, 1caac1f |
-| SLVT share | at most 25 % | 0 % of 55,530 cells with taps (RVT and LVT only) | run 29, 1caac1f (`make check-final`) |
-| Scan | full scan, 16 chains | 9,407 of 9,409 registers in 16 chains: 15 of 621 to 626 on `clk`, 54 on `hclk`; the two reset synchronizer flops left out | run 29, 1caac1f (`make check-final`) |
-| Clock gating | at least 95 %, unit and bank gates | 98.93 % behind a gate; 6 unit gates on `clk` within 15.3 um of its pin, 158 bank gates, 3 bank gates on the free-running clock | run 29, 1caac1f (`make check-final`) |
-| Equivalence of the routed netlist | every register and output | passes | run 29, 1caac1f (`signoff` rtl) |
-| Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle of the 4,500 full-load, 600 idle and 271 hit-stream cycles | run 29, 1caac1f (`scripts/power_ratios`) |
-| Idle power | at most 15 % of full load | 14.7 % at TT (2.363 of 16.106 mW), 16.9 % at SS (judged at TT) | run 29, 1caac1f (`scripts/power_ratios`) |
-| Hit-stream power | at most 50 % of full load | 66.8 % at TT (10.762 of 16.106 mW), 67.6 % at SS; misses (DR-24, DR-31) after three attempts, the last in run 30 (placed 0.680 against 0.617) | run 29, 1caac1f (`scripts/power_ratios`) |
-| Static IR drop | 2.4 % at full-load power | VDD 2.1997 %, VSS 1.1733 %, with 18 bumps a rail and M5 and M6 straps at 1.08 um over the tag macros (run 24 without them: VDD 2.948 %) | run 29, 1caac1f (`signoff` ir) |
-| Memory BIST on the netlist | passes | passes on run 29's final netlist with good models (BIST_FAIL 000), and two cases of stuck bits in one tag macro and one data macro of each half each show exactly those macros (122 and 848) | run 29, 1caac1f (`make bist-netlist-sim`) |
-| Scan shift on the netlist | every chain shifts | 16 chains pass | run 29, 1caac1f (`make scan-shift-sim`) |
-| No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | run 29, 1caac1f (`make reset-xcheck`) |
-| Bench | every run passes | 15 of 15 items pass | run 29, 1caac1f (`signoff` bench) |
-| Bench coverage | 90 % of lines and branches | passes | run 29, 1caac1f (`signoff` coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | passes; one survivor in the default draw (control mutant 92, `tag_lookup.sv`); other draws in the known weaknesses | run 29, 1caac1f (`signoff` mutants) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 groups pass, and lock, not applicable in the clone, passes in the working checkout (run 28: SIGNOFF PASS, 28 groups; run 32 at f52a932, rebuilt from run 29's ECO database: SIGNOFF PASS, the same figures; run 27: SIGNOFF OPEN on hold, -2.47 ps) | run 29, 1caac1f |
+| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | -2.54 ps after the tree; +14.8 ps on global-route estimates; routed and extracted -12.1 ps before the ECO stage and +11.2 ps after it (`signoff` +11.18 ps); met | run 36, 8865ae9 (`signoff` slack) |
+| Hold, every corner, both modes | 8 ps uncertainty | +5.29 ps at FF (`op_store.fill.staged_ops[203]` to the `wd_in[203]` pin of data macro way 3, half 0), +17.40 ps at TT, +33.18 ps at SS; met in both modes, above the 5 ps margin aimed at | run 36, 8865ae9 (`signoff` slack) |
+| Removal and recovery | met in both modes | met | run 36, 8865ae9 (`signoff` slack) |
+| Routing | no overflow, no router violation, signals on M1 to M7 | global route: no overflow (27.15 % usage); detailed route ends by itself after 5 passes with no violation (45 min on 10 threads), and the three hold buffers of the ECO stage route clean | run 36, 8865ae9 (`signoff` routing) |
+| DRC | no class beyond a stock block's | no judged rule fails in the windows drawn | run 36, 8865ae9 (`signoff` drc) |
+| LVS | no short or open | none; every database wire is in the GDS | run 36, 8865ae9 (`signoff` lvs) |
+| Clock slew | at most 60 ps at TT | 33.0 ps | run 36, 8865ae9 (`signoff` clocks) |
+| Port skew | within the port budgets | 51.1, 36.2 and 28.9 ps at SS, TT and FF against 58.8 ps, 0 of 1,569 port registers over (run 29: 35.4, 28.1 and 24.4 ps) | run 36, 8865ae9 (`signoff` clocks) |
+| Signal slew | at most 320 ps at SS | no pin over (worst 319.5 ps) | run 36, 8865ae9 (`signoff` electrical) |
+| Hit throughput | 4 ops a cycle | 4.000 ops a cycle | run 36, 8865ae9 (`signoff` bench, `hits`) |
+| Hit latency | at most 6 cycles | 6 cycles | run 36, 8865ae9 (`signoff` bench, `hits`) |
+| Size | 45,000 to 55,000 cells | 44,493 standard cells synthesized; 54,170 routed with taps, with 1,242 hold buffers from the tree stage, 17 from global route and 3 from the ECO stage (run 29: 2,534 in all) | run 36, 8865ae9 |
+| Outline | die 40,640 to 40,650 um2, 2:1, long edge south | die 285.12 x 142.56 um (40,646.7 um2), core 276.48 x 138.24 um | run 36, 8865ae9 (`make check-final`, `signoff` goals) |
+| Utilization | 54 % at RTL freeze | 53.79 % placed before taps; 56.31 % routed with taps, before fill | run 36, 8865ae9 |
+| SLVT share | at most 25 % | 0 % of 54,170 cells with taps (RVT and LVT only) | run 36, 8865ae9 (`make check-final`) |
+| Scan | full scan, 16 chains | 9,408 of 9,410 registers in 16 chains: 15 of 623 or 624 on `clk`, 55 on `hclk`; the two reset synchronizer flops left out | run 36, 8865ae9 (`make check-final`) |
+| Clock gating | at least 95 %, unit and bank gates | 98.92 % behind a gate; 6 unit gates on `clk` within 15.3 um of its pin, 158 bank gates, 3 bank gates on the free-running clock | run 36, 8865ae9 (`make check-final`) |
+| Equivalence of the routed netlist | every register and output | passes | run 36, 8865ae9 (`signoff` equiv) |
+| Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle of the 4,500 full-load, 600 idle and 271 hit-stream cycles | run 36, 8865ae9 (`scripts/power_ratios`) |
+| Idle power | at most 15 % of full load | 14.8 % at TT (2.354 of 15.900 mW), 17.0 % at SS (judged at TT) | run 36, 8865ae9 (`scripts/power_ratios`) |
+| Hit-stream power | at most 50 % of full load | 66.8 % at TT (10.620 of 15.900 mW), 67.6 % at SS; misses (DR-24, DR-31) after three attempts, the last in run 30 (placed 0.680 against 0.617) | run 36, 8865ae9 (`scripts/power_ratios`) |
+| Static IR drop | 2.4 % at full-load power | VDD 2.2586 %, VSS 0.8569 %, with each tag macro at 0.75 mW (specification section 10.3), 18 bumps a rail and M5 and M6 straps at 1.08 um over the tag macros | run 36, 8865ae9 (`signoff` ir) |
+| Memory BIST on the netlist | passes | passes on run 36's final netlist with good models (BIST_FAIL 000), and two cases of stuck bits in one tag macro and one data macro of each half each show exactly those macros (122 and 848) | run 36, 8865ae9 (`make bist-netlist-sim`) |
+| Scan shift on the netlist | every chain shifts | 16 chains pass | run 36, 8865ae9 (`make scan-shift-sim`) |
+| No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | run 36, 8865ae9 (`make reset-xcheck`) |
+| Bench | every run passes | 16 of 16 items pass, the `reset_read` run included | run 36, 8865ae9 (`signoff` bench) |
+| Bench coverage | 90 % of lines and branches | passes (100 % of lines and branches) | run 36, 8865ae9 (`signoff` coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | passes, 30 of 30 and 19 of 20 in control; one survivor in the default draw (control mutant 92, `tag_lookup.sv`); other draws in the known weaknesses | run 36, 8865ae9 (`signoff` mutants) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 groups pass, lock included (run 29 at 1caac1f: SIGNOFF PASS, 27 groups with lock not applicable in its clone) | run 36, 8865ae9 |
 
 ## Power figures
 
-The windows come from the bench's `workload` and `hits` runs on run 29's
+The windows come from the bench's `workload` and `hits` runs on run 36's
 routed netlist, with its extracted parasitics and built clock tree, by
 `scripts/power_ratios`. Full load is the miss stream (four-wide decode, a
 fill every other cycle, lookups going on), idle is rename stalled with the
@@ -82,30 +84,54 @@ the combinational logic, in mW, and the ratios are judged at TT.
 
 | Window | Cycles | Clock (TT) | Registers (TT) | Logic (TT) | Cells TT | Ratio TT | Cells SS | Ratio SS | SRAM estimate |
 |---|---|---|---|---|---|---|---|---|---|
-| Full load | 4,500 | 5.225 | 3.537 | 7.345 | 16.106 | 1.000 | 13.141 | 1.000 | 5.500 |
-| Idle | 600 | 2.148 | 0.197 | 0.018 | 2.363 | 0.147 (limit 0.15) | 2.222 | 0.169 | 0.000 |
-| Hit stream | 271 | 3.889 | 2.175 | 4.698 | 10.762 | 0.668 (limit 0.50) | 8.880 | 0.676 | 5.647 |
+| Full load | 4,500 | 5.166 | 3.547 | 7.188 | 15.900 | 1.000 | 12.975 | 1.000 | 5.500 |
+| Idle | 600 | 2.139 | 0.197 | 0.018 | 2.354 | 0.148 (limit 0.15) | 2.211 | 0.170 | 0.000 |
+| Hit stream | 271 | 3.851 | 2.182 | 4.586 | 10.620 | 0.668 (limit 0.50) | 8.765 | 0.676 | 5.647 |
 
-The SRAM column is an estimate, 2.5 mW for each 64x256 data macro and 1.2 mW
-for each 64x64 tag macro enabled every cycle, scaled by the enable rates
-counted in each window (data 1.000 and tag 2.500 macro-cycles a cycle at full
-load). By unit, the op store takes 3.684 mW of the hit stream, the queue
-3.235 mW, the fetch buffer 1.364 mW and the decoder 0.011 mW. Where the hit
-stream's power goes, and a trial of four more power rules that moved the
-placed ratio only from 0.617 to 0.613, are in `runs/26_port_branches.rst`.
-The 266 leaf buffers that the tree stage adds raised the clock network from
-4.676 mW (run 24) to 5.178 mW (run 25) at full load, and the port branches
-of run 26 add 0.02 to 0.03 mW in each window. `signoff`'s power group reads
-59.29 mW for the full-load window at TT in run 29, because it adds the kit
-Liberty's macro power. With that power the static drop is 2.1997 % on VDD and
-1.1733 % on VSS (run 29); run 26's 2.1996 % and 1.1819 % came to 2.75 % and
-1.48 % at 1.25 times full load, with the bump alignment of
-`doc/integration.rst` section 2.2.
+Release 1.1 (run 29) took 16.106, 2.363 and 10.762 mW at TT and 13.141,
+2.222 and 8.880 mW at SS, so run 36 is lower in every window, by 0.009 mW in
+idle at TT. The SRAM column is an estimate, 2.5 mW for each 64x256 data
+macro and 1.2 mW for each 64x64 tag macro enabled every cycle, scaled by the
+enable rates counted in each window (data 1.000 and tag 2.500 macro-cycles a
+cycle at full load). By unit, the op store takes 3.591 mW of the hit stream,
+the queue 3.187 mW, the fetch buffer 1.318 mW and the decoder 0.009 mW. The
+clock network above the bank gates takes 2.301, 2.055 and 2.156 mW in full
+load, idle and the hit stream. Where the hit stream's power goes, and a
+trial of four more power rules that moved the placed ratio only from 0.617
+to 0.613, are in `runs/26_port_branches.rst`. `signoff`'s power group reads
+59.69 mW for the full-load window at TT in run 36, because it adds the kit
+Liberty's macro power. With that power and each tag macro at 0.75 mW, the
+static drop is 2.2586 % on VDD and 0.8569 % on VSS (run 36), with the bump
+alignment of `doc/integration.rst` section 2.2.
+
+## Release 1.2
+
+Release 1.2, tagged `v1.2`, is handed off from run 36's routed database. Its
+RTL is that of 88b910e, whose register port keeps the counter snapshot, the
+access fields and the injection selects through a reset of the other domain
+(see the RTL freeze below), and its flow inputs are release 1.1's. Run 36
+built the block in a clean clone at 88b910e and ran `make signoff` at
+8865ae9, and later commits change only the records, the documents and the
+report scripts. Against release 1.1 it meets hold by 5.29 ps at FF instead of
+2.05 ps, carries 1,262 hold buffers instead of 2,534, and spends less
+standard-cell power in every window at TT and SS. `make views` writes the
+hand-off views under `build/flow/views`: GDS beside them in `build/flow`,
+LEF, a Liberty model for each of SS, TT and FF, the netlist with and without
+physical cells, SPEF, the constraints of each mode and the pin order.
+
+The release is **not signed off**. `signoff` gives SIGNOFF PASS, and the hit
+stream costs 66.8 % of full load against 50 % after three attempts
+(`signoff/pending`, runs 26 and 30). The clock network above the bank gates
+still takes 2.06 to 2.30 mW at TT, above the 1.4 mW aimed at, and idle
+14.8 % of full load at TT and 17.0 % at SS, above the 12 % and 15 % aimed at
+(run 36). The tree stage that sizes the clock buffers and turns the balance
+chains into delay lines (run 37) is not part of the release, for the reasons
+in `runs/37_tree_trial.rst`.
 
 ## Release 1.1
 
 Release 1.1 is commit fd4af11, tagged `v1.1`, handed off from run 29's
-routed database, the best of the project. Its flow inputs are those of 1caac1f, at
+routed database. Its flow inputs are those of 1caac1f, at
 which run 29 ran one `make signoff` in a clean clone. Later commits change
 only the final report (0060b48), the records and the documents, and run 32
 rebuilt the block at f52a932 from run 29's ECO database with the same
@@ -121,6 +147,8 @@ items stay open:
   attempts (`signoff/pending`, runs 26 and 30).
 - Hold meets at FF by 2.05 ps, below the 5 ps aimed at for a top-level
   extraction (run 31).
+- A read served just before a core reset can end OKAY with 0, which release
+  1.2 mends.
 
 ## Release 1.0
 
@@ -294,7 +322,7 @@ minutes beside a `signoff` run (3e11da9).
 ## Known weaknesses
 
 - The hit-stream power misses its limit (DR-24, DR-31): 66.8 % of full load
-  on run 29's routed netlist at TT, as on run 28's (66.7 % on run 26's, 66.1 % on run 25's,
+  on run 36's routed netlist at TT, as on run 29's (66.7 % on run 26's, 66.1 % on run 25's,
   65.8 % on run 15's, before the hit-stream power rules). Each hit loads every op into a line
   register and again into a head register, the fetch buffer captures windows
   whose hit is not yet known, and the clock trunk costs 2.16 mW in every
@@ -344,15 +372,15 @@ minutes beside a `signoff` run (3e11da9).
   `op_store.aligner.ops[3][4]`, which no buffer touches. Rerouting that net
   served in run 28 and in the trial (18 and then 0 violations), and left 9 to
   11 markers in run 27 with its 9 buffers. The cause of the stop is not known.
-- Hold meets by 2.05 ps at FF (runs 28 and 29), less than the 5 ps aimed at as margin
-  for a top-level extraction. Global routing repairs hold on estimates that
-  put the routed tree 9 to 39 ps late on different branches, and a larger
-  margin there would touch about 4,200 endpoints that meet hold by less than
-  25 ps on the estimate (`runs/28_hold_closure.rst`). Run 31 raised the
-  hold-buffer target to 5 ps: of its 5 buffers, the one on the scan input of
-  `queue.control.head_pc[29]` in the south pin band left 15 router markers
-  through four attempts, and the stage dropped them all
-  (`runs/31_hold_margin.rst`).
+- Hold meets by 5.29 ps at FF in run 36, and met by only 2.05 ps in runs 28
+  and 29 with the same flow inputs. Run 36's tree stage met setup almost at
+  once and its hold repair needed 1,242 buffers, against 2,354 in run 29, on a
+  placement that differs only by the register-port change. The flow does not
+  aim for that result, so a later run of the same inputs may come out nearer
+  run 29's. Global routing repairs hold on estimates that put the routed tree
+  9 to 39 ps late on different branches (`runs/28_hold_closure.rst`), and
+  run 31's attempt to raise the ECO stage's hold target to 5 ps left router
+  markers on a scan input in the south pin band (`runs/31_hold_margin.rst`).
 - The IR figure counts the kit Liberty's clock-pin energy of the tag macros
   (about 4.6 mW each) on top of the specification's 1.2 mW for a 64x64
   macro enabled every cycle. OpenSTA gives the 12 macros 38.3 mW of run 25's
