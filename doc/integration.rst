@@ -6,14 +6,16 @@ op_cache is a hard block of 285.12 x 142.56 um in ASAP7, one copy for each
 core, placed between the core's instruction cache and rename. Both
 neighbours abut its south edge. It takes 32-byte fetch windows and sends up
 to four decoded ops a cycle at 850 MHz, and it holds an AHB-Lite register
-port on the fabric clock. Release 1.1 is handed off from run 29's routed
+port on the fabric clock. Release 1.2 is handed off from run 36's routed
 database. Unless a figure names another run, every figure below comes from
-that database: one ``make signoff`` in a clean clone at commit 1caac1f
-(detailed routing to the end, the two ECO stages, GDS, views and a full
-sign-off run). Run 32 rebuilt the block at commit f52a932 from run 29's ECO
-database with identical results. Neither release 1.0 (run 22) nor release
-1.1 is signed off. ``signoff`` gives SIGNOFF PASS on run 29 (as on run 28),
-and the hit-stream power is still over its limit (section 9).
+that database. Run 36 is a clean clone at commit 88b910e, built with ``make
+report-final views`` (detailed routing to the end, the two ECO stages, GDS
+and views) and then ``make signoff``. The clone was moved to commit 8865ae9
+after the views were written, and the commits between change only the
+bench, the documents and a report script. ``signoff`` gives SIGNOFF PASS on
+run 36 (28 groups), and the hit-stream power is still over its limit
+(section 9). Neither release 1.2 nor the releases before it, 1.0 (run 22)
+and 1.1 (run 29), is signed off.
 
 1 Outline and placement
 =======================
@@ -54,7 +56,7 @@ the 0.27 um cell rows. The die is 33 such steps wide and 16.5 high.
 Every wide interface sits on the south edge, where the instruction cache and
 rename abut. The pins follow the neighbours' port order from west to east,
 and within every bus bit 0 is the westmost pin. The groups, their positions
-in the pin order and the x range of their pin centres in run 29's database
+in the pin order and the x range of their pin centres in run 36's database
 are listed below.
 
 .. list-table::
@@ -107,7 +109,7 @@ reach the same order without crossing outside it.
 
 Resets, AHB-Lite and scan sit on the north edge over its western sixth,
 above the register port, and ``clk`` sits over the clock spine between the
-two data-macro columns. The groups and their x ranges in run 29's database
+two data-macro columns. The groups and their x ranges in run 36's database
 are listed below from west to east.
 
 .. list-table::
@@ -144,12 +146,43 @@ pin is the same 0.024 x 0.24 um M5 rectangle as on the south edge.
 ----------
 
 Signals route on M2 to M7 inside the block and clocks on M4 to M7, and M8 and
-M9 carry only power. Run 29's database has no signal wire on M1, M8 or M9. The
-abstract obstructs M1 to M9 over the whole core width and the full die height,
-so the top level routes no wire over the block and reaches each pin from
-outside the edge. The pin order file (``flow/pin_order.txt``) is the reference
-for the order, and the placed pins file of the views gives every pin's
-position.
+M9 carry only power. The signal wire of run 36's database on each layer is
+listed below. M1, M8 and M9 carry none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layer
+     - Wire (um)
+     - Share (%)
+   * - M2
+     - 124,835
+     - 16.2
+   * - M3
+     - 240,617
+     - 31.3
+   * - M4
+     - 178,380
+     - 23.2
+   * - M5
+     - 102,271
+     - 13.3
+   * - M6
+     - 112,753
+     - 14.6
+   * - M7
+     - 11,094
+     - 1.4
+   * - Total
+     - 769,950
+     - 100.0
+
+The abstract obstructs M1 to M9 over the whole core width and the full die
+height, so the top level routes no wire over the block and reaches each pin
+from outside the edge. The pin order file (``flow/pin_order.txt``) is the
+reference for the order, and the placed pins file of the views gives every
+pin's position.
 
 2 Power and bump alignment
 ==========================
@@ -216,81 +249,51 @@ VSS takes the west column of the array and VDD the east one, because only
 there does a strap of the bump's own rail lie under the pads at the block's
 edges. The chip's bump array must line up with these positions. The drop
 measured for this alignment and for the array moved by half a pitch is given
-below, each with the database and grid it was measured on.
+below, each with the database and the tag-macro power it was measured with.
+Both databases have straps every 12.5 um on M8 and M9, and M5 and M6 straps
+every 1.08 um over the tag macros.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 15 15
+   :widths: 40 20 16 12 12
 
    * - Case
-     - Database and grid
+     - Database
+     - Tag macro (mW)
      - VDD
      - VSS
-   * - Run 15 feed points (VDD 18 bumps, VSS 10)
-     - run 15, straps every 25 um
-     - 3.79 %
-     - 7.43 %
    * - Alignment above, 18 bumps each
-     - run 15, straps every 25 um
-     - 5.35 %
-     - 5.60 %
-   * - Array moved 25 um east (15 bumps of each rail land)
-     - run 15, straps every 25 um
-     - 8.31 %
-     - 5.66 %
-   * - Alignment above
-     - run 15 with M8 and M9 rebuilt every 12.5 um, 2.0 um wide
-     - 2.93 %
-     - 5.22 %
+     - run 36
+     - 0.75
+     - 2.2586 %
+     - 0.8569 %
    * - Alignment above, 18 bumps each
-     - run 22, straps every 12.5 um
-     - 2.9479 %
-     - 1.8119 %
-   * - Array moved 25 um east (VSS: 15 bumps land)
-     - run 22, straps every 12.5 um
-     - 2.2624 %
-     - 3.0484 %
-   * - Array moved 25 um north (18 bumps each)
-     - run 22, straps every 12.5 um
-     - 2.8401 %
-     - 1.8026 %
-   * - Alignment above, 18 bumps each
-     - run 25, straps every 12.5 um, and M5 and M6 straps every 1.08 um over
-       the tag macros
+     - run 25
+     - 0.60
      - 2.1993 %
      - 1.1333 %
    * - Array moved 25 um east (VSS: 15 bumps land)
-     - run 25, as above
+     - run 25
+     - 0.60
      - 1.2997 %
      - 2.9597 %
    * - Array moved 25 um north (18 bumps each)
-     - run 25, as above
+     - run 25
+     - 0.60
      - 2.0663 %
      - 1.1144 %
-   * - Alignment above, 18 bumps each
-     - run 29 (release 1.1), grid as run 25
-     - 2.1997 %
-     - 1.1733 %
 
-The VSS figures on run 15 are set by one rail row at the lower edge of the
-macro halo, which had no via to M5 under the macros. The grid now places those
-vias (the macros' grid halo stops half a row short of the placement halo).
-The run 22 and run 29 figures are ``signoff``'s ir group at the full-load
-power of its ``workload`` run. The shifted cases ran the same group with the
-feed points that ``scripts/bump_sources.tcl`` writes for ``BUMP_SHIFT`` of
-"25 0" and "0 25" (run 22's cases on the release database, run 25's in its
-own clone), and they were not run again on run 29's database. Every case of
-run 22 peaks at a tag macro in the west column. On run 22 VSS stays within
-2.4% unless the array moves east, which leaves three VSS bumps over no VSS
-strap. That shift also brings VDD within the limit (2.26%), and VDD misses in
-the two other cases. Run 25 adds straps of their own over the tag macros,
-which brings VDD within the limit in all three cases. Its peak moves to the
-clock delay buffers in the middle of the core when the array moves east.
-With the array moved east, VSS still misses on run 25 (2.9597 % at the
-first tag macro), so chip integration must keep the alignment above or one
-moved north. Run 29, with run 25's grid, reads 2.1997 % on VDD at the first
-tag macro and 1.1733 % on VSS at a clock delay buffer in the middle of the
-core (154.44, 58.86 um).
+The figures are ``signoff``'s ir group at the full-load power of its
+``workload`` run, with each data macro at 0.31 mW. Run 36 takes each tag
+macro at 0.75 mW, which is its 1.2 mW at the enable rate of 0.625 in section
+10.3 of the specification. Run 25 took 0.60 mW. On run 36 both rails peak at the
+first tag macro (``lookup.tag_memory_way[0]``, at 8.5, 126.24 um). The
+shifted cases were run in run 25's clone with the feed points that
+``scripts/bump_sources.tcl`` writes for ``BUMP_SHIFT`` of "25 0" and "0 25",
+and they were not run again on run 36's database. On run 25 VDD stays within
+the limit in all three cases. With the array moved east three VSS bumps lie
+over no VSS strap, and VSS misses (2.9597 % at the first tag macro), so chip
+integration must keep the alignment above or one moved north.
 
 2.3 IR share
 ------------
@@ -306,13 +309,13 @@ full-load case does not cover.
 2.4 Power figures
 -----------------
 
-The power figures of run 29 are given below for the three
-windows of the bench, from ``scripts/power_ratios`` on the routed netlist
-with its SPEF and built clock tree. Full load is the miss stream, idle is
-rename stalled with the queue full, and the hit stream has every window
-hitting with the decoder idle. The figures are standard-cell power in mW,
-and the SRAM column is the estimate of the specification (section 10.3)
-scaled by the enable rates counted in each window.
+The power figures of run 36 are given below for the three windows of the
+bench, from ``scripts/power_ratios`` on the routed netlist with its SPEF and
+built clock tree. Full load is the miss stream, idle is rename stalled with
+the queue full, and the hit stream has every window hitting with the decoder
+idle. The figures are standard-cell power in mW, and the SRAM column is the
+estimate of the specification (section 10.3) scaled by the enable rates
+counted in each window.
 
 .. list-table::
    :header-rows: 1
@@ -328,35 +331,37 @@ scaled by the enable rates counted in each window.
      - SRAM estimate
    * - Full load
      - 4,500
-     - 5.225
-     - 3.537
-     - 7.345
-     - 16.106
-     - 13.141
+     - 5.166
+     - 3.547
+     - 7.188
+     - 15.900
+     - 12.975
      - 5.500
    * - Idle
      - 600
-     - 2.148
+     - 2.139
      - 0.197
      - 0.018
-     - 2.363
-     - 2.222
+     - 2.354
+     - 2.211
      - 0.000
    * - Hit stream
      - 271
-     - 3.889
-     - 2.175
-     - 4.698
-     - 10.762
-     - 8.880
+     - 3.851
+     - 2.182
+     - 4.586
+     - 10.620
+     - 8.765
      - 5.647
 
-Idle is 14.7% of full load at TT (limit 15%), and the hit stream 66.8%
-(limit 50%). ``signoff`` reads 59.29 mW for the full-load window at TT,
-because it adds the kit Liberty's power of the 12 macros. The static drop
-that it computes from that power is 2.1997% on VDD and 1.1733% on VSS with
-the alignment of section 2.2, which is 2.75% and 1.47% at 1.25 times full
-load against the 3% limit.
+Idle is 14.8% of full load at TT (limit 15%), and the hit stream 66.8%
+(limit 50%). Only TT is judged. At SS idle is 17.0% and the hit stream
+67.6%. Every window draws less standard-cell power than in release 1.1
+(run 29), at TT and at SS. ``signoff`` reads 59.69 mW for the full-load
+window at TT, because it adds the kit Liberty's power of the 12 macros. The
+static drop that it computes from that power is 2.2586% on VDD and 0.8569%
+on VSS with the alignment of section 2.2, which is 2.82% and 1.07% at 1.25
+times full load against the 3% limit.
 
 3 Clocks and resets
 ===================
@@ -370,9 +375,9 @@ states in section 8.2 of the interface specification and the ``hclk`` edges
 in its section 11.1 are given for the functional frequencies below. Both
 clocks must run while either domain is out of reset, because an access to a
 core register waits for the core domain and the release of a core reset
-returns through the fabric domain. The insertion delay is
-the clock tree path of the Liberty models of run 29's database, from the
-clock pin to the registers, at the rising edge (section 8.1).
+returns through the fabric domain. The insertion delay is the clock tree
+path of the Liberty models of run 36's database, from the clock pin to the
+registers, at the rising edge (section 8.1).
 
 .. list-table::
    :header-rows: 1
@@ -387,21 +392,23 @@ clock pin to the registers, at the rising edge (section 8.1).
    * - ``clk``
      - 850 MHz (1.1765 ns)
      - 100 MHz
-     - 387.3 to 607.6
-     - 244.4 to 386.8
+     - 415.6 to 617.5
+     - 263.1 to 381.2
      - Core domain, all 12 macros, fetch, redirect, refetch and op
        interfaces
    * - ``hclk``
      - 400 MHz (2.5 ns)
      - 100 MHz
-     - 115.9 to 125.7
-     - 68.8 to 73.8
+     - 116.6 to 125.4
+     - 68.7 to 74.8
      - AHB-Lite register port
 
-At TT the insertion is 296.6 to 466.4 ps for ``clk`` and 85.7 to 92.3 ps for
-``hclk``. The final report on run 29's database, which counts a BUFx2 driver
-on the clock pin and the 5% derates, reads a mean ``clk`` arrival of 631.0 ps
-at SS and 367.4 ps at FF (``hclk`` 175.5 and 95.0 ps).
+At TT the insertion is 318.7 to 464.9 ps for ``clk`` and 85.9 to 91.9 ps for
+``hclk``. The final report on run 36's database, which counts a BUFx2 driver
+on the clock pin and the 5% derates, reads a mean ``clk`` arrival of 654.8 ps
+at SS and 379.6 ps at FF (``hclk`` 173.7 and 94.4 ps). ``signoff`` reads
+655.0, 477.7 and 379.7 ps for ``clk`` at SS, TT and FF (``hclk`` 173.7,
+122.4 and 94.4 ps).
 
 3.2 Core-domain reset
 ---------------------
@@ -478,9 +485,12 @@ goes on working.
 The functional constraints give each port the external delay below. Every
 delay counts from the mean clock arrival at the block's registers, not from
 the clock pin, so a neighbour whose registers are clocked at the same time
-as the block's sees exactly these budgets. The minimum delay is 0 ps on
-every port, and the block repairs its own hold. Setup uncertainty (25 ps) is
-taken off the time left inside.
+as the block's sees exactly these budgets. In run 36 the ``clk`` port
+registers are clocked within 51.1 ps of that mean at SS (36.2 ps at TT and
+28.9 ps at FF), against the 58.8 ps (5% of the period) that ``signoff``
+allows, and the ``hclk`` port registers within 2.4 ps. The minimum delay is
+0 ps on every port, and the block repairs its own hold. Setup uncertainty
+(25 ps) is taken off the time left inside.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +543,7 @@ port has 3,000 ps outside.
 ======
 
 Every flop but the two flops of the reset synchronizer is a scan flop, in 16
-chains stitched by placement. The chains of run 29's database are listed
+chains stitched by placement. The chains of run 36's database are listed
 below.
 
 .. list-table::
@@ -546,20 +556,20 @@ below.
      - Ports
    * - 0 to 14
      - ``clk``
-     - 621 to 626
+     - 623 to 624
      - ``scan_in[14:0]``, ``scan_out[14:0]``
    * - 15
      - ``hclk``
-     - 54
+     - 55
      - ``scan_in[15]``, ``scan_out[15]``
 
-That is 9,407 scan flops, chain 5 the longest with 626. No chain mixes the two
-clock domains, and chain 15 holds every ``hclk`` register. Shift runs at 100
-MHz on both clocks with ``test_mode`` and ``scan_en`` at 1, so a full load of
-a core chain takes 6.26 us. Every scan flop (SDFHx1) has only an inverting
-output, so each stage inverts its data, and the test patterns must follow each
-chain's polarity. The scan shift simulation passed on all 16 chains of run
-29's netlist.
+That is 9,408 scan flops. Chains 0, 1, 3, 5, 7, 9, 11 and 13 hold 624 and the
+other core chains 623. No chain mixes the two clock domains, and chain 15
+holds every ``hclk`` register. Shift runs at 100 MHz on both clocks with
+``test_mode`` and ``scan_en`` at 1, so a full load of a core chain takes
+6.24 us. Every scan flop (SDFHx1) has only an inverting output, so each stage
+inverts its data, and the test patterns must follow each chain's polarity. The
+scan shift simulation passed on all 16 chains of run 36's netlist.
 
 6 Neighbours
 ============
@@ -714,10 +724,10 @@ at 0xFFFF and clear only with ``rst_n``.
 
 ``make views`` writes the views below into ``build/flow/views``, each in an
 OpenROAD session of its own on the final database (``build/flow/final.odb``),
-after ``make final`` has written the GDS. When run 32 rebuilt run 29's block,
-the views were built this way on 10 threads, one session after another. The
-sessions took 42 s (layout), 42, 44 and 45 s (SS, TT and FF models), and 50
-and 48 s (func and shift constraints), 4.5 minutes in all.
+after ``make final`` has written the GDS. In run 36 the views were built this
+way on 10 threads, one session after another. The sessions took 41 s
+(layout), 46, 49 and 42 s (SS, TT and FF models), and 40 and 36 s (func and
+shift constraints), 4.2 minutes in all.
 
 .. list-table::
    :header-rows: 1
@@ -745,12 +755,12 @@ and 48 s (func and shift constraints), 4.5 minutes in all.
        at build time
    * - Netlist
      - ``op_cache.v``, ``op_cache_physical.v``
-     - ``write_verilog``, without and with the physical-only cells (454,257
+     - ``write_verilog``, without and with the physical-only cells (457,530
        fillers and 4,762 taps, and no decaps)
    * - SPEF
      - ``op_cache_SS.spef``, ``op_cache_TT.spef``, ``op_cache_FF.spef``
-     - One OpenRCX extraction with the kit's rules (52,747 nets extracted,
-       52,621 of them written with parasitics). The kit has one set of
+     - One OpenRCX extraction with the kit's rules (51,440 nets extracted,
+       51,307 of them written with parasitics). The kit has one set of
        rules, so the three files are equal.
    * - SDC
      - ``op_cache_func.sdc``, ``op_cache_shift.sdc``
@@ -767,11 +777,11 @@ and 48 s (func and shift constraints), 4.5 minutes in all.
 
 The models are written without a driving cell on the ports, because
 ``write_timing_model`` would count the driver of the clock pin into every
-arc. In flat timing of run 29's database at SS, set up as in section 8.1,
-the BUFx2 drivers of ``constraints/func.sdc`` add 100.8 ps to the latest
-output of ``op_data[0]`` and 70.4 ps to the hold of ``fetch_data[0]``. The
-drivers of ``clk`` and ``hclk`` alone add 100.8 ps and 101.2 ps, and the
-driver of ``fetch_data[0]`` itself takes 30.8 ps of that hold back. On the
+arc. In flat timing of run 36's database at SS, set up as in section 8.1,
+the BUFx2 drivers of ``constraints/func.sdc`` add 101.1 ps to the latest
+output of ``op_data[0]`` and 69.8 ps to the hold of ``fetch_data[0]``. The
+drivers of ``clk`` and ``hclk`` alone add 101.1 ps and 101.5 ps, and the
+driver of ``fetch_data[0]`` itself takes 31.7 ps of that hold back. On the
 run 15 database the BUFx2 driver had added 51 ps and 15 ps.
 
 8.1 Liberty models against flat timing
@@ -779,7 +789,7 @@ run 15 database the BUFx2 driver had added 51 ps and 15 ps.
 
 Each model was compared with flat timing of the same database at the same
 corner by ``make compare-views`` (``scripts/compare_views``), which writes
-``build/flow/reports/compare_views.rpt``. On run 29's views it took 125 s on
+``build/flow/reports/compare_views.rpt``. On run 36's views it took 132 s on
 4 threads. OpenSTA read the model in a wrapper with propagated clocks, input
 delays of 0 ps and 5 fF on every output. The flat session in OpenROAD read
 that corner's libraries, the model's constraints and the views' SPEF, with
@@ -805,76 +815,76 @@ has a check on it, and ``redirect_valid`` stands for the redirect.
      - Flat hold (ps)
    * - ``fetch_data[0]``
      - SS
-     - -314.4
-     - -281.5
-     - 395.3
-     - 430.9
+     - -370.0
+     - -337.3
+     - 436.7
+     - 471.3
    * - ``fetch_data[255]``
      - SS
-     - -304.0
-     - -269.7
-     - 385.7
-     - 421.2
+     - -357.4
+     - -323.3
+     - 425.1
+     - 460.7
    * - ``redirect_valid``
      - SS
-     - -181.8
-     - -141.5
-     - 391.5
-     - 427.5
+     - -213.5
+     - -172.8
+     - 387.2
+     - 424.3
    * - ``hwdata[0]``
      - SS
-     - 128.4
-     - 145.3
-     - 40.1
-     - 50.1
+     - 149.3
+     - 166.6
+     - 42.8
+     - 53.0
    * - ``fetch_data[0]``
      - TT
-     - -257.3
-     - -232.9
-     - 316.2
-     - 342.4
+     - -296.6
+     - -272.2
+     - 342.5
+     - 368.0
    * - ``fetch_data[255]``
      - TT
-     - -253.8
-     - -228.7
-     - 311.9
-     - 338.6
+     - -288.8
+     - -264.0
+     - 335.9
+     - 362.0
    * - ``redirect_valid``
      - TT
-     - -150.4
-     - -120.7
-     - 303.8
-     - 330.6
+     - -179.1
+     - -147.6
+     - 303.6
+     - 331.1
    * - ``hwdata[0]``
      - TT
-     - 76.8
-     - 88.4
-     - 39.0
-     - 46.2
+     - 89.1
+     - 101.1
+     - 39.8
+     - 47.2
    * - ``fetch_data[0]``
      - FF
-     - -222.5
-     - -202.9
-     - 268.7
-     - 289.6
+     - -251.8
+     - -232.2
+     - 286.0
+     - 306.3
    * - ``fetch_data[255]``
      - FF
-     - -220.4
-     - -200.5
-     - 267.6
-     - 289.0
+     - -245.4
+     - -225.5
+     - 282.0
+     - 302.8
    * - ``redirect_valid``
      - FF
-     - -136.2
-     - -112.4
-     - 252.2
-     - 273.8
+     - -156.7
+     - -131.6
+     - 254.1
+     - 276.1
    * - ``hwdata[0]``
      - FF
-     - 48.1
      - 56.6
-     - 35.5
-     - 41.0
+     - 65.7
+     - 35.7
+     - 41.5
 
 The outputs are compared below as the latest and earliest arrival at the pin
 after the clock edge.
@@ -891,101 +901,100 @@ after the clock edge.
      - Flat earliest (ps)
    * - ``op_data[0]``
      - SS
-     - 846.6
-     - 889.5
-     - 836.1
-     - 767.1
+     - 929.3
+     - 976.1
+     - 914.9
+     - 843.7
    * - ``op_data[255]``
      - SS
-     - 788.8
-     - 828.5
-     - 788.4
-     - 724.1
+     - 819.4
+     - 860.7
+     - 818.8
+     - 750.7
    * - ``op_valid[0]``
      - SS
-     - 1066.4
-     - 1121.8
-     - 1065.2
-     - 779.5
+     - 1033.3
+     - 1086.4
+     - 1021.8
+     - 805.5
    * - ``hrdata[0]``
      - SS
-     - 280.9
-     - 295.4
-     - 275.9
-     - 251.4
+     - 274.4
+     - 288.7
+     - 269.1
+     - 244.4
    * - ``op_data[0]``
      - TT
-     - 616.8
-     - 648.2
-     - 614.4
-     - 565.0
+     - 669.4
+     - 703.1
+     - 666.5
+     - 615.0
    * - ``op_data[255]``
      - TT
-     - 575.9
-     - 605.0
-     - 574.9
-     - 529.5
+     - 599.9
+     - 630.2
+     - 599.0
+     - 550.7
    * - ``op_valid[0]``
      - TT
-     - 796.9
-     - 838.6
-     - 779.1
-     - 572.5
+     - 778.5
+     - 818.7
+     - 755.8
+     - 584.5
    * - ``hrdata[0]``
      - TT
-     - 193.3
-     - 203.4
-     - 191.4
-     - 175.0
+     - 188.9
+     - 198.9
+     - 187.1
+     - 170.8
    * - ``op_data[0]``
      - FF
-     - 488.3
-     - 513.4
-     - 488.2
-     - 449.9
+     - 522.1
+     - 548.4
+     - 521.1
+     - 481.0
    * - ``op_data[255]``
      - FF
-     - 455.1
-     - 478.2
-     - 454.2
-     - 419.4
+     - 474.8
+     - 498.9
+     - 473.7
+     - 436.1
    * - ``op_valid[0]``
      - FF
-     - 638.8
-     - 672.9
-     - 616.2
-     - 455.7
+     - 629.9
+     - 662.6
+     - 604.4
+     - 458.8
    * - ``hrdata[0]``
      - FF
-     - 144.3
-     - 152.0
-     - 143.7
-     - 132.0
+     - 141.3
+     - 148.9
+     - 141.0
+     - 129.2
 
 ``write_timing_model`` sets the derates aside while it builds a model. With
 the derates also removed from the flat session, every input above matches its
-model to 0.0 ps, and every latest output to 2.0 ps. The models therefore lack
-the 5% OCV of the paths inside the block. Flat setup is 16.9 to 40.3 ps
-larger than the model's at SS and 8.5 to 23.7 ps larger at FF, flat hold
-10.0 to 36.0 ps and 5.6 to 21.6 ps, and the latest outputs come 7.6 to
-55.4 ps later. A model also keeps only the latest path to each output, so its
-earliest arrival is late. At FF it is 11.8 to 38.3 ps later than flat timing
-on ``op_data`` and ``hrdata``, and 160.5 ps later on ``op_valid[0]``, whose
-latest path starts at the reset
-synchronizer and its earliest at the queue's head register. A top level that
-times this block through its models must allow these margins, above all for
-hold at the receivers of ``op_valid``, or time the block flat with its
-netlist and SPEF.
+model to 0.0 ps, and every latest output to 1.4 ps. The models therefore lack
+the 5% OCV of the paths inside the block. Flat setup is 17.3 to 40.7 ps larger
+than the model's at SS and 9.1 to 25.1 ps larger at FF, flat hold 10.2 to
+37.1 ps and 5.8 to 21.9 ps, and the latest outputs come 7.6 to 53.1 ps later.
+A model also keeps only the latest path to each output, so its earliest
+arrival is late. At FF it is 11.7 to 40.1 ps later than flat timing on
+``op_data`` and ``hrdata``, and 145.6 ps later on ``op_valid[0]``, whose
+latest path starts at the reset synchronizer and its earliest at the queue's
+head register. A top level that times this block through its models must allow
+these margins, above all for hold at the receivers of ``op_valid``, or time
+the block flat with its netlist and SPEF.
 
 Read with ideal clocks, OpenSTA moves the block's clock pin earlier by the
-model's insertion delay (387.3 ps for setup and 607.6 ps for hold at SS), so
+model's insertion delay (415.6 ps for setup and 617.5 ps for hold at SS), so
 the figures above hold for a top level with propagated clocks.
 
 8.2 LEF pins against the pin order
 ----------------------------------
 
 ``make compare-views`` also compares every signal pin of the LEF with the pin
-order file. In run 29's abstract all 805 pins are present, 681 on the south
+order file. In run 36's abstract all 805 pins are present, 681 on the south
 edge and 124 on the north, each at the die edge on M5. Sorted from west to
 east, each edge's pins equal the file's order at every position, with no pin
 missing, added or out of place. The supply pins ``VDD`` and ``VSS`` are 22 M9
@@ -1001,28 +1010,25 @@ the origin must keep the M5 tracks (section 1.1).
 9 Known limitations
 ===================
 
-Release 1.1 and main are not signed off. In runs 28 and 29
-(``runs/28_hold_closure.rst``; run 29 is one ``make signoff`` in a clean clone
-at 1caac1f) ``signoff`` gives SIGNOFF PASS, setup +10.08 ps at SS and hold
-+2.05 ps at FF, the latter below the 5 ps margin aimed at for a top-level
-extraction. Run 31 buffered the three endpoints under 5 ps, but its routing
-kept 15 markers round the buffer on ``queue.control.head_pc[29]``'s scan input
-in the south pin band, so the hold-buffer stage keeps its 1.0 ps target
-(``runs/31_hold_margin.rst``). The top should allow for the block's hold
-margin of 2.05 ps at FF. The project's power-ratio check still fails on that
-run: the hit stream costs 66.8% of full load against at most 50% (TT), and
-idle 14.7% within its 15%. Three attempts have missed that limit, the last a
-trial of lines held at the data macro outputs
-(``runs/30_single_registration.rst``), and the miss stands in
+Release 1.2 and main are not signed off. In run 36 ``signoff`` gives SIGNOFF
+PASS with setup +11.18 ps at SS and hold +5.29 ps at FF in both modes, so hold
+now meets the 5 ps margin aimed at for a top-level extraction. The hold-buffer
+stage still works to its 1.0 ps target (``runs/31_hold_margin.rst``), so that
+margin is what run 36's ECO stages left rather than a target of the flow. The
+top should allow for the block's hold margin of 5.29 ps at FF. The project's
+power-ratio check still fails on run 36: the hit stream costs 66.8% of full
+load against at most 50% (TT), and idle 14.8% within its 15%. Three attempts
+have missed that limit, the last a trial of lines held at the data macro
+outputs (``runs/30_single_registration.rst``), and the miss stands in
 ``signoff/pending``.
 
 Release 1.0 (run 22, tagged ``v1.0``) is not signed off either. It is
 ``make signoff`` in a clean clone with two detailed-routing passes and the
 ECO stage. Its main misses are listed below with run 22's figures. The list
-describes release 1.0 only. On run 29 (release 1.1) ``signoff`` passes every
-item of it but the power ratios: setup and hold as above, no pin over the
-slew limit, clock slew 39.5 ps at TT, no router violation, short or open, no
-marker in a judged DRC rule, and the static IR drop of section 2.2.
+describes release 1.0 only. On run 36 every item of it passes but the power
+ratios: setup and hold as above, no pin over the slew limit, clock slew
+33.0 ps at TT, no router violation, short or open, no marker in a judged DRC
+rule, and the static IR drop of section 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -1064,12 +1070,9 @@ path, and its hit stream costs 66.7% of full load
 (``runs/26_port_branches.rst``). ``make compare-views`` on run 26's views took
 198 s on 2 threads: the models and flat timing without the derates agree
 within 1.1 ps, and all 805 LEF pins match the pin order. The table above is
-release 1.0's (run 22); every other table of these notes gives run 29's
-figures unless it names another run. Runs 28 and 29 route to the end as run 26
-does, and their ECO stages close hold. ``make compare-views`` on run 29's
-views took 125 s on 4 threads: the models and flat timing without the derates
-agree within 2.0 ps on the latest output, and all 805 LEF pins match the pin
-order.
+release 1.0's (run 22), and every other table of these notes gives run 36's
+figures unless it names another run. Runs 28, 29 and 36 route to the end as
+run 26 does, and their ECO stages close hold.
 
 The views carry further limits. The SRAM and register file macros have a
 typical Liberty view only, so every timing figure through them rests on it
@@ -1077,5 +1080,5 @@ and is an estimate. The Liberty models omit the derates and keep only the
 latest path to each output (section 8.1). The three SPEF files are one
 extraction. The GDS holds no layout for the macros. Release 1.0's timing, IR
 and routing figures come from a database whose detailed routing stopped
-after its second pass; release 1.1's come from run 29's database, routed to
-the end as run 28's was.
+after its second pass. Release 1.1's come from run 29's database and
+release 1.2's from run 36's, both routed to the end as run 28's was.
