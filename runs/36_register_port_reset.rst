@@ -218,8 +218,9 @@ Not checked
   (``signoff/pending``).
 - The halving of the hold buffers was not traced to a single cause; run 37
   is the only other run on this RTL.
-- ``make compare-views`` was not part of ``make signoff`` and is recorded
-  with the integration notes.
+- ``make compare-views`` is not part of ``make signoff``. It ran afterwards
+  on run 36's views and passes (132 s on 4 threads); its tables are in the
+  integration notes, section 8.
 
 .. image:: images/run36_final.png
    :width: 100%
