@@ -1,6 +1,6 @@
-=====================================================
+===============================================
 Run 36: register-port reset change, release 1.2
-=====================================================
+===============================================
 
 The bench run ``reset_read`` drops ``rst_n`` once in each interval between
 the clock edges of a ``REFETCHES`` read at 3. On the RTL of 428b984 it failed
@@ -200,6 +200,10 @@ small. The saving is mostly logic: the hold buffers at the input ports cost
      - 0.368
      - 0.000
      - 0.360
+
+Run 29's split by unit was recorded for the hit stream only: the op store
+took 3.684 mW, the queue 3.235 mW, the fetch buffer 1.364 mW and the decoder
+0.011 mW, against run 36's 3.591, 3.187, 1.318 and 0.009 mW.
 
 The clock network above the bank gates takes 2.301, 2.055 and 2.156 mW in
 full load, idle and the hit stream at TT (run 33: 2.319, 2.065 and 2.189),

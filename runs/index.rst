@@ -373,6 +373,16 @@ that decided something.
      - 0 (0 router violations; no judged rule in signoff)
      - 44,493 synthesized; 54,170 routed with taps (1,262 hold buffers)
      - 53.79 % placed before taps
+   * - 37
+     - 88b910e with the tree stage of de1d963 (sized clock buffers, delay lines), clean clone, to the final report
+     - final database, not released; hold at SS -9.4 ps on four input-port paths, so ``signoff`` was not run; ``scripts/power_ratios``: idle 12.4 % at TT (14.6 % at SS), hit stream 65.7 %, 1.73 mW above the bank gates in full load
+     - +17.8 in the final summary (-7.4 before the ECO stage)
+     - 0
+     - +5.1 at FF, -9.4 at SS (final summary)
+     - 0 (27.25 % usage)
+     - 0 router violations
+     - 1,840 hold buffers
+     - as run 36 to placement
 
 Records:
 
@@ -393,3 +403,4 @@ Records:
 - ``31_hold_margin.rst``: runs 31 and 32, hold buffers to a 5 ps target on run 29's database, and the same database rebuilt from the hold-buffer stage at the 1.0 ps target.
 - ``33_power_recovery.rst``: runs 33 to 35, clock power by level and hold buffers by class on release 1.1's block, tree-stage trials, and the tree stage with sized clock buffers and delay lines.
 - ``36_register_port_reset.rst``: run 36 (release 1.2).
+- ``37_tree_trial.rst``: run 37, the tree stage with sized clock buffers and delay lines routed to the end.

@@ -339,15 +339,18 @@ minutes beside a `signoff` run (3e11da9).
   reached only 52.1 % by its own estimates, could not skip the capture of a
   window with a failing chunk, and left no margin in the op output budget;
   it was withdrawn and not built (DR-33 to DR-36).
-- The clock network above the bank gates costs 2.07 to 2.32 mW at TT in the
-  three windows of release 1.1's block, 0.78 to 0.84 mW of it in the tree
-  builder's balance chains, and 1,591 of its 2,534 hold buffers sit on
-  input-port paths (run 33). A tree stage with sized clock buffers and delay
-  lines in place of the chains (run 35, not released) brings the trunk to
-  1.78 mW and idle to 12.6 % at TT on the global-route estimate, short of
-  the 1.4 mW aimed at, and adds hold buffers inside the units. A step that
-  clocks the input registers ahead of the mean did not reach its target
-  (run 34). Records: `runs/33_power_recovery.rst`.
+- The clock network above the bank gates costs 2.06 to 2.30 mW at TT in the
+  three windows of release 1.2's block, 0.75 to 0.82 mW of it in the tree
+  builder's balance chains (run 36), against the 1.4 mW aimed at, and idle
+  costs 14.8 % of full load at TT against the 12 % aimed at. A tree stage
+  with sized clock buffers and delay lines in place of the chains, routed in
+  run 37, brings the network to 1.55 to 1.73 mW and idle to 12.4 % at TT,
+  with 1,840 hold buffers against 1,262. The unit trunks still cost 0.94 mW
+  there, and hold at SS misses by 9.4 ps on input-port paths, because its RVT
+  delay lines slow more at SS than the LVT trunk while every repair judges
+  hold at FF. A step that clocks the input registers ahead of the mean did
+  not reach its target (run 34). Records: `runs/33_power_recovery.rst` and
+  `runs/37_tree_trial.rst`.
 - The tree builder balances its branches with chains of delay buffers judged
   before the clock nets are repaired, which left run 19's register median at
   801 ps at SS and run 20's free-running branch 200 ps after the other units.
