@@ -430,7 +430,8 @@ minutes beside a `signoff` run (3e11da9).
   miss at the head, and that miss keeps the decoder's busy term high until its
   last group is taken. The argument rests on the RTL, and the mutant check
   left the mutant undecided.
-- The other draws leave the survivors below. None of them changes an output in
+- The other draws, run on the RTL before 88b910e and not since, leave the
+  survivors below. None of them changes an output in
   a way that the specification forbids, so no test is written for them. Three
   change only a cycle that the specification leaves open; the others change no
   output at all. The arguments rest on the RTL and on the specification's
