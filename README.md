@@ -301,8 +301,8 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
 | `make signoff` | everything from a clean checkout to GDS, then every `signoff` group, `make check-final` and `make checks`; `THREADS` sets the flow's threads (8), `SIGNOFF_JOBS` the cores of `signoff`, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 
 `build/` holds every generated file and is never committed. A clean clone ran
-`make ci` to the end in 21.5 minutes on 15 cores (d9dd683), and in 12.9
-minutes beside a `signoff` run (3e11da9).
+`make ci` to the end in 21.5 minutes on 15 cores (d9dd683), and in 13.3
+minutes with an empty `HOME` beside run 37's routing (078b7f4).
 
 ## Layout of the repository
 
