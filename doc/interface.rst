@@ -849,11 +849,10 @@ read and two for a write.
      - 5
    * - First access after ``hresetn`` rises, address phase in the first or
        second cycle after it
-     - 5 or 6, or up to 7 when the reset cut a core-register read short
-     - 5 or 6, or up to 7 when the reset cut a core-register read short
+     - 6 in the first cycle, 5 in the second
+     - 6 in the first cycle, 5 in the second
    * - First access after ``hresetn`` rises, address phase in a later cycle
-     - 4, or 5 in the third cycle when the reset cut a core-register read
-       short
+     - 4
      - 5
    * - First edges served after a core reset (section 11.1)
      - 5 at the first edge served, 4 from the next
@@ -861,6 +860,12 @@ read and two for a write.
    * - Any core-domain access
      - never more than 10
      - never more than 10
+
+A core-register read that ``hresetn`` cut short adds no wait state to the
+first access after the release. Its acknowledge falls in the core domain at
+the third rising edge of ``clk`` after the first ``hclk`` edge of the reset
+at the latest, 3.53 ns after that edge, while ``hresetn`` lasts at least 2
+``hclk`` cycles, 5 ns (integration notes, section 3.3).
 
 Any access to a core-domain register while the core domain is in reset, or
 in the cycles after it given in section 11.1, gets an ERROR response. When the
@@ -1492,7 +1497,7 @@ effects are listed below.
 
 An access in the first ``hclk`` cycle after ``hresetn`` rises is served. A
 fabric register answers with no wait state, and a core register with 6 wait
-states, or 7 when the reset cut a core-register read short (section 8.2).
+states (section 8.2).
 
 12 Requests that meet
 =====================
