@@ -3198,7 +3198,7 @@ module op_cache_tb;
   endtask
 
   // -------------------------------------------------------------------------
-  // reset_read: rst_n falling at each point of a counter read
+  // reset_read: rst_n falling at each point of a counter read, first edges served after rst_n
   // -------------------------------------------------------------------------
   // The design sees both edges of clk and the rising edges of hclk. Between an address phase driven
   // at a falling hclk edge and end_time, this returns the middle of gap number index between those
@@ -3322,6 +3322,150 @@ module op_cache_tb;
              access_cycles, errors_seen, points - errors_seen);
     if (points < 4 * access_cycles)
       fail($sformatf("reset read: only %0d points in a %0d-cycle read", points, access_cycles));
+
+    wait_quiet();
+    first_served_edges();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // First hclk edges served after rst_n
+  // -------------------------------------------------------------------------
+  // Shortest span after which the edges of clk and hclk stand in the same phase again
+  function automatic real common_period();
+    real clk_period;
+    real turns;
+    real offset;
+
+    clk_period = last_edge_time - previous_edge_time;
+    for (int m = 1; m <= 1000; m++) begin
+      turns  = m * hclk_period_ns / clk_period;
+      offset = (turns - $floor(turns + 0.5)) * clk_period;
+      if (offset < 0.0005 && offset > -0.0005)
+        return m * hclk_period_ns;
+    end
+    return -1.0;
+  endfunction
+
+  // Distance from t to the nearest edge of clk, rising or falling
+  function automatic real clk_edge_distance(real t);
+    real half;
+    real lead;
+
+    half = (last_edge_time - previous_edge_time) / 2.0;
+    lead = clock_lead(t);
+    lead = lead - half * $floor(lead / half);
+    return lead < half - lead ? lead : half - lead;
+  endfunction
+
+  // One core reset, then one access with its address phase at hclk edge edge_number after rst_n rises
+  task automatic edge_access(real start_time, real fall_offset, real low_time, int edge_number, bit write,
+                             output bit error, output int waits, output logic [31:0] data);
+    #(start_time + fall_offset - $realtime);
+    rst_n = 1'b0;
+    #(low_time);
+    rst_n = 1'b1;
+
+    repeat (edge_number - 1) @(posedge hclk);
+    @(negedge hclk);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    haddr  = write ? REG_COMMAND : REG_STATUS;
+    hwrite = write;
+    @(negedge hclk);
+    ahb_idle();
+    hwdata         = 32'h0;
+    ahb_data_phase = 1;
+    ahb_wait_data(error);
+    waits = ahb_waits;
+    data  = hrdata;
+    @(negedge hclk);
+    ahb_data_phase = 0;
+  endtask
+
+  // Each core reset of one pulse is repeated a whole common period of both clocks after the one before,
+  // so the release meets the hclk edges in exactly the same way and only the access moves. The first
+  // edge served is found by stepping from edge 3, which always answers ERROR.
+  task automatic first_served_edges();
+    real         period;
+    real         base;
+    real         low_times [3];
+    real         fall_offsets [2];
+    real         low_time;
+    real         fall_offset;
+    int          served_from;
+    int          first;
+    int          trial;
+    bit          error;
+    int          waits;
+    logic [31:0] data;
+    string       pulse;
+
+    period = common_period();
+    if (period < 0.0) begin
+      fail("first served edge: clk and hclk have no common period within 1000 hclk cycles");
+      return;
+    end
+    low_times    = '{4.0 * period_ns, 2.3, 0.5};
+    fall_offsets = '{0.35, 0.9};
+
+    foreach (low_times[l]) begin
+      foreach (fall_offsets[f]) begin
+        low_time    = low_times[l];
+        fall_offset = fall_offsets[f];
+        pulse       = $sformatf("rst_n low %0.3f ns from %0.3f ns after an hclk fall", low_time, fall_offset);
+
+        // Edge from which every access is served, with none waiting
+        if (low_time >= 3.68)
+          served_from = 6;
+        else if (low_time >= period_ns)
+          served_from = 7;
+        else
+          served_from = 8;
+
+        // Both edges of rst_n clear of the clk edges, after the sweep of the last reset
+        wait_sweep();
+        @(negedge hclk);
+        base = $realtime;
+        while (clk_edge_distance(base + fall_offset) < 0.05 || clk_edge_distance(base + fall_offset + low_time) < 0.05)
+          base += hclk_period_ns;
+
+        // Reads from edge 3 to the first edge served
+        first = 0;
+        trial = 0;
+        for (int edge_number = 3; edge_number <= served_from && first == 0; edge_number++) begin
+          edge_access(base + period * trial, fall_offset, low_time, edge_number, 1'b0, error, waits, data);
+          trial++;
+          if (error && edge_number == served_from)
+            fail($sformatf("first served edge, %s: read at edge %0d got ERROR", pulse, edge_number));
+          if (error)
+            continue;
+          first = edge_number;
+          if (edge_number == 3)
+            fail($sformatf("first served edge, %s: read at edge 3 served", pulse));
+          if (waits != 5)
+            fail($sformatf("first served edge, %s: read at edge %0d, the first served, took %0d wait states, expected 5",
+                           pulse, edge_number, waits));
+          if (data[0] !== 1'b1)
+            fail($sformatf("first served edge, %s: STATUS %08h without invalidate_busy in the sweep", pulse, data));
+        end
+        if (first == 0)
+          continue;
+
+        // Read at the next edge
+        edge_access(base + period * trial, fall_offset, low_time, first + 1, 1'b0, error, waits, data);
+        trial++;
+        if (error || waits != 4)
+          fail($sformatf("first served edge, %s: read at edge %0d, after the first served, %s after %0d wait states, expected OKAY after 4",
+                         pulse, first + 1, error ? "ERROR" : "OKAY", waits));
+
+        // Write at the first edge served
+        edge_access(base + period * trial, fall_offset, low_time, first, 1'b1, error, waits, data);
+        if (error || waits != 5)
+          fail($sformatf("first served edge, %s: write at edge %0d, the first served, %s after %0d wait states, expected OKAY after 5",
+                         pulse, first, error ? "ERROR" : "OKAY", waits));
+        $display("first served edge: %s, edge %0d", pulse, first);
+      end
+    end
   endtask
 
   // -------------------------------------------------------------------------
