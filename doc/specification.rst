@@ -1539,7 +1539,10 @@ the bench has twelve runs.
      - ``rst_n`` falling once in each interval between the clock edges of a
        read of ``REFETCHES`` at 3, from its address phase to its end. Each
        read must end in ERROR, or OKAY with 3, and in ERROR when its address
-       phase comes after the fall.
+       phase comes after the fall. Then, for three ``rst_n`` pulse lengths at
+       two phases, the first ``hclk`` edge served after the reset, which must
+       give a read 5 wait states and a write 5, and the edge after it, which
+       must give a read 4.
    * - ``ahb``
      - Reset values, unmapped offsets, back-to-back write and read, disarmed
        injections, IDLE transfers, read-only registers, snapshots while
