@@ -67,9 +67,9 @@ parasitics.
 | Memory BIST on the netlist | passes | passes on run 36's final netlist with good models (BIST_FAIL 000), and two cases of stuck bits in one tag macro and one data macro of each half each show exactly those macros (122 and 848) | run 36, 8865ae9 (`make bist-netlist-sim`) |
 | Scan shift on the netlist | every chain shifts | 16 chains pass | run 36, 8865ae9 (`make scan-shift-sim`) |
 | No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | run 36, 8865ae9 (`make reset-xcheck`) |
-| Bench | every run passes | 16 of 16 items pass, the `reset_read` run included | run 36, 8865ae9 (`signoff` bench) |
+| Bench | every run passes | 16 of 16 items pass, the `reset_read` run with its first-served-edge check included (run 36 at 8865ae9 passed 16 of 16 before that check); the same bench passes on run 36's synthesized and final netlists (24 of 24 items) | b4845fb (`signoff` bench, and gatesim on run 36's netlists) |
 | Bench coverage | 90 % of lines and branches | passes (100 % of lines and branches) | run 36, 8865ae9 (`signoff` coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | passes, 30 of 30 and 19 of 20 in control; one survivor in the default draw (control mutant 92, `tag_lookup.sv`); other draws in the known weaknesses | run 36, 8865ae9 (`signoff` mutants) |
+| Mutants | 26 of 30, 14 of 20 in control | passes, 30 of 30 and 19 of 20 in control, as in run 36; one survivor in the default draw (control mutant 92, `tag_lookup.sv`); other draws in the known weaknesses | b4845fb (`signoff` mutants) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 groups pass, lock included (run 29 at 1caac1f: SIGNOFF PASS, 27 groups with lock not applicable in its clone) | run 36, 8865ae9 |
 
 ## Power figures
@@ -430,12 +430,14 @@ minutes with an empty `HOME` beside run 37's routing (078b7f4).
   miss at the head, and that miss keeps the decoder's busy term high until its
   last group is taken. The argument rests on the RTL, and the mutant check
   left the mutant undecided.
-- The other draws, run on the RTL before 88b910e and not since, leave the
-  survivors below. None of them changes an output in
-  a way that the specification forbids, so no test is written for them. Three
-  change only a cycle that the specification leaves open; the others change no
-  output at all. The arguments rest on the RTL and on the specification's
-  statement that the windows in flight never share a set (section 4.4).
+- The other draws were run on b4845fb with `--seed`. Seed 2 catches 27 of 30
+  and 17 of 20 in control, seed 3 30 of 30 and 19 of 20, and seed 4 26 of 30
+  and 19 of 20. They leave the survivors below. None of them changes an output
+  in a way that the specification forbids, so no test is written for them. Two
+  change only a cycle that the specification leaves open (seed 2, 13 and 101);
+  the others change no output at all. The arguments rest on the RTL and on the
+  specification's statement that the windows in flight never share a set
+  (section 4.4).
 
 | Draw and mutant | Change | Why no port check can catch it |
 |---|---|---|
@@ -445,10 +447,9 @@ minutes with an empty `HOME` beside run 37's routing (078b7f4).
 | seed 2, 90 | the queue's direct flag without `group_valid[0]` (`op_queue.sv`) | Groups are contiguous from slot 0, so the flag rises only in a cycle with no group. Nothing is taken or written then, and only `pending_line` loads 0. It is read only while `pending` is set, in the cycle after a direct group with a marked op, when `pending` holds the flag low. |
 | seed 2, 95 | `write_is[4]` stuck at 1 in `room_after` (`op_queue.sv`) | The added term implies the selected one, because a read never exceeds the queue count and the count cannot wrap. Equal in every reachable state. |
 | seed 2, 101 | `shift_room[4]` inverted for two ops written and two read (`op_queue.sv`) | `in_ready` is high only with at most 20 ops queued, so the inverted term can only refuse a group that had room, and the next cycle accepts it. The queue stalls its input for one cycle. The specification says that the queue takes a group only when it has room for four ops, not that it takes every such group. |
-| seed 2, 105 | the fabric handshake ignores the reset notice (`register_fabric_side.sv`) | A core-register access in the `hclk` cycle after `core_down` is seen to fall is raised one cycle earlier, with one wait state fewer. ERROR or OKAY is still decided by `core_down`, and the counts stay within section 8.2. |
 | seed 3, 91 | set 21's clear compare inverted (`replacement.sv`) | Set 21 is cleared when the sweep is at sets 20, 22 and 23 instead of 21. The last of these comes after set 21's own turn, and no tree is read or touched during a sweep, so every tree is zero when the sweep ends, as before. |
 | seed 4, 10 | the BIST enables way 2 half 1 in every pass (`data_memory.sv`) | The macro runs the March elements of the other ways' passes too. Its reads reach no compare outside its own pass, because the way select picks the way under test, and March C- starts by writing every word and leaves every word at zero. Only the rule that the other six data macros stay off during a pass (section 10.2) is broken, and no port shows it. The RTL's enable assertion looks at the way select, not at the macro pin. |
+| seed 4, 27 | bit 3 of the second record's op count forced to 1 in the record update for a take that ends four lines (`line_aligner.sv`) | That update is never selected, for the reason given for seed 4, 31. The mutant check set the mutant aside on the bench of 9c0b61c, and its proof stopped at the time limit on the bench of 0ae3ce3, so it now counts as a survivor. |
 | seed 4, 29 | one aligner select of slot 2 inverted (`line_aligner.sv`) | The added select needs three records with exactly two ops, which leaves slot 2 without an op, so only an invalid slot's data changes. The selected case needs four joined records in which the first three hold two ops, and every record holds at least one. |
 | seed 4, 31 | the arriving line is not appended when a group ends four lines (`line_aligner.sv`) | A group ends four lines only if four joined records hold at most four ops. Four joined records always include a line A that is neither the oldest record nor the first window's, and such a line holds eight ops. |
-| seed 4, 92 | the register snapshot loads in every clocked cycle (`register_core_side.sv`) | A read returns the register's value at the end of its handshake instead of at the serve, a few core cycles later within the same wait states. Section 9.3 gives the value "in the core cycle in which the snapshot is taken" without fixing that cycle. |
-| seed 4, 97 | one hit-queue entry left out of the fill hazard (`tag_lookup.sv`) | A fill and a lookup waiting for its data read never share a set, because the windows in flight are consecutive windows of one stream and a flush discards every staged fill. The hazard terms of the hit queue are never high. |
+| seed 4, 96 | one hit-queue entry left out of the fill hazard (`tag_lookup.sv`) | A fill and a lookup waiting for its data read never share a set, because the windows in flight are consecutive windows of one stream and a flush discards every staged fill. The hazard terms of the hit queue are never high. |
