@@ -27,6 +27,22 @@ set clock_repeater_pitch         45
 set clock_repeater_halo          2
 set clock_port_branch_candidates 4
 set clock_port_branch_lead       15
+# Registers that data inputs reach are clocked this much (ps) before the mean clock arrival, from
+# which the input budgets count, so that their hold needs no buffers (cts.tcl, input-port groups).
+# Empty leaves the step out: in run 34 it left the fetch buffer's input registers 170 to 200 ps
+# after their target.
+set clock_input_lead             {}
+set clock_input_passes           3
+# Balance chains become compact lines of this cell (cts.tcl, delay lines). A chain whose ends stand
+# further apart than the reach (um) keeps its first buffer to drive the wire between.
+set clock_delay_cell             BUFx2_ASAP7_75t_R
+set clock_delay_cell_guess       18
+set clock_line_reach             15
+set clock_line_passes            3
+# The tree's buffers on clk take the small buffer unless their output slew at SS (ps, placement
+# estimate) would pass the limit; the sign-off limit is 60 ps at TT (cts.tcl, clock buffer sizes).
+set clock_small_buffer           BUFx6f_ASAP7_75t_L
+set clock_small_slew             45
 
 # SRAM clock pins hang on the register tree through a buffer of their own. Its feed is chosen by
 # estimate (buffer delay in ps, wire delay in ps/um), then corrected by measurement in a few passes.

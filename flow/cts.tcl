@@ -264,6 +264,49 @@ proc delay_chains {block} {
     return [lsort -real -index 0 $chains]
 }
 
+# ===========================================================================
+# Clock buffer sizes
+# ===========================================================================
+# The tree builder uses its one buffer everywhere, and most of them drive a few fF: in run 29 the
+# buffers above the bank gates took 2.12 mW of the estimate at TT after the delay lines, over half
+# of it their own internal power (run 33's record). Each of the tree's buffers on clk takes the
+# smaller buffer, and goes back to the large one where its output slew at SS would pass the limit
+# below. The later steps measure the tree as it is then.
+proc output_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "" || $pin eq "NULL"} continue
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [get_property $pin slew_max_$edge])}]
+        }
+    }
+    return $worst
+}
+
+set large_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set small_master [[ord::get_db] findMaster $clock_small_buffer]
+set resized {}
+foreach net [clock_nets_below [[$block findBTerm clk] getNet] {BUF* CKINV* ICG*}] {
+    set driver [driver_of_net $net]
+    if {$driver eq "" || [$driver getMaster] ne $large_master} continue
+    $driver swapMaster $small_master
+    lappend resized $driver
+}
+estimate_parasitics -placement
+worst_slack -max
+set restored 0
+foreach buffer $resized {
+    if {[output_slew $buffer] > $clock_small_slew} {
+        $buffer swapMaster $large_master
+        incr restored
+    }
+}
+estimate_parasitics -placement
+report_worst_slack -max
+utl::info FLW 95 "[expr {[llength $resized] - $restored}] of [llength $resized] clock buffers on clk take $clock_small_buffer, $restored keep [lindex $clock_buffers 0] for an output slew over $clock_small_slew ps"
+
 set all_registers  [registers_below [[$block findBTerm clk] getNet]]
 set register_median [median_arrival $all_registers]
 set removed 0
@@ -299,6 +342,153 @@ foreach entry [delay_chains $block] {
     }
 }
 utl::info FLW 48 "$removed delay buffers removed"
+report_worst_slack -max
+
+# ===========================================================================
+# Delay lines in place of the balance chains
+# ===========================================================================
+# The chains left are strings of the tree's largest buffer, spread along their branch: in run 29
+# 113 of them with 3,104 um of wire between them took 0.86 mW of the clock network's 2.42 mW
+# estimate at TT (run 33's record). Each chain keeps its last buffer, which drives the branch, and
+# its first when the two stand more than the line reach apart, to drive the wire between; the rest
+# give way to a compact line of the smallest delay cell beside the first, as many as the chain's
+# delay less the kept buffers' needs. The count is set from each line's measured error in a few
+# passes, and each line keeps its best count.
+proc chain_delay {chain} {
+    set first [lindex $chain 0]
+    set last  [lindex $chain end]
+    set from  [rise_arrival "[$first getName]/A"]
+    set to    [rise_arrival "[$last getName]/Y"]
+    if {$from eq "" || $to eq ""} {
+        return ""
+    }
+    return [expr {$to - $from}]
+}
+
+# A line of count cells named after the chain, from a net to a pin, beside (x, y); returns its cells.
+proc delay_line {name feed iterm count x y} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::clock_delay_cell]
+    set cells {}
+    set net $feed
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [odb::dbInst_create $block $master delayline_${name}_$index]
+        set output [odb::dbNet_create $block delaynet_line_${name}_$index]
+        $output setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $output
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend cells $cell
+        set net $output
+    }
+    $iterm connect $net
+    return $cells
+}
+
+proc remove_line {cells feed iterm} {
+    $iterm disconnect
+    foreach cell $cells {
+        set output [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+    }
+    $iterm connect $feed
+}
+
+set lines {}
+set chain_buffers 0
+foreach entry [delay_chains $block] {
+    set chain [lindex $entry 1]
+    set delay [chain_delay $chain]
+    if {$delay eq "" || [llength $chain] < 2} continue
+    incr chain_buffers [llength $chain]
+    set first [lindex $chain 0]
+    set last  [lindex $chain end]
+    lassign [$first getLocation] first_x first_y
+    lassign [$last getLocation] last_x last_y
+    set keep_first [expr {[microns [expr {abs($last_x - $first_x) + abs($last_y - $first_y)}]] > $clock_line_reach}]
+    set target [rise_arrival "[$last getName]/Y"]
+    # The line stands beside the first buffer, or beside the last when the first drives the wire.
+    set line_x [expr {$keep_first ? $last_x : $first_x}]
+    set line_y [expr {$keep_first ? $last_y : $first_y}]
+    set feed [[$first findITerm A] getNet]
+    # Buffers between the kept ones go, their nets with them.
+    set middle [lrange $chain [expr {$keep_first ? 1 : 0}] end-1]
+    set target_pin [$last findITerm A]
+    set line_feed [expr {$keep_first ? [[output_of $first] getNet] : $feed}]
+    foreach buffer $middle {
+        set output [[output_of $buffer] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    $target_pin connect $line_feed
+    lappend lines [list [$last getName] $line_feed $target_pin $target $line_x $line_y [llength $chain] $delay]
+}
+utl::info FLW 91 "[llength $lines] balance chains of $chain_buffers buffers become delay lines of $clock_delay_cell"
+
+# The cell's delay as a first guess, then each line's own measured delay a cell
+estimate_parasitics -placement
+worst_slack -max
+set line_cells  [dict create]
+set line_counts [dict create]
+set line_best   [dict create]
+set index 0
+foreach line $lines {
+    lassign $line name line_feed target_pin target x y
+    set bare [rise_arrival "[[$target_pin getInst] getName]/Y"]
+    set count [expr {max(0, int(round(($target - $bare) / $clock_delay_cell_guess)))}]
+    dict set line_counts $index [list $count $bare]
+    dict set line_cells $index [delay_line line$index $line_feed $target_pin $count $x $y]
+    incr index
+}
+for {set pass 1} {$pass <= $clock_line_passes} {incr pass} {
+    estimate_parasitics -placement
+    worst_slack -max
+    set worst 0.0
+    set index 0
+    foreach line $lines {
+        lassign $line name line_feed target_pin target x y
+        lassign [dict get $line_counts $index] count bare
+        set measured [rise_arrival "[[$target_pin getInst] getName]/Y"]
+        set error [expr {$measured - $target}]
+        if {![dict exists $line_best $index] || abs($error) < abs([lindex [dict get $line_best $index] 1])} {
+            dict set line_best $index [list $count $error]
+        }
+        set worst [expr {max($worst, abs($error))}]
+        if {$pass < $clock_line_passes} {
+            set each [expr {$count > 0 ? ($measured - $bare) / $count : $clock_delay_cell_guess}]
+            set each [expr {$each > 1.0 ? $each : $clock_delay_cell_guess}]
+            set new [expr {max(0, int(round(($target - $bare) / $each)))}]
+            if {$new != $count} {
+                remove_line [dict get $line_cells $index] $line_feed $target_pin
+                dict set line_cells $index [delay_line line${index}_$pass $line_feed $target_pin $new $x $y]
+                dict set line_counts $index [list $new $bare]
+            }
+        }
+        incr index
+    }
+    utl::info FLW 92 [format "delay lines, pass %d: worst error %.1f ps against their chains" $pass $worst]
+}
+# Each line goes back to its best count.
+set index 0
+set line_total 0
+foreach line $lines {
+    lassign $line name line_feed target_pin target x y chain_length delay
+    lassign [dict get $line_counts $index] count bare
+    lassign [dict get $line_best $index] best error
+    if {$best != $count} {
+        remove_line [dict get $line_cells $index] $line_feed $target_pin
+        dict set line_cells $index [delay_line line${index}_best $line_feed $target_pin $best $x $y]
+    }
+    incr line_total $best
+    utl::info FLW 93 [format "chain ending at %s: %d buffers, %.0f ps, now %d cells, %+.1f ps" \
+        $name $chain_length $delay $best $error]
+    incr index
+}
+utl::info FLW 94 "$line_total delay cells in [llength $lines] lines"
+estimate_parasitics -placement
 report_worst_slack -max
 
 # ===========================================================================
@@ -632,6 +822,262 @@ foreach record $leaf_records {
 estimate_parasitics -placement
 worst_slack -max
 utl::info FLW 51 "$port_branches leaf buffers of port registers far from their feed measured for a branch"
+
+# ===========================================================================
+# Input-port register groups
+# ===========================================================================
+# An input budget's minimum delay is 0 from the mean clock arrival over all registers, so a register
+# that an input reaches through little logic, clocked near that mean, misses hold by about the
+# uncertainty and its hold time. In run 29 the tree stage put 1,589 of its 2,354 hold buffers on
+# such paths (620 chains, capture clock 6.8 ps after the reference at FF on average; run 33's
+# record). Each clock net that drives such registers gives them a feed one or more tree levels
+# earlier, aimed at the mean less the input lead: the whole leaf buffer moves when at least half
+# of its registers are input registers, else they get a leaf buffer of their own. Feeds stay
+# below the same gate, so no register changes its enable. The choice is by estimate, then by
+# measurement with each group's error, in a few passes, and each group keeps its best feed.
+proc input_register_names {} {
+    set excluded {clk hclk test_mode scan_en rst_n}
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $excluded || [string match scan_in* $name]} continue
+        lappend inputs $port
+    }
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set names [dict create]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        set name [get_full_name $pin]
+        if {[string first / $name] < 0} continue
+        dict set names [string range $name 0 [expr {[string last / $name] - 1}]] 1
+    }
+    free_scan_enable
+    return $names
+}
+
+# Repeaters from a net to a leaf whose input is free; returns the repeaters made.
+proc build_branch_from {leaf feed points name} {
+    set master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+    set repeaters {}
+    set net $feed
+    set index 0
+    foreach point $points {
+        set repeater [clock_buffer $master ${name}_$index $net {} {*}$point]
+        lappend repeaters $repeater
+        set net [[output_of $repeater] getNet]
+        incr index
+    }
+    [$leaf findITerm A] connect $net
+    return $repeaters
+}
+
+# Repeaters of this step that drive nothing go, up to the tree's own net.
+proc prune_repeaters {net} {
+    while {$net ne "NULL" && [llength [input_loads $net]] == 0} {
+        set driver [driver_of_net $net]
+        if {$driver eq "" || ![string match clkbuf_input_branch_* [$driver getName]]} {
+            return
+        }
+        set feed [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $feed
+    }
+}
+
+# Remove a buffer whose output drives nothing, and so on up its feed.
+proc prune_unloaded {net} {
+    while {$net ne "NULL" && [llength [input_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+        set driver [driver_of_net $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return
+        }
+        set feed [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $feed
+    }
+}
+
+# Estimated arrival at a leaf fed from a net, and the repeaters on the way; the leaf's own feed
+# takes no repeaters.
+proc feed_estimate {net leaf_x leaf_y direct} {
+    set driver_inst [driver_of_net $net]
+    if {$driver_inst eq ""} {
+        return ""
+    }
+    set driver [output_of $driver_inst]
+    lassign [center $driver] x y
+    set points {}
+    if {!$direct} {
+        set points [repeater_points $x $y $leaf_x $leaf_y 1]
+        set other  [repeater_points $x $y $leaf_x $leaf_y 0]
+        if {[llength $other] > [llength $points]} {
+            set points $other
+        }
+    }
+    if {[longest_stretch $x $y $points $leaf_x $leaf_y] > 2 * $::clock_repeater_pitch} {
+        return ""
+    }
+    set arrival [rise_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$arrival eq ""} {
+        return ""
+    }
+    set distance [microns [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]]
+    return [list [expr {$arrival + ([llength $points] + 1) * $::macro_buffer_delay + $::clock_wire_delay * $distance}] $points]
+}
+
+# Run 34 moved the fetch buffer's input registers 170 to 200 ps after their target, and the step
+# is left out (clock_input_lead empty) until that is understood.
+if {$clock_input_lead ne ""} {
+    set input_registers [input_register_names]
+    utl::info FLW 54 "[dict size $input_registers] registers reached from data inputs"
+    estimate_parasitics -placement
+    worst_slack -max
+    set clock_medians [dict create]
+    foreach port $clock_ports {
+        set median [median_arrival [registers_below [[$block findBTerm $port] getNet]]]
+        if {$median ne ""} {
+            dict set clock_medians $port $median
+        }
+    }
+
+    # Groups: leaf buffer, its registers, the nets it may be fed from, its clock port
+    set input_groups {}
+    set split_count 0
+    foreach port $clock_ports {
+        foreach net [clock_nets_below [[$block findBTerm $port] getNet] {BUF* CKINV* ICG*}] {
+            set registers {}
+            set inputs {}
+            foreach iterm [input_loads $net] {
+                set master [[$iterm getInst] getMaster]
+                if {[$master isBlock] || [string match ICG* [$master getName]] || ![$master isSequential]} continue
+                lappend registers $iterm
+                if {[dict exists $input_registers [timing_name [$iterm getInst]]]} {
+                    lappend inputs $iterm
+                }
+            }
+            if {[llength $inputs] == 0} continue
+            set driver [driver_of_net $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+            set feed [[$driver findITerm A] getNet]
+            if {2 * [llength $inputs] >= [llength $registers]} {
+                set leaf $driver
+                set iterms $registers
+                set feeds [lrange [upstream_nets $feed] 1 end]
+            } else {
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach iterm $inputs {
+                    lassign [center $iterm] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                }
+                set leaf [clock_buffer $leaf_master input_leaf_$split_count $feed $inputs \
+                    [expr {round($sum_x / [llength $inputs])}] [expr {round($sum_y / [llength $inputs])}]]
+                set iterms $inputs
+                set feeds [upstream_nets $feed]
+                incr split_count
+            }
+            lappend input_groups [list $leaf $iterms [concat [list $feed] $feeds] $port]
+        }
+    }
+    utl::info FLW 55 "[llength $input_groups] clock nets drive input registers, $split_count of them split"
+
+    # Passes: choose each group's feed by estimate plus its measured correction, then measure.
+    set group_best   [dict create]
+    set group_chosen [dict create]
+    set corrections  [dict create]
+    for {set pass 1} {$pass <= $clock_input_passes} {incr pass} {
+        set index 0
+        foreach group $input_groups {
+            lassign $group leaf iterms feeds port
+            if {![dict exists $clock_medians $port]} {
+                incr index
+                continue
+            }
+            set target [expr {[dict get $clock_medians $port] - $clock_input_lead}]
+            lassign [center [$leaf findITerm A]] leaf_x leaf_y
+            set correction [expr {[dict exists $corrections $index] ? [dict get $corrections $index] : 0.0}]
+            set chosen ""
+            foreach net $feeds {
+                set estimate [feed_estimate $net $leaf_x $leaf_y [expr {$net eq [lindex $feeds 0]}]]
+                if {$estimate eq ""} continue
+                lassign $estimate value points
+                set cost [expr {abs($value + $correction - $target)}]
+                if {$chosen eq "" || $cost < $chosen_cost} {
+                    set chosen [list $net $points $value]
+                    set chosen_cost $cost
+                }
+            }
+            if {$chosen ne ""} {
+                lassign $chosen net points value
+                # Repeaters of an earlier pass go first.
+                set input [$leaf findITerm A]
+                set old [$input getNet]
+                $input disconnect
+                prune_repeaters $old
+                set repeaters [build_branch_from $leaf $net $points input_branch_${index}_$pass]
+                dict set group_chosen $index [list $net $points $value]
+            }
+            incr index
+        }
+        estimate_parasitics -placement
+        worst_slack -max
+        set index 0
+        set worst 0.0
+        foreach group $input_groups {
+            lassign $group leaf iterms feeds port
+            if {![dict exists $group_chosen $index]} {
+                incr index
+                continue
+            }
+            set target   [expr {[dict get $clock_medians $port] - $clock_input_lead}]
+            set measured [group_arrival $iterms]
+            lassign [dict get $group_chosen $index] net points value
+            if {$measured ne ""} {
+                dict set corrections $index [expr {$measured - $value}]
+                set error [expr {abs($measured - $target)}]
+                if {![dict exists $group_best $index] || $error < [lindex [dict get $group_best $index] 0]} {
+                    dict set group_best $index [list $error $net $points $measured]
+                }
+                set worst [expr {max($worst, $error)}]
+            }
+            incr index
+        }
+        utl::info FLW 56 [format "input groups, pass %d: worst error %.1f ps against the mean less %.0f ps" $pass $worst $clock_input_lead]
+    }
+
+    # Each group goes back to its best feed.
+    set index 0
+    foreach group $input_groups {
+        lassign $group leaf iterms feeds port
+        if {[dict exists $group_best $index]} {
+            lassign [dict get $group_best $index] error net points measured
+            set input [$leaf findITerm A]
+            set old [$input getNet]
+            $input disconnect
+            prune_repeaters $old
+            build_branch_from $leaf $net $points input_branch_$index
+            utl::info FLW 57 [format "%s: %d registers fed from %s through %d repeaters, %.0f ps, target %.0f ps" \
+                [$leaf getName] [llength $iterms] [$net getName] [llength $points] $measured \
+                [expr {[dict get $clock_medians $port] - $clock_input_lead}]]
+        }
+        incr index
+    }
+    # Tree buffers left without a load by a moved leaf go, by name, since one may feed several groups.
+    set former_feeds [dict create]
+    foreach group $input_groups {
+        dict set former_feeds [[lindex $group 2 0] getName] 1
+    }
+    foreach name [dict keys $former_feeds] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            prune_unloaded $net
+        }
+    }
+    estimate_parasitics -placement
+    worst_slack -max
+}
 
 # ===========================================================================
 # SRAM clocks on the register tree
