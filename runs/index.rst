@@ -383,6 +383,16 @@ that decided something.
      - 0 router violations
      - 1,840 hold buffers
      - as run 36 to placement
+   * - 38
+     - 88b910e, run 37's database to the swap stage, then the hold-buffer stage of 8bdf79d (both corners) and ``make signoff`` at 36f378c
+     - sign-off (SIGNOFF PASS, 29 groups pass, lock included); ``scripts/power_ratios`` fails on the hit stream (65.7 %), idle 12.4 % at TT; the other checks pass; release 1.3
+     - +18.02 in signoff (-7.4 before the ECO stage)
+     - 0
+     - +6.08 at FF, +8.37 at SS (signoff, both modes)
+     - 0 (27.25 % usage)
+     - 0 (0 router violations; no judged rule in signoff)
+     - 44,493 synthesized; 54,887 routed with taps (1,844 hold buffers)
+     - 56.17 % routed with taps
 
 Records:
 
@@ -404,3 +414,4 @@ Records:
 - ``33_power_recovery.rst``: runs 33 to 35, clock power by level and hold buffers by class on release 1.1's block, tree-stage trials, and the tree stage with sized clock buffers and delay lines.
 - ``36_register_port_reset.rst``: run 36 (release 1.2).
 - ``37_tree_trial.rst``: run 37, the tree stage with sized clock buffers and delay lines routed to the end.
+- ``38_hold_both_corners.rst``: runs 38 (release 1.3) and 39, the hold-buffer stage judging both corners.

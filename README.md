@@ -12,27 +12,27 @@ counters, parity injection and a March C- BIST over all 12 SRAM macros. The
 block is implemented flat in ASAP7 at 850 MHz.
 
 The block is **not signed off**. `signoff` gives **SIGNOFF PASS** on main,
-but one of the project's own checks fails: the hit stream costs 66.8 % of
+but one of the project's own checks fails: the hit stream costs 65.7 % of
 full load against 50 % (`scripts/power_ratios`, DR-24, DR-31). Three
 different attempts have missed that limit (the last is run 30,
 `runs/30_single_registration.rst`), and it stands in `signoff/pending` with
-its figure and cause. Run 36 is one clean clone of main built at 88b910e
-with `make report-final views` and advanced to 8865ae9 for
-`make signoff SIGNOFF_ARGS=--record`, which rebuilt nothing, through every
-stage to GDS and every `signoff` group (`runs/36_register_port_reset.rst`).
-The data macros are grouped by half round the two channels with a clock
-spine between the pairs (specification section 8). Detailed routing ends by
-itself with no violation, and setup meets by 11.18 ps at SS and hold by
-5.29 ps at FF after the two ECO stages. Release 1.2, tagged `v1.2`, is
-handed off from run 36's database. Release 1.1 (run 29) and release 1.0
-(run 22) came before it.
+its figure and cause. Run 38 takes run 37's routed database, whose tree
+stage sizes the clock buffers and turns the balance chains into delay lines,
+through the hold-buffer stage that judges hold at both corners, GDS, views
+and every `signoff` group (`runs/38_hold_both_corners.rst`). The data macros
+are grouped by half round the two channels with a clock spine between the
+pairs (specification section 8). Detailed routing ends by itself with no
+violation, and setup meets by 18.02 ps at SS and hold by 6.08 ps at FF after
+the two ECO stages. Release 1.3 is handed off from run 38's database.
+Releases 1.2 (run 36), 1.1 (run 29) and 1.0 (run 22) came before it.
 
-![Run 36, routed](runs/images/run36_final.png)
+![Run 38, routed](runs/images/run38_final.png)
 
 ## Targets and results
 
-Each result names the run that measured it. Run 36 is described in
-`runs/36_register_port_reset.rst`, runs 28 and 29 in
+Each result names the run that measured it. Run 38 is described in
+`runs/38_hold_both_corners.rst`, run 37 in `runs/37_tree_trial.rst`, run 36
+in `runs/36_register_port_reset.rst`, runs 28 and 29 in
 `runs/28_hold_closure.rst`, runs 26 and 27 in
 `runs/26_port_branches.rst`, runs 24 and 25 in
 `runs/24_routing_to_the_end.rst`, run 22 (release 1.0) in
@@ -42,39 +42,39 @@ parasitics.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | -2.54 ps after the tree; +14.8 ps on global-route estimates; routed and extracted -12.1 ps before the ECO stage and +11.2 ps after it (`signoff` +11.18 ps); met | run 36, 8865ae9 (`signoff` slack) |
-| Hold, every corner, both modes | 8 ps uncertainty | +5.29 ps at FF (`op_store.fill.staged_ops[203]` to the `wd_in[203]` pin of data macro way 3, half 0), +17.40 ps at TT, +33.18 ps at SS; met in both modes, above the 5 ps margin aimed at | run 36, 8865ae9 (`signoff` slack) |
-| Removal and recovery | met in both modes | met | run 36, 8865ae9 (`signoff` slack) |
-| Routing | no overflow, no router violation, signals on M1 to M7 | global route: no overflow (27.15 % usage); detailed route ends by itself after 5 passes with no violation (45 min on 10 threads), and the three hold buffers of the ECO stage route clean | run 36, 8865ae9 (`signoff` routing) |
-| DRC | no class beyond a stock block's | no judged rule fails in the windows drawn | run 36, 8865ae9 (`signoff` drc) |
-| LVS | no short or open | none; every database wire is in the GDS | run 36, 8865ae9 (`signoff` lvs) |
-| Clock slew | at most 60 ps at TT | 33.0 ps | run 36, 8865ae9 (`signoff` clocks) |
-| Port skew | within the port budgets | 51.1, 36.2 and 28.9 ps at SS, TT and FF against 58.8 ps, 0 of 1,569 port registers over (run 29: 35.4, 28.1 and 24.4 ps) | run 36, 8865ae9 (`signoff` clocks) |
-| Signal slew | at most 320 ps at SS | no pin over (worst 319.5 ps) | run 36, 8865ae9 (`signoff` electrical) |
-| Hit throughput | 4 ops a cycle | 4.000 ops a cycle | run 36, 8865ae9 (`signoff` bench, `hits`) |
-| Hit latency | at most 6 cycles | 6 cycles | run 36, 8865ae9 (`signoff` bench, `hits`) |
-| Size | 45,000 to 55,000 cells | 44,493 standard cells synthesized; 54,170 routed with taps, with 1,242 hold buffers from the tree stage, 17 from global route and 3 from the ECO stage (run 29: 2,534 in all) | run 36, 8865ae9 |
-| Outline | die 40,640 to 40,650 um2, 2:1, long edge south | die 285.12 x 142.56 um (40,646.7 um2), core 276.48 x 138.24 um | run 36, 8865ae9 (`make check-final`, `signoff` goals) |
-| Utilization | 54 % at RTL freeze | 53.79 % placed before taps; 56.31 % routed with taps, before fill | run 36, 8865ae9 |
-| SLVT share | at most 25 % | 0 % of 54,170 cells with taps (RVT and LVT only) | run 36, 8865ae9 (`make check-final`) |
-| Scan | full scan, 16 chains | 9,408 of 9,410 registers in 16 chains: 15 of 623 or 624 on `clk`, 55 on `hclk`; the two reset synchronizer flops left out | run 36, 8865ae9 (`make check-final`) |
-| Clock gating | at least 95 %, unit and bank gates | 98.92 % behind a gate; 6 unit gates on `clk` within 15.3 um of its pin, 158 bank gates, 3 bank gates on the free-running clock | run 36, 8865ae9 (`make check-final`) |
-| Equivalence of the routed netlist | every register and output | passes | run 36, 8865ae9 (`signoff` equiv) |
-| Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle of the 4,500 full-load, 600 idle and 271 hit-stream cycles | run 36, 8865ae9 (`scripts/power_ratios`) |
-| Idle power | at most 15 % of full load | 14.8 % at TT (2.354 of 15.900 mW), 17.0 % at SS (judged at TT) | run 36, 8865ae9 (`scripts/power_ratios`) |
-| Hit-stream power | at most 50 % of full load | 66.8 % at TT (10.620 of 15.900 mW), 67.6 % at SS; misses (DR-24, DR-31) after three attempts, the last in run 30 (placed 0.680 against 0.617) | run 36, 8865ae9 (`scripts/power_ratios`) |
-| Static IR drop | 2.4 % at full-load power | VDD 2.2586 %, VSS 0.8569 %, with each tag macro at 0.75 mW (specification section 10.3), 18 bumps a rail and M5 and M6 straps at 1.08 um over the tag macros | run 36, 8865ae9 (`signoff` ir) |
-| Memory BIST on the netlist | passes | passes on run 36's final netlist with good models (BIST_FAIL 000), and two cases of stuck bits in one tag macro and one data macro of each half each show exactly those macros (122 and 848) | run 36, 8865ae9 (`make bist-netlist-sim`) |
-| Scan shift on the netlist | every chain shifts | 16 chains pass | run 36, 8865ae9 (`make scan-shift-sim`) |
-| No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | run 36, 8865ae9 (`make reset-xcheck`) |
-| Bench | every run passes | 16 of 16 items pass, the `reset_read` run with its first-served-edge check included (run 36 at 8865ae9 passed 16 of 16 before that check); the same bench passes on run 36's synthesized and final netlists (24 of 24 items) | b4845fb (`signoff` bench, and gatesim on run 36's netlists) |
-| Bench coverage | 90 % of lines and branches | passes (100 % of lines and branches) | run 36, 8865ae9 (`signoff` coverage) |
-| Mutants | 26 of 30, 14 of 20 in control | passes, 30 of 30 and 19 of 20 in control, as in run 36; one survivor in the default draw (control mutant 92, `tag_lookup.sv`); other draws in the known weaknesses | b4845fb (`signoff` mutants) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 groups pass, lock included (run 29 at 1caac1f: SIGNOFF PASS, 27 groups with lock not applicable in its clone) | run 36, 8865ae9 |
+| Core clock, setup at SS 0.63 V 100 C | 1.1765 ns, 5 % OCV, 25 ps uncertainty | -46.61 ps after the tree; -47.45 ps on global-route estimates; routed and extracted -7.4 ps before the ECO stage and +17.8 ps after it (`signoff` +18.02 ps, `fetch_buffer.head[1]` to a clock gate's enable); met | run 38, 36f378c (`signoff` slack) |
+| Hold, every corner, both modes | 8 ps uncertainty | +6.08 ps at FF (`fetch_data[0]` to `fetch_buffer.data[2][0]`), +13.68 ps at TT, +8.37 ps at SS (data macro way 3, half 1 to `op_store.aligner.ops[4][60]`); met in both modes, above the 5 ps margin aimed at FF | run 38, 36f378c (`signoff` slack) |
+| Removal and recovery | met in both modes | met | run 38, 36f378c (`signoff` slack) |
+| Routing | no overflow, no router violation, signals on M1 to M7 | global route: no overflow (27.25 % usage); detailed route ends by itself after 5 passes with no violation (54.5 min on 8 threads, run 37), and the four hold buffers of the ECO stage route clean in one attempt | run 38, 36f378c (`signoff` routing) |
+| DRC | no class beyond a stock block's | no judged rule fails in the windows drawn | run 38, 36f378c (`signoff` drc) |
+| LVS | no short or open | none; every database wire is in the GDS | run 38, 36f378c (`signoff` lvs) |
+| Clock slew | at most 60 ps at TT | 38.2 ps at the register and macro clock pins; 229.3 ps at the input of `clkbuf_macro_0` on the macro tree (`scripts/clock_tree_report.tcl`) | run 38, 36f378c (`signoff` clocks) |
+| Port skew | within the port budgets | 36.9, 44.2 and 50.8 ps at SS, TT and FF against 58.8 ps, 0 of 1,569 port registers over (run 36: 51.1, 36.2 and 28.9 ps) | run 38, 36f378c (`signoff` clocks) |
+| Signal slew | at most 320 ps at SS | no pin over (worst 318.0 ps) | run 38, 36f378c (`signoff` electrical) |
+| Hit throughput | 4 ops a cycle | 4.000 ops a cycle | run 38, 36f378c (`signoff` bench, `hits`) |
+| Hit latency | at most 6 cycles | 6 cycles | run 38, 36f378c (`signoff` bench, `hits`) |
+| Size | 45,000 to 55,000 cells | 44,493 standard cells synthesized; 54,887 routed with taps, with 1,658 hold buffers from the tree stage, 182 from global route and 4 from the ECO stage (run 36: 1,262 in all) | run 38, 36f378c |
+| Outline | die 40,640 to 40,650 um2, 2:1, long edge south | die 285.12 x 142.56 um (40,646.7 um2), core 276.48 x 138.24 um | run 38, 36f378c (`make check-final`, `signoff` goals) |
+| Utilization | 54 % at RTL freeze | 53.79 % placed before taps (run 36, the same placement); 56.17 % routed with taps, before fill | run 38, 36f378c |
+| SLVT share | at most 25 % | 0 % of 54,887 cells with taps (RVT and LVT only) | run 38, 36f378c (`make check-final`) |
+| Scan | full scan, 16 chains | 9,408 of 9,410 registers in 16 chains: 15 of 623 or 624 on `clk`, 55 on `hclk`; the two reset synchronizer flops left out | run 38, 36f378c (`make check-final`) |
+| Clock gating | at least 95 %, unit and bank gates | 98.92 % behind a gate; 6 unit gates on `clk` within 15.3 um of its pin, 158 bank gates, 3 bank gates on the free-running clock | run 38, 36f378c (`make check-final`) |
+| Equivalence of the routed netlist | every register and output | passes | run 38, 36f378c (`signoff` equiv) |
+| Data-macro enables | hitting way's two only, none idle | one way's pair or none in every cycle of the 4,500 full-load, 600 idle and 271 hit-stream cycles | run 38, 36f378c (`scripts/power_ratios`) |
+| Idle power | at most 15 % of full load | 12.4 % at TT (1.850 of 14.907 mW), 14.6 % at SS (judged at TT) | run 38, 36f378c (`scripts/power_ratios`) |
+| Hit-stream power | at most 50 % of full load | 65.7 % at TT (9.799 of 14.907 mW), 66.5 % at SS; misses (DR-24, DR-31) after three attempts, the last in run 30 (placed 0.680 against 0.617) | run 38, 36f378c (`scripts/power_ratios`) |
+| Static IR drop | 2.4 % at full-load power | VDD 2.2569 %, VSS 0.8564 %, with each tag macro at 0.75 mW (specification section 10.3), 18 bumps a rail and M5 and M6 straps at 1.08 um over the tag macros | run 38, 36f378c (`signoff` ir) |
+| Memory BIST on the netlist | passes | passes on run 38's final netlist with good models (BIST_FAIL 000), and two cases of stuck bits in one tag macro and one data macro of each half each show exactly those macros (122 and 848) | run 38, 36f378c (`make bist-netlist-sim`) |
+| Scan shift on the netlist | every chain shifts | 16 chains pass | run 38, 36f378c (`make scan-shift-sim`) |
+| No unknown control output after reset | none | none in 600 cycles (Icarus, four-state, RTL) | run 38, 36f378c (`make reset-xcheck`) |
+| Bench | every run passes | 16 of 16 items pass, the `reset_read` run with its first-served-edge check included; the same bench passes on run 38's synthesized and final netlists (24 of 24 items) | run 38, 36f378c (`signoff` bench and gatesim) |
+| Bench coverage | 90 % of lines and branches | passes (100 % of lines and branches) | run 38, 36f378c (`signoff` coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | passes, 30 of 30 and 19 of 20 in control; one survivor in the default draw (control mutant 92, `tag_lookup.sv`); other draws in the known weaknesses | run 38, 36f378c (`signoff` mutants) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 groups pass, lock included (run 36 at 8865ae9: SIGNOFF PASS, 28 groups) | run 38, 36f378c |
 
 ## Power figures
 
-The windows come from the bench's `workload` and `hits` runs on run 36's
+The windows come from the bench's `workload` and `hits` runs on run 38's
 routed netlist, with its extracted parasitics and built clock tree, by
 `scripts/power_ratios`. Full load is the miss stream (four-wide decode, a
 fill every other cycle, lookups going on), idle is rename stalled with the
@@ -84,25 +84,52 @@ the combinational logic, in mW, and the ratios are judged at TT.
 
 | Window | Cycles | Clock (TT) | Registers (TT) | Logic (TT) | Cells TT | Ratio TT | Cells SS | Ratio SS | SRAM estimate |
 |---|---|---|---|---|---|---|---|---|---|
-| Full load | 4,500 | 5.166 | 3.547 | 7.188 | 15.900 | 1.000 | 12.975 | 1.000 | 5.500 |
-| Idle | 600 | 2.139 | 0.197 | 0.018 | 2.354 | 0.148 (limit 0.15) | 2.211 | 0.170 | 0.000 |
-| Hit stream | 271 | 3.851 | 2.182 | 4.586 | 10.620 | 0.668 (limit 0.50) | 8.765 | 0.676 | 5.647 |
+| Full load | 4,500 | 4.039 | 3.535 | 7.333 | 14.907 | 1.000 | 12.126 | 1.000 | 5.500 |
+| Idle | 600 | 1.633 | 0.197 | 0.020 | 1.850 | 0.124 (limit 0.15) | 1.766 | 0.146 | 0.000 |
+| Hit stream | 271 | 2.987 | 2.178 | 4.634 | 9.799 | 0.657 (limit 0.50) | 8.061 | 0.665 | 5.647 |
 
-Release 1.1 (run 29) took 16.106, 2.363 and 10.762 mW at TT and 13.141,
-2.222 and 8.880 mW at SS, so run 36 is lower in every window, by 0.009 mW in
-idle at TT. The SRAM column is an estimate, 2.5 mW for each 64x256 data
+Release 1.2 (run 36) took 15.900, 2.354 and 10.620 mW at TT and 12.975,
+2.211 and 8.765 mW at SS, so run 38 is lower in every window, by 0.993 mW in
+full load and 0.504 mW in idle at TT. The saving is in the clock network,
+whose delay lines and sized buffers replace the balance chains, and it is
+partly spent on the 1,844 hold buffers (0.329 mW in full load, against
+0.182 mW for run 36's 1,262). The SRAM column is an estimate, 2.5 mW for each 64x256 data
 macro and 1.2 mW for each 64x64 tag macro enabled every cycle, scaled by the
 enable rates counted in each window (data 1.000 and tag 2.500 macro-cycles a
-cycle at full load). By unit, the op store takes 3.591 mW of the hit stream,
-the queue 3.187 mW, the fetch buffer 1.318 mW and the decoder 0.009 mW. The
-clock network above the bank gates takes 2.301, 2.055 and 2.156 mW in full
+cycle at full load). By unit, the op store takes 3.316 mW of the hit stream,
+the queue 3.101 mW, the fetch buffer 1.137 mW and the decoder 0.008 mW. The
+clock network above the bank gates takes 1.731, 1.553 and 1.635 mW in full
 load, idle and the hit stream. Where the hit stream's power goes, and a
 trial of four more power rules that moved the placed ratio only from 0.617
 to 0.613, are in `runs/26_port_branches.rst`. `signoff`'s power group reads
-59.69 mW for the full-load window at TT in run 36, because it adds the kit
+58.69 mW for the full-load window at TT in run 38, because it adds the kit
 Liberty's macro power. With that power and each tag macro at 0.75 mW, the
-static drop is 2.2586 % on VDD and 0.8569 % on VSS (run 36), with the bump
+static drop is 2.2569 % on VDD and 0.8564 % on VSS (run 38), with the bump
 alignment of `doc/integration.rst` section 2.2.
+
+## Release 1.3
+
+Release 1.3, tagged `v1.3`, is handed off from run 38's routed database. Its
+RTL is release 1.2's (88b910e). Its flow differs from release 1.2's in two
+stages. The tree stage sizes the clock buffers and builds delay lines in
+place of the tree builder's balance chains (`flow/cts.tcl`, as at de1d963),
+and the hold-buffer ECO stage judges hold at SS as well as at FF (8bdf79d).
+Run 38 took run 37's routed database, which a clean clone built with that
+tree stage, from the hold-buffer stage to the views and every `signoff`
+group in a clone at 36f378c. Later commits change only the records and the
+documents. Against release 1.2 it spends 6.2 % less standard-cell power in
+full load at TT and 21.4 % less in idle, meets setup by 18.02 ps and hold by
+6.08 ps at FF, and carries 1,844 hold buffers instead of 1,262. The views are
+the same set as release 1.2's.
+
+The release is **not signed off**. `signoff` gives SIGNOFF PASS, and the hit
+stream costs 65.7 % of full load against 50 % after three attempts
+(`signoff/pending`, runs 26 and 30). The clock network above the bank gates
+still takes 1.55 to 1.73 mW at TT, above the 1.4 mW aimed at, and idle
+12.4 % of full load at TT, above the 12 % aimed at (14.6 % at SS meets the
+15 % aimed at). Run 38 is not one `make` in one clone: its stages up to the
+swap stage come from run 37, which ran at five threads to global routing and
+at eight after it.
 
 ## Release 1.2
 
@@ -124,9 +151,8 @@ stream costs 66.8 % of full load against 50 % after three attempts
 (`signoff/pending`, runs 26 and 30). The clock network above the bank gates
 still takes 2.06 to 2.30 mW at TT, above the 1.4 mW aimed at, and idle
 14.8 % of full load at TT and 17.0 % at SS, above the 12 % and 15 % aimed at
-(run 36). The tree stage that sizes the clock buffers and turns the balance
-chains into delay lines (run 37) is not part of the release, for the reasons
-in `runs/37_tree_trial.rst`.
+(run 36). Its hold-buffer stage judges hold at FF only, which let run 37's
+tree stage miss hold at SS.
 
 ## Release 1.1
 
@@ -321,12 +347,13 @@ minutes with an empty `HOME` beside run 37's routing (078b7f4).
 
 ## Known weaknesses
 
-- The hit-stream power misses its limit (DR-24, DR-31): 66.8 % of full load
-  on run 36's routed netlist at TT, as on run 29's (66.7 % on run 26's, 66.1 % on run 25's,
-  65.8 % on run 15's, before the hit-stream power rules). Each hit loads every op into a line
-  register and again into a head register, the fetch buffer captures windows
-  whose hit is not yet known, and the clock trunk costs 2.16 mW in every
-  cycle. Three attempts missed the limit: the five landed power rules, four
+- The hit-stream power misses its limit (DR-24, DR-31): 65.7 % of full load
+  on run 38's routed netlist at TT (66.8 % on run 36's and run 29's, 66.7 % on
+  run 26's, 66.1 % on run 25's, 65.8 % on run 15's, before the hit-stream
+  power rules). Each hit loads every op into a line register and again into a
+  head register, the fetch buffer captures windows whose hit is not yet
+  known, and the clock network above the bank gates costs 1.64 mW of the hit
+  stream. Three attempts missed the limit: the five landed power rules, four
   more rules tried in run 26 (placed ratio 0.617 to 0.613), and run 30's
   trial of lines held at the data macro outputs (0.617 to 0.680). In that
   trial 186 of 189 line reads found their way still holding a line, so the
@@ -339,18 +366,23 @@ minutes with an empty `HOME` beside run 37's routing (078b7f4).
   reached only 52.1 % by its own estimates, could not skip the capture of a
   window with a failing chunk, and left no margin in the op output budget;
   it was withdrawn and not built (DR-33 to DR-36).
-- The clock network above the bank gates costs 2.06 to 2.30 mW at TT in the
-  three windows of release 1.2's block, 0.75 to 0.82 mW of it in the tree
-  builder's balance chains (run 36), against the 1.4 mW aimed at, and idle
-  costs 14.8 % of full load at TT against the 12 % aimed at. A tree stage
-  with sized clock buffers and delay lines in place of the chains, routed in
-  run 37, brings the network to 1.55 to 1.73 mW and idle to 12.4 % at TT,
-  with 1,840 hold buffers against 1,262. The unit trunks still cost 0.94 mW
-  there, and hold at SS misses by 9.4 ps on input-port paths, because its RVT
-  delay lines slow more at SS than the LVT trunk while every repair judges
-  hold at FF. A step that clocks the input registers ahead of the mean did
-  not reach its target (run 34). Records: `runs/33_power_recovery.rst` and
-  `runs/37_tree_trial.rst`.
+- The clock network above the bank gates costs 1.55 to 1.73 mW at TT in the
+  three windows of release 1.3's block (run 38), against the 1.4 mW aimed at,
+  and idle costs 12.4 % of full load at TT against the 12 % aimed at. The
+  unit trunks take 0.94 mW of it in full load and the delay lines 0.35 mW.
+  The sized tree clocks the macros and the units further apart than release
+  1.2's: its 1,844 hold buffers include 534 at macro pins and 244 between
+  units (run 36: 0 and 18), and they cost 0.329 mW in full load. The tree
+  stage, the global-route repair and the swap stage judge hold at FF only,
+  and the RVT delay lines slow more at SS than the LVT trunk, so only the
+  last ECO stage sees hold at SS (four buffers in run 38). A step that clocks
+  the input registers ahead of the mean did not reach its target (run 34).
+  Records: `runs/33_power_recovery.rst`, `runs/37_tree_trial.rst` and
+  `runs/38_hold_both_corners.rst`.
+- The tree report gives a clock slew of 229.3 ps at the input of
+  `clkbuf_macro_0`, on the macro tree above the clock pins (run 38).
+  `signoff` judges the register and macro clock pins, where the worst is
+  38.2 ps. That net was not traced further.
 - The tree builder balances its branches with chains of delay buffers judged
   before the clock nets are repaired, which left run 19's register median at
   801 ps at SS and run 20's free-running branch 200 ps after the other units.
@@ -375,12 +407,9 @@ minutes with an empty `HOME` beside run 37's routing (078b7f4).
   `op_store.aligner.ops[3][4]`, which no buffer touches. Rerouting that net
   served in run 28 and in the trial (18 and then 0 violations), and left 9 to
   11 markers in run 27 with its 9 buffers. The cause of the stop is not known.
-- Hold meets by 5.29 ps at FF in run 36, and met by only 2.05 ps in runs 28
-  and 29 with the same flow inputs. Run 36's tree stage met setup almost at
-  once and its hold repair needed 1,242 buffers, against 2,354 in run 29, on a
-  placement that differs only by the register-port change. The flow does not
-  aim for that result, so a later run of the same inputs may come out nearer
-  run 29's. Global routing repairs hold on estimates that put the routed tree
+- Hold meets by 6.08 ps at FF in run 38 (5.29 ps in run 36), and met by only
+  2.05 ps in runs 28 and 29 with release 1.1's flow. The margin is what the
+  ECO stages left, not a target of the flow. Global routing repairs hold on estimates that put the routed tree
   9 to 39 ps late on different branches (`runs/28_hold_closure.rst`), and
   run 31's attempt to raise the ECO stage's hold target to 5 ps left router
   markers on a scan input in the south pin band (`runs/31_hold_margin.rst`).
