@@ -6,16 +6,22 @@ op_cache is a hard block of 285.12 x 142.56 um in ASAP7, one copy for each
 core, placed between the core's instruction cache and rename. Both
 neighbours abut its south edge. It takes 32-byte fetch windows and sends up
 to four decoded ops a cycle at 850 MHz, and it holds an AHB-Lite register
-port on the fabric clock. Release 1.2 is handed off from run 36's routed
+port on the fabric clock. Release 1.3 is handed off from run 38's routed
 database. Unless a figure names another run, every figure below comes from
-that database. Run 36 is a clean clone at commit 88b910e, built with ``make
-report-final views`` (detailed routing to the end, the two ECO stages, GDS
-and views) and then ``make signoff``. The clone was moved to commit 8865ae9
-after the views were written, and the commits between change only the
-bench, the documents and a report script. ``signoff`` gives SIGNOFF PASS on
-run 36 (28 groups), and the hit-stream power is still over its limit
-(section 9). Neither release 1.2 nor the releases before it, 1.0 (run 22)
-and 1.1 (run 29), is signed off.
+that database. Run 38 starts from the routed database of run 37, a clean
+clone at commit 88b910e with ``flow/cts.tcl`` and ``flow/backend.tcl`` as at
+de1d963, built through the ECO swap stage. Its tree stage sizes the clock
+buffers and builds the balance chains as delay lines. That database was
+taken through the hold-buffer ECO stage of commit 8bdf79d, which judges hold
+at both corners, and then through fill, GDS, views, reports and ``make
+signoff THREADS=8 SIGNOFF_JOBS=6`` in a clone at commit 36f378c. The ECO
+stage placed 4 hold buffers (BUFx2, RVT) on the paths that missed hold at SS
+in run 37, from ``op_credit[2:0]`` into ``queue.credits.return_q[2:0]`` and
+from ``scan_in[10]`` into the scan input of ``op_store.fill.slot_end[2][2]``.
+``signoff`` gives SIGNOFF PASS on run 38 (29 groups, lock included), and the
+hit-stream power is still over its limit (section 9). Releases 1.0 (run 22),
+1.1 (run 29) and 1.2 (run 36) came before it, and none of them is signed
+off either.
 
 1 Outline and placement
 =======================
@@ -56,7 +62,7 @@ the 0.27 um cell rows. The die is 33 such steps wide and 16.5 high.
 Every wide interface sits on the south edge, where the instruction cache and
 rename abut. The pins follow the neighbours' port order from west to east,
 and within every bus bit 0 is the westmost pin. The groups, their positions
-in the pin order and the x range of their pin centres in run 36's database
+in the pin order and the x range of their pin centres in run 38's database
 are listed below.
 
 .. list-table::
@@ -109,7 +115,7 @@ reach the same order without crossing outside it.
 
 Resets, AHB-Lite and scan sit on the north edge over its western sixth,
 above the register port, and ``clk`` sits over the clock spine between the
-two data-macro columns. The groups and their x ranges in run 36's database
+two data-macro columns. The groups and their x ranges in run 38's database
 are listed below from west to east.
 
 .. list-table::
@@ -146,7 +152,7 @@ pin is the same 0.024 x 0.24 um M5 rectangle as on the south edge.
 ----------
 
 Signals route on M2 to M7 inside the block and clocks on M4 to M7, and M8 and
-M9 carry only power. The signal wire of run 36's database on each layer is
+M9 carry only power. The signal wire of run 38's database on each layer is
 listed below. M1, M8 and M9 carry none.
 
 .. list-table::
@@ -157,25 +163,25 @@ listed below. M1, M8 and M9 carry none.
      - Wire (um)
      - Share (%)
    * - M2
-     - 124,835
-     - 16.2
+     - 126,536
+     - 16.4
    * - M3
-     - 240,617
-     - 31.3
+     - 243,305
+     - 31.5
    * - M4
-     - 178,380
+     - 179,347
      - 23.2
    * - M5
-     - 102,271
+     - 103,181
      - 13.3
    * - M6
-     - 112,753
-     - 14.6
+     - 110,855
+     - 14.3
    * - M7
-     - 11,094
-     - 1.4
+     - 10,269
+     - 1.3
    * - Total
-     - 769,950
+     - 773,493
      - 100.0
 
 The abstract obstructs M1 to M9 over the whole core width and the full die
@@ -263,10 +269,10 @@ every 1.08 um over the tag macros.
      - VDD
      - VSS
    * - Alignment above, 18 bumps each
-     - run 36
+     - run 38
      - 0.75
-     - 2.2586 %
-     - 0.8569 %
+     - 2.2569 %
+     - 0.8564 %
    * - Alignment above, 18 bumps each
      - run 25
      - 0.60
@@ -284,13 +290,13 @@ every 1.08 um over the tag macros.
      - 1.1144 %
 
 The figures are ``signoff``'s ir group at the full-load power of its
-``workload`` run, with each data macro at 0.31 mW. Run 36 takes each tag
+``workload`` run, with each data macro at 0.31 mW. Run 38 takes each tag
 macro at 0.75 mW, which is its 1.2 mW at the enable rate of 0.625 in section
-10.3 of the specification. Run 25 took 0.60 mW. On run 36 both rails peak at the
+10.3 of the specification. Run 25 took 0.60 mW. On run 38 both rails peak at the
 first tag macro (``lookup.tag_memory_way[0]``, at 8.5, 126.24 um). The
 shifted cases were run in run 25's clone with the feed points that
 ``scripts/bump_sources.tcl`` writes for ``BUMP_SHIFT`` of "25 0" and "0 25",
-and they were not run again on run 36's database. On run 25 VDD stays within
+and they were not run again on run 38's database. On run 25 VDD stays within
 the limit in all three cases. With the array moved east three VSS bumps lie
 over no VSS strap, and VSS misses (2.9597 % at the first tag macro), so chip
 integration must keep the alignment above or one moved north.
@@ -309,7 +315,7 @@ full-load case does not cover.
 2.4 Power figures
 -----------------
 
-The power figures of run 36 are given below for the three windows of the
+The power figures of run 38 are given below for the three windows of the
 bench, from ``scripts/power_ratios`` on the routed netlist with its SPEF and
 built clock tree. Full load is the miss stream, idle is rename stalled with
 the queue full, and the hit stream has every window hitting with the decoder
@@ -331,37 +337,39 @@ counted in each window.
      - SRAM estimate
    * - Full load
      - 4,500
-     - 5.166
-     - 3.547
-     - 7.188
-     - 15.900
-     - 12.975
+     - 4.039
+     - 3.535
+     - 7.333
+     - 14.907
+     - 12.126
      - 5.500
    * - Idle
      - 600
-     - 2.139
+     - 1.633
      - 0.197
-     - 0.018
-     - 2.354
-     - 2.211
+     - 0.020
+     - 1.850
+     - 1.766
      - 0.000
    * - Hit stream
      - 271
-     - 3.851
-     - 2.182
-     - 4.586
-     - 10.620
-     - 8.765
+     - 2.987
+     - 2.178
+     - 4.634
+     - 9.799
+     - 8.061
      - 5.647
 
-Idle is 14.8% of full load at TT (limit 15%), and the hit stream 66.8%
-(limit 50%). Only TT is judged. At SS idle is 17.0% and the hit stream
-67.6%. Every window draws less standard-cell power than in release 1.1
-(run 29), at TT and at SS. ``signoff`` reads 59.69 mW for the full-load
-window at TT, because it adds the kit Liberty's power of the 12 macros. The
-static drop that it computes from that power is 2.2586% on VDD and 0.8569%
-on VSS with the alignment of section 2.2, which is 2.82% and 1.07% at 1.25
-times full load against the 3% limit.
+Idle is 12.4% of full load at TT (limit 15%), and the hit stream 65.7%
+(limit 50%). Only TT is judged. At SS idle is 14.6% and the hit stream
+66.5%. Every window draws less standard-cell power than in release 1.2
+(run 36), at TT and at SS. The saving is in the clock network, which takes
+4.039 mW in full load at TT against 5.166 mW, while the logic rises from
+7.188 to 7.333 mW. ``signoff`` reads 58.69 mW for the full-load window at
+TT, because it adds the kit Liberty's power of the 12 macros. The static
+drop that it computes from that power is 2.2569% on VDD and 0.8564% on VSS
+with the alignment of section 2.2, which is 2.82% and 1.07% at 1.25 times
+full load against the 3% limit.
 
 3 Clocks and resets
 ===================
@@ -376,7 +384,7 @@ in its section 11.1 are given for the functional frequencies below. Both
 clocks must run while either domain is out of reset, because an access to a
 core register waits for the core domain and the release of a core reset
 returns through the fabric domain. The insertion delay is the clock tree
-path of the Liberty models of run 36's database, from the clock pin to the
+path of the Liberty models of run 38's database, from the clock pin to the
 registers, at the rising edge (section 8.1).
 
 .. list-table::
@@ -392,23 +400,25 @@ registers, at the rising edge (section 8.1).
    * - ``clk``
      - 850 MHz (1.1765 ns)
      - 100 MHz
-     - 415.6 to 617.5
-     - 263.1 to 381.2
+     - 360.3 to 652.5
+     - 226.0 to 369.9
      - Core domain, all 12 macros, fetch, redirect, refetch and op
        interfaces
    * - ``hclk``
      - 400 MHz (2.5 ns)
      - 100 MHz
-     - 116.6 to 125.4
-     - 68.7 to 74.8
+     - 116.2 to 125.4
+     - 68.6 to 74.8
      - AHB-Lite register port
 
-At TT the insertion is 318.7 to 464.9 ps for ``clk`` and 85.9 to 91.9 ps for
-``hclk``. The final report on run 36's database, which counts a BUFx2 driver
-on the clock pin and the 5% derates, reads a mean ``clk`` arrival of 654.8 ps
-at SS and 379.6 ps at FF (``hclk`` 173.7 and 94.4 ps). ``signoff`` reads
-655.0, 477.7 and 379.7 ps for ``clk`` at SS, TT and FF (``hclk`` 173.7,
-122.4 and 94.4 ps).
+At TT the insertion is 274.1 to 469.9 ps for ``clk`` and 85.7 to 91.9 ps for
+``hclk``. The ``clk`` range is wider than release 1.2's (415.6 to 617.5 ps
+at SS in run 36). Run 38's tree sizes its clock buffers and balances the
+units with delay lines in place of the balance chains. The final report on
+run 38's database, which counts a BUFx2 driver on the clock pin and the 5%
+derates, reads a mean ``clk`` arrival of 643.1 ps at SS and 357.5 ps at FF
+(``hclk`` 174.0 and 94.5 ps). ``signoff`` reads 643.3, 458.8 and 357.5 ps for
+``clk`` at SS, TT and FF (``hclk`` 174.0, 122.6 and 94.5 ps).
 
 3.2 Core-domain reset
 ---------------------
@@ -485,10 +495,10 @@ goes on working.
 The functional constraints give each port the external delay below. Every
 delay counts from the mean clock arrival at the block's registers, not from
 the clock pin, so a neighbour whose registers are clocked at the same time
-as the block's sees exactly these budgets. In run 36 the ``clk`` port
-registers are clocked within 51.1 ps of that mean at SS (36.2 ps at TT and
-28.9 ps at FF), against the 58.8 ps (5% of the period) that ``signoff``
-allows, and the ``hclk`` port registers within 2.4 ps. The minimum delay is
+as the block's sees exactly these budgets. In run 38 the ``clk`` port
+registers are clocked within 36.9 ps of that mean at SS (44.2 ps at TT and
+50.8 ps at FF), against the 58.8 ps (5% of the period) that ``signoff``
+allows, and the ``hclk`` port registers within 2.5 ps. The minimum delay is
 0 ps on every port, and the block repairs its own hold. Setup uncertainty
 (25 ps) is taken off the time left inside.
 
@@ -543,7 +553,7 @@ port has 3,000 ps outside.
 ======
 
 Every flop but the two flops of the reset synchronizer is a scan flop, in 16
-chains stitched by placement. The chains of run 36's database are listed
+chains stitched by placement. The chains of run 38's database are listed
 below.
 
 .. list-table::
@@ -569,7 +579,7 @@ holds every ``hclk`` register. Shift runs at 100 MHz on both clocks with
 ``test_mode`` and ``scan_en`` at 1, so a full load of a core chain takes
 6.24 us. Every scan flop (SDFHx1) has only an inverting output, so each stage
 inverts its data, and the test patterns must follow each chain's polarity. The
-scan shift simulation passed on all 16 chains of run 36's netlist.
+scan shift simulation passed on all 16 chains of run 38's netlist.
 
 6 Neighbours
 ============
@@ -724,10 +734,10 @@ at 0xFFFF and clear only with ``rst_n``.
 
 ``make views`` writes the views below into ``build/flow/views``, each in an
 OpenROAD session of its own on the final database (``build/flow/final.odb``),
-after ``make final`` has written the GDS. In run 36 the views were built this
-way on 10 threads, one session after another. The sessions took 41 s
-(layout), 46, 49 and 42 s (SS, TT and FF models), and 40 and 36 s (func and
-shift constraints), 4.2 minutes in all.
+after ``make final`` has written the GDS. In run 38 the views were built this
+way on 8 threads, one session after another. The sessions took 38 s
+(layout), 46, 52 and 50 s (SS, TT and FF models), and 47 and 41 s (func and
+shift constraints), 4.6 minutes in all.
 
 .. list-table::
    :header-rows: 1
@@ -755,12 +765,12 @@ shift constraints), 4.2 minutes in all.
        at build time
    * - Netlist
      - ``op_cache.v``, ``op_cache_physical.v``
-     - ``write_verilog``, without and with the physical-only cells (457,530
+     - ``write_verilog``, without and with the physical-only cells (459,680
        fillers and 4,762 taps, and no decaps)
    * - SPEF
      - ``op_cache_SS.spef``, ``op_cache_TT.spef``, ``op_cache_FF.spef``
-     - One OpenRCX extraction with the kit's rules (51,440 nets extracted,
-       51,307 of them written with parasitics). The kit has one set of
+     - One OpenRCX extraction with the kit's rules (52,157 nets extracted,
+       52,024 of them written with parasitics). The kit has one set of
        rules, so the three files are equal.
    * - SDC
      - ``op_cache_func.sdc``, ``op_cache_shift.sdc``
@@ -777,11 +787,11 @@ shift constraints), 4.2 minutes in all.
 
 The models are written without a driving cell on the ports, because
 ``write_timing_model`` would count the driver of the clock pin into every
-arc. In flat timing of run 36's database at SS, set up as in section 8.1,
-the BUFx2 drivers of ``constraints/func.sdc`` add 101.1 ps to the latest
-output of ``op_data[0]`` and 69.8 ps to the hold of ``fetch_data[0]``. The
-drivers of ``clk`` and ``hclk`` alone add 101.1 ps and 101.5 ps, and the
-driver of ``fetch_data[0]`` itself takes 31.7 ps of that hold back. On the
+arc. In flat timing of run 38's database at SS, set up as in section 8.1,
+the BUFx2 drivers of ``constraints/func.sdc`` add 96.8 ps to the latest
+output of ``op_data[0]`` and 62.6 ps to the hold of ``fetch_data[0]``. The
+drivers of ``clk`` and ``hclk`` alone add 96.8 ps and 97.1 ps, and the
+driver of ``fetch_data[0]`` itself takes 34.5 ps of that hold back. On the
 run 15 database the BUFx2 driver had added 51 ps and 15 ps.
 
 8.1 Liberty models against flat timing
@@ -789,7 +799,7 @@ run 15 database the BUFx2 driver had added 51 ps and 15 ps.
 
 Each model was compared with flat timing of the same database at the same
 corner by ``make compare-views`` (``scripts/compare_views``), which writes
-``build/flow/reports/compare_views.rpt``. On run 36's views it took 132 s on
+``build/flow/reports/compare_views.rpt``. On run 38's views it took 109 s on
 4 threads. OpenSTA read the model in a wrapper with propagated clocks, input
 delays of 0 ps and 5 fF on every output. The flat session in OpenROAD read
 that corner's libraries, the model's constraints and the views' SPEF, with
@@ -815,76 +825,76 @@ has a check on it, and ``redirect_valid`` stands for the redirect.
      - Flat hold (ps)
    * - ``fetch_data[0]``
      - SS
-     - -370.0
-     - -337.3
-     - 436.7
-     - 471.3
+     - -382.6
+     - -352.0
+     - 467.6
+     - 497.8
    * - ``fetch_data[255]``
      - SS
-     - -357.4
-     - -323.3
-     - 425.1
-     - 460.7
+     - -362.4
+     - -331.6
+     - 425.5
+     - 458.2
    * - ``redirect_valid``
      - SS
-     - -213.5
-     - -172.8
-     - 387.2
-     - 424.3
+     - -199.5
+     - -159.9
+     - 408.8
+     - 444.0
    * - ``hwdata[0]``
      - SS
-     - 149.3
-     - 166.6
-     - 42.8
-     - 53.0
+     - 150.2
+     - 167.5
+     - 42.3
+     - 52.5
    * - ``fetch_data[0]``
      - TT
-     - -296.6
-     - -272.2
-     - 342.5
-     - 368.0
+     - -292.3
+     - -270.0
+     - 351.2
+     - 373.3
    * - ``fetch_data[255]``
      - TT
-     - -288.8
-     - -264.0
-     - 335.9
-     - 362.0
+     - -279.1
+     - -256.6
+     - 324.4
+     - 348.1
    * - ``redirect_valid``
      - TT
-     - -179.1
-     - -147.6
-     - 303.6
-     - 331.1
+     - -133.5
+     - -106.3
+     - 291.7
+     - 317.0
    * - ``hwdata[0]``
      - TT
-     - 89.1
-     - 101.1
-     - 39.8
-     - 47.2
+     - 89.8
+     - 101.8
+     - 39.5
+     - 46.9
    * - ``fetch_data[0]``
      - FF
-     - -251.8
-     - -232.2
-     - 286.0
-     - 306.3
+     - -239.5
+     - -221.9
+     - 283.0
+     - 300.5
    * - ``fetch_data[255]``
      - FF
-     - -245.4
-     - -225.5
-     - 282.0
-     - 302.8
+     - -228.1
+     - -210.4
+     - 264.9
+     - 283.5
    * - ``redirect_valid``
      - FF
-     - -156.7
-     - -131.6
-     - 254.1
-     - 276.1
+     - -95.4
+     - -74.4
+     - 222.8
+     - 242.3
    * - ``hwdata[0]``
      - FF
-     - 56.6
-     - 65.7
-     - 35.7
-     - 41.5
+     - 57.0
+     - 66.1
+     - 35.5
+     - 41.3
 
 The outputs are compared below as the latest and earliest arrival at the pin
 after the clock edge.
@@ -901,100 +911,100 @@ after the clock edge.
      - Flat earliest (ps)
    * - ``op_data[0]``
      - SS
-     - 929.3
-     - 976.1
-     - 914.9
-     - 843.7
+     - 884.4
+     - 928.9
+     - 869.2
+     - 798.3
    * - ``op_data[255]``
      - SS
-     - 819.4
-     - 860.7
-     - 818.8
-     - 750.7
+     - 773.4
+     - 812.4
+     - 772.1
+     - 704.4
    * - ``op_valid[0]``
      - SS
-     - 1033.3
-     - 1086.4
-     - 1021.8
-     - 805.5
+     - 1005.9
+     - 1057.5
+     - 994.1
+     - 754.8
    * - ``hrdata[0]``
      - SS
-     - 274.4
-     - 288.7
-     - 269.1
-     - 244.4
+     - 274.2
+     - 288.5
+     - 268.9
+     - 244.2
    * - ``op_data[0]``
      - TT
-     - 669.4
-     - 703.1
-     - 666.5
-     - 615.0
+     - 627.1
+     - 658.7
+     - 624.4
+     - 574.7
    * - ``op_data[255]``
      - TT
-     - 599.9
-     - 630.2
-     - 599.0
-     - 550.7
+     - 556.8
+     - 584.9
+     - 556.1
+     - 509.0
    * - ``op_valid[0]``
      - TT
-     - 778.5
-     - 818.7
-     - 755.8
-     - 584.5
+     - 730.9
+     - 768.5
+     - 709.3
+     - 538.5
    * - ``hrdata[0]``
      - TT
-     - 188.9
-     - 198.9
-     - 187.1
-     - 170.8
+     - 188.8
+     - 198.7
+     - 187.0
+     - 170.7
    * - ``op_data[0]``
      - FF
-     - 522.1
-     - 548.4
-     - 521.1
-     - 481.0
+     - 484.6
+     - 509.1
+     - 483.1
+     - 445.1
    * - ``op_data[255]``
      - FF
-     - 474.8
-     - 498.9
-     - 473.7
-     - 436.1
+     - 435.2
+     - 457.3
+     - 434.1
+     - 398.5
    * - ``op_valid[0]``
      - FF
-     - 629.9
-     - 662.6
-     - 604.4
-     - 458.8
+     - 570.4
+     - 600.1
+     - 545.7
+     - 416.7
    * - ``hrdata[0]``
      - FF
      - 141.3
      - 148.9
-     - 141.0
+     - 140.9
      - 129.2
 
 ``write_timing_model`` sets the derates aside while it builds a model. With
 the derates also removed from the flat session, every input above matches its
-model to 0.0 ps, and every latest output to 1.4 ps. The models therefore lack
-the 5% OCV of the paths inside the block. Flat setup is 17.3 to 40.7 ps larger
-than the model's at SS and 9.1 to 25.1 ps larger at FF, flat hold 10.2 to
-37.1 ps and 5.8 to 21.9 ps, and the latest outputs come 7.6 to 53.1 ps later.
+model to 0.0 ps, and every latest output to 1.2 ps. The models therefore lack
+the 5% OCV of the paths inside the block. Flat setup is 17.3 to 39.6 ps larger
+than the model's at SS and 9.1 to 21.0 ps larger at FF, flat hold 10.2 to
+35.2 ps and 5.8 to 19.5 ps, and the latest outputs come 7.6 to 51.5 ps later.
 A model also keeps only the latest path to each output, so its earliest
-arrival is late. At FF it is 11.7 to 40.1 ps later than flat timing on
-``op_data`` and ``hrdata``, and 145.6 ps later on ``op_valid[0]``, whose
+arrival is late. At FF it is 11.8 to 38.0 ps later than flat timing on
+``op_data`` and ``hrdata``, and 129.0 ps later on ``op_valid[0]``, whose
 latest path starts at the reset synchronizer and its earliest at the queue's
 head register. A top level that times this block through its models must allow
 these margins, above all for hold at the receivers of ``op_valid``, or time
 the block flat with its netlist and SPEF.
 
 Read with ideal clocks, OpenSTA moves the block's clock pin earlier by the
-model's insertion delay (415.6 ps for setup and 617.5 ps for hold at SS), so
+model's insertion delay (360.3 ps for setup and 652.5 ps for hold at SS), so
 the figures above hold for a top level with propagated clocks.
 
 8.2 LEF pins against the pin order
 ----------------------------------
 
 ``make compare-views`` also compares every signal pin of the LEF with the pin
-order file. In run 36's abstract all 805 pins are present, 681 on the south
+order file. In run 38's abstract all 805 pins are present, 681 on the south
 edge and 124 on the north, each at the die edge on M5. Sorted from west to
 east, each edge's pins equal the file's order at every position, with no pin
 missing, added or out of place. The supply pins ``VDD`` and ``VSS`` are 22 M9
@@ -1010,24 +1020,27 @@ the origin must keep the M5 tracks (section 1.1).
 9 Known limitations
 ===================
 
-Release 1.2 and main are not signed off. In run 36 ``signoff`` gives SIGNOFF
-PASS with setup +11.18 ps at SS and hold +5.29 ps at FF in both modes, so hold
-now meets the 5 ps margin aimed at for a top-level extraction. The hold-buffer
-stage still works to its 1.0 ps target (``runs/31_hold_margin.rst``), so that
-margin is what run 36's ECO stages left rather than a target of the flow. The
-top should allow for the block's hold margin of 5.29 ps at FF. The project's
-power-ratio check still fails on run 36: the hit stream costs 66.8% of full
-load against at most 50% (TT), and idle 14.8% within its 15%. Three attempts
-have missed that limit, the last a trial of lines held at the data macro
-outputs (``runs/30_single_registration.rst``), and the miss stands in
-``signoff/pending``.
+Release 1.3 and main are not signed off. In run 38 ``signoff`` gives SIGNOFF
+PASS with setup +18.02 ps at SS and hold +6.08 ps at FF in both modes, so hold
+meets the 5 ps margin aimed at for a top-level extraction. Hold at SS is
++8.37 ps (run 36: +33.18 ps). The hold-buffer stage still works to its 1.0 ps
+target (``runs/31_hold_margin.rst``), now at SS and FF alike, so that margin is
+what run 38's ECO stages left rather than a target of the flow. The top should
+allow for the block's hold margin of 6.08 ps at FF. The ``clk`` sinks spread
+over 277.2 ps at SS (run 36: 191.9 ps), and run 38 carries 1,844 hold
+buffers against run 36's 1,262, 534 of them at macro pins, where run 36 had
+none. The project's power-ratio check still fails on run 38: the hit stream
+costs 65.7% of full load against at most 50% (TT), and idle 12.4% within its
+15%. Three attempts have missed that limit, the last a trial of lines held
+at the data macro outputs (``runs/30_single_registration.rst``), and the
+miss stands in ``signoff/pending``.
 
 Release 1.0 (run 22, tagged ``v1.0``) is not signed off either. It is
 ``make signoff`` in a clean clone with two detailed-routing passes and the
 ECO stage. Its main misses are listed below with run 22's figures. The list
-describes release 1.0 only. On run 36 every item of it passes but the power
+describes release 1.0 only. On run 38 every item of it passes but the power
 ratios: setup and hold as above, no pin over the slew limit, clock slew
-33.0 ps at TT, no router violation, short or open, no marker in a judged DRC
+38.2 ps at TT, no router violation, short or open, no marker in a judged DRC
 rule, and the static IR drop of section 2.2.
 
 .. list-table::
@@ -1070,9 +1083,9 @@ path, and its hit stream costs 66.7% of full load
 (``runs/26_port_branches.rst``). ``make compare-views`` on run 26's views took
 198 s on 2 threads: the models and flat timing without the derates agree
 within 1.1 ps, and all 805 LEF pins match the pin order. The table above is
-release 1.0's (run 22), and every other table of these notes gives run 36's
-figures unless it names another run. Runs 28, 29 and 36 route to the end as
-run 26 does, and their ECO stages close hold.
+release 1.0's (run 22), and every other table of these notes gives run 38's
+figures unless it names another run. Runs 28, 29, 36 and 38 route to the end
+as run 26 does, and their ECO stages close hold.
 
 The views carry further limits. The SRAM and register file macros have a
 typical Liberty view only, so every timing figure through them rests on it
@@ -1080,5 +1093,5 @@ and is an estimate. The Liberty models omit the derates and keep only the
 latest path to each output (section 8.1). The three SPEF files are one
 extraction. The GDS holds no layout for the macros. Release 1.0's timing, IR
 and routing figures come from a database whose detailed routing stopped
-after its second pass. Release 1.1's come from run 29's database and
-release 1.2's from run 36's, both routed to the end as run 28's was.
+after its second pass. Releases 1.1, 1.2 and 1.3 take theirs from the
+databases of runs 29, 36 and 38, all routed to the end as run 28's was.
