@@ -18,6 +18,8 @@ signoff THREADS=8 SIGNOFF_JOBS=6`` in a clone at commit 36f378c. The ECO
 stage placed 4 hold buffers (BUFx2, RVT) on the paths that missed hold at SS
 in run 37, from ``op_credit[2:0]`` into ``queue.credits.return_q[2:0]`` and
 from ``scan_in[10]`` into the scan input of ``op_store.fill.slot_end[2][2]``.
+Run 39, one ``make signoff THREADS=8`` in a clean clone at commit e2fc43c,
+rebuilt the same database with the same sign-off figures.
 ``signoff`` gives SIGNOFF PASS on run 38 (29 groups, lock included), and the
 hit-stream power is still over its limit (section 9). Releases 1.0 (run 22),
 1.1 (run 29) and 1.2 (run 36) came before it, and none of them is signed

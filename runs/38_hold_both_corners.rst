@@ -104,23 +104,32 @@ in full load at TT, against 0.182 mW for run 36's 1,262.
 
 The tree report gives a worst clock slew of 229.3 ps at the input of
 ``clkbuf_macro_0``, on the macro tree above the register pins. ``signoff``
-judges the register and macro clock pins and reads 38.2 ps there. The net
-into that buffer was not traced further.
+judges the register and macro clock pins and reads 38.2 ps there. That
+buffer is fed from a delay line's BUFx2 across 135 um; run 40 traces it and
+tries a tree stage that feeds no macro from a delay line
+(``runs/40_macro_feed.rst``).
 
 Run 39
 ======
 
-A clean clone of main at 36f378c runs ``make signoff THREADS=8
-SIGNOFF_JOBS=6`` from an empty build folder. Its tree stage gave the same
-figures as run 37's at five threads (setup -46.61 ps, hold +9.15 ps, 1,658
-hold buffers), and its global routing the same usage (27.25 %, no
-overflow).
+A clean clone of main at e2fc43c, whose flow inputs are those of 36f378c,
+ran ``make signoff THREADS=8 SIGNOFF_JOBS=6`` from an empty build folder in
+about two and a half hours. Its tree stage gave the same figures as run 37's
+at five threads (setup -46.61 ps, hold +9.15 ps, 1,658 hold buffers), and its
+global routing the same usage (27.25 %, no overflow). ``signoff`` gave
+SIGNOFF PASS, 29 groups, and every figure in ``runs/signoff.csv`` came out
+equal to run 38's: setup +18.016 ps, hold +6.083 ps, 58.6929 mW, 773,493 um
+of wire, 44,493 synthesized cells, 43,493 timed endpoints. The cell count
+(54,887) is also equal, and so are ``scripts/power_ratios``' windows (14.907,
+1.850 and 9.799 mW at TT). As in run 38, ``make signoff`` then stops in
+``make checks`` at ``scripts/power_ratios``, on the hit stream. Release 1.3's
+database is therefore rebuilt by one ``make`` from committed files.
 
 Not checked
 ===========
 
-- Run 38 is not one ``make`` in one clone. Its stages to the swap stage are
-  run 37's, at five and then eight threads.
+- Run 38 itself is not one ``make`` in one clone: its stages to the swap
+  stage are run 37's. Run 39 rebuilt it in one and gave the same figures.
 - The hit stream costs 65.7 % of full load at TT against 50 %. The network
   above the bank gates is above the 1.4 mW aimed at in every window, and
   idle is above the 12 % aimed at at TT.

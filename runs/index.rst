@@ -393,6 +393,26 @@ that decided something.
      - 0 (0 router violations; no judged rule in signoff)
      - 44,493 synthesized; 54,887 routed with taps (1,844 hold buffers)
      - 56.17 % routed with taps
+   * - 39
+     - e2fc43c (flow inputs of 36f378c), clean clone, ``make signoff``
+     - sign-off (SIGNOFF PASS, 29 groups pass, lock included); every ``runs/signoff.csv`` figure and every power window equal to run 38's; ``scripts/power_ratios`` fails on the hit stream (65.7 %)
+     - +18.02 in signoff
+     - 0
+     - +6.08 at FF, +8.37 at SS (signoff, both modes)
+     - 0 (27.25 % usage)
+     - 0 (0 router violations; no judged rule in signoff)
+     - 44,493 synthesized; 54,887 routed with taps (1,844 hold buffers)
+     - 56.17 % routed with taps
+   * - 40
+     - e2fc43c with no macro clock buffer fed from a delay line (``flow/cts.tcl``, patch in the record); run 39's stages to placement
+     - sign-off (SIGNOFF PASS, 29 groups pass, lock included), not released: hold +1.42 ps on the ``rst_n`` removal check in shift mode at SS; worst tree-report clock slew 130.9 ps (run 38: 229.3); ``scripts/power_ratios`` fails on the hit stream (65.8 %)
+     - +11.56 in signoff (-27.78 on global-route estimates)
+     - 0
+     - +4.78 at FF, +11.28 at SS (func); +1.42 at SS (shift, removal)
+     - 0 (27.23 % usage)
+     - 0 (0 router violations; no judged rule in signoff)
+     - 44,493 synthesized; 54,250 routed with taps (1,284 hold buffers, 3 at macro pins)
+     - 55.98 % routed with taps
 
 Records:
 
@@ -415,3 +435,4 @@ Records:
 - ``36_register_port_reset.rst``: run 36 (release 1.2).
 - ``37_tree_trial.rst``: run 37, the tree stage with sized clock buffers and delay lines routed to the end.
 - ``38_hold_both_corners.rst``: runs 38 (release 1.3) and 39, the hold-buffer stage judging both corners.
+- ``40_macro_feed.rst``: run 40, the macro clock buffers fed from no delay line.

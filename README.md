@@ -48,7 +48,7 @@ parasitics.
 | Routing | no overflow, no router violation, signals on M1 to M7 | global route: no overflow (27.25 % usage); detailed route ends by itself after 5 passes with no violation (54.5 min on 8 threads, run 37), and the four hold buffers of the ECO stage route clean in one attempt | run 38, 36f378c (`signoff` routing) |
 | DRC | no class beyond a stock block's | no judged rule fails in the windows drawn | run 38, 36f378c (`signoff` drc) |
 | LVS | no short or open | none; every database wire is in the GDS | run 38, 36f378c (`signoff` lvs) |
-| Clock slew | at most 60 ps at TT | 38.2 ps at the register and macro clock pins; 229.3 ps at the input of `clkbuf_macro_0` on the macro tree (`scripts/clock_tree_report.tcl`) | run 38, 36f378c (`signoff` clocks) |
+| Clock slew | at most 60 ps at TT | 38.2 ps at the register and macro clock pins; 229.3 ps at the input of `clkbuf_macro_0` on the macro tree, fed from a delay line (`scripts/clock_tree_report.tcl`; run 40: 130.9 ps with no macro fed from a delay line, not released) | run 38, 36f378c (`signoff` clocks) |
 | Port skew | within the port budgets | 36.9, 44.2 and 50.8 ps at SS, TT and FF against 58.8 ps, 0 of 1,569 port registers over (run 36: 51.1, 36.2 and 28.9 ps) | run 38, 36f378c (`signoff` clocks) |
 | Signal slew | at most 320 ps at SS | no pin over (worst 318.0 ps) | run 38, 36f378c (`signoff` electrical) |
 | Hit throughput | 4 ops a cycle | 4.000 ops a cycle | run 38, 36f378c (`signoff` bench, `hits`) |
@@ -127,9 +127,10 @@ stream costs 65.7 % of full load against 50 % after three attempts
 (`signoff/pending`, runs 26 and 30). The clock network above the bank gates
 still takes 1.55 to 1.73 mW at TT, above the 1.4 mW aimed at, and idle
 12.4 % of full load at TT, above the 12 % aimed at (14.6 % at SS meets the
-15 % aimed at). Run 38 is not one `make` in one clone: its stages up to the
-swap stage come from run 37, which ran at five threads to global routing and
-at eight after it.
+15 % aimed at). Run 38 took its stages up to the swap stage from run 37. Run
+39, one `make signoff THREADS=8` in a clean clone at e2fc43c, rebuilt the same
+database: every figure in `runs/signoff.csv`, the cell count and the power
+windows came out equal to run 38's.
 
 ## Release 1.2
 
@@ -324,11 +325,11 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`
 | `make cts route final views report-final` | clock tree, routing with the ECO stage, GDS, hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, pin order), and timing, clock, power and picture reports |
 | `make compare-views` | each Liberty model against flat timing of the final database at its corner, and the LEF pins against the pin order |
 | `make check-final` | the floorplan, layer, scan and clock-gate checks on the routed database |
-| `make signoff` | everything from a clean checkout to GDS, then every `signoff` group, `make check-final` and `make checks`; `THREADS` sets the flow's threads (8), `SIGNOFF_JOBS` the cores of `signoff`, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | everything from a clean checkout to GDS, then every `signoff` group, `make check-final` and `make checks`; `THREADS` sets the flow's threads (8), `SIGNOFF_JOBS` the cores of `signoff`, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`; it exits with an error at `make checks` while `scripts/power_ratios` fails on the hit stream (`signoff/pending`) |
 
 `build/` holds every generated file and is never committed. A clean clone ran
-`make ci` to the end in 21.5 minutes on 15 cores (d9dd683), and in 13.3
-minutes with an empty `HOME` beside run 37's routing (078b7f4).
+`make ci` to the end in 21.5 minutes on 15 cores (d9dd683), and in 7.9
+minutes with an empty `HOME` beside run 39's placement (e2fc43c).
 
 ## Layout of the repository
 
@@ -382,7 +383,13 @@ minutes with an empty `HOME` beside run 37's routing (078b7f4).
 - The tree report gives a clock slew of 229.3 ps at the input of
   `clkbuf_macro_0`, on the macro tree above the clock pins (run 38).
   `signoff` judges the register and macro clock pins, where the worst is
-  38.2 ps. That net was not traced further.
+  38.2 ps. That buffer, beside tag way 0 on the west edge, is fed from a
+  delay line's BUFx2 RVT across 135 um, and a second one across 122 um took
+  197 ps (run 39, global route). Run 40 fed no macro from a delay line. The
+  worst slew fell to 130.9 ps and the hold buffers from 1,844 to 1,284, but
+  setup fell to +11.56 ps and hold to +1.42 ps, on the `rst_n` removal check
+  in shift mode at SS, under the 5 ps aimed at. So the change stays out of
+  main (`runs/40_macro_feed.rst`).
 - The tree builder balances its branches with chains of delay buffers judged
   before the clock nets are repaired, which left run 19's register median at
   801 ps at SS and run 20's free-running branch 200 ps after the other units.
