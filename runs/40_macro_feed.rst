@@ -19,7 +19,7 @@ SS (a scratch OpenROAD session, not committed):
     clkbuf_macro_0   delaynet_line_line4_1_1   BUFx2_ASAP7_75t_R      134.8 um        228.8 ps
     clkbuf_macro_9   delaynet_line_line6_0     BUFx2_ASAP7_75t_R      121.5 um        196.8 ps
     clkbuf_macro_10  delaynet_line_line9_1_0   BUFx2_ASAP7_75t_R       53.8 um         98.2 ps
-    the other nine   BUFx6f or BUFx12 nets     -                  114 to 168 um    62 to 126 ps
+    the other nine   BUFx6f or BUFx12 nets     -                  114 to 168 um    63 to 126 ps
 
 ``clkbuf_macro_0`` sits beside tag way 0 on the west edge, 70 um west and
 64 um north of the delay line that fed it.
@@ -82,9 +82,10 @@ database. ``make signoff`` then stops in ``make checks`` at
     setup, worst (ps)                    +18.02 SS             +11.56 SS
     hold, worst (ps)                     +6.08 FF              +1.42 SS, shift mode
     hold func at SS / TT / FF (ps)       +8.37 / +13.68 / +6.08    +11.28 / +7.73 / +4.78
-    port skew (ps, limit 58.8)           50.8                  50.2
+    port skew func SS / TT / FF (ps)     36.9 / 44.2 / 50.8    49.1 / 34.8 / 43.2
+      (limit 58.8)
     clock slew, clock pins (ps)          38.2                  37.73
-    clock skew (ps)                      -                     126.4
+    clock skew (ps)                      155.3 (run 39)        126.4
     IR drop VDD / VSS                    2.2569 % / 0.8564 %   2.2564 % / 0.93 %
     power, signoff (mW)                  58.69                 58.57
     wire length (um)                     773,493               772,192
@@ -110,8 +111,9 @@ Power (``scripts/power_ratios``, standard cells, mW):
     idle         SS        1.766 (14.6 %)           1.742 (14.5 %)
     hit_stream   SS        8.061 (66.5 %)           7.990 (66.5 %)
 
-The clock network above the bank gates takes 1.737 mW in the tree report
-(every gate open), against 1.731 mW in run 38's full-load window.
+The clock network above the bank gates takes 1.725, 1.548 and 1.629 mW at TT
+in full load, idle and the hit stream, against run 38's 1.731, 1.553 and
+1.635 mW.
 
 Outcome
 =======
@@ -137,8 +139,6 @@ Not checked
   39's, and run 41 was stopped.
 - The removal check was not repaired. Why the ECO stage's figure for shift
   mode differs from ``signoff``'s was not traced.
-- The 126.4 ps of clock skew is ``signoff``'s figure, which run 38's record
-  does not give, so the two runs' skew was not compared.
 
 .. image:: images/run40_final.png
    :width: 100%
